@@ -21,7 +21,7 @@ SCRIPTS := flow/scripts
 RTL      := rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
 
-.PHONY: all flow synth floorplan scan-swap pdn gpl scan-stitch dpl place cts grt route final gds \
+.PHONY: unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl place cts grt route final gds \
         flow-report layout-picture check-floorplan ci-flow ci clean-flow FORCE \
         check-generated model-test signoff-function signoff-early power-sources signoff check-clock
 
@@ -118,6 +118,7 @@ $(BUILD)/5_2_route.hash: STAGE_SETTINGS = ROUTE_CORES=$(ROUTE_CORES)
 # simulations.
 include flow/views.mk
 include tests/checks.mk
+include flow/units.mk
 
 floorplan:   $(BUILD)/2_1_floorplan.odb
 scan-swap:   $(BUILD)/2_2_scan_swap.odb
