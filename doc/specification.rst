@@ -146,6 +146,28 @@ sequencer          pmi_sequencer    phase schedule with fixed counts
 No unit skips work on data. A masked hypothesis or an absent partner takes
 its slot, so every count depends only on K and the subband count.
 
+3.1 Size Budget
+---------------
+
+The per-cycle rates of the covariance and capacity units do not depend on
+K, so K cannot bring the cell count down, and the datapaths must. The
+capacity unit retires two 4x4 Hermitian adjugates and 28 evaluations per
+candidate, about 500 products of 14 x 14 bits, in one candidate interval.
+Each unit is held to the synthesized cell count below at K = 8, measured
+out of context with the project's synthesis settings.
+
+===================================================  ===============
+Unit                                                 Cells at K = 8
+===================================================  ===============
+capacity                                             45,000
+FFT                                                  16,000
+covariance                                           12,000
+accumulator                                          8,000
+selector                                             10,000
+ingress, egress, sequencer and top                   6,000
+total                                                under 100,000
+===================================================  ===============
+
 4 Number Formats
 ================
 

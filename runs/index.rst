@@ -39,11 +39,14 @@ area.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 2527c72: rtl/ and the generated package do not
-change after it, and later RTL changes go through an ECO on the frozen
-database. The outline that its synthesis gives at 46% utilization and 1.6:1
-is a die of 374.976 x 234.360 um (87,879.4 um2), with a core of
-85,265.7 um2 eight rows inside it. Run flow-5 is that RTL through the flow.
+A freeze was declared at commit 2527c72, and it is withdrawn. Run flow-5
+took that RTL to global route and showed that it cannot close: 226,008
+synthesized cells against the ceiling of 100,000, setup WNS -185.2 ps after
+the clock tree, and a flow longer than a working session. The units are
+rebuilt to the size budget of the specification, and the freeze is declared
+again, with its outline, from RTL that meets the budgets. The outline of
+2527c72 (die 374.976 x 234.360 um, 87,879.4 um2) stands only as the record
+of that run.
 
 Own checks seen to fail
 =======================

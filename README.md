@@ -10,10 +10,11 @@ at 1.125 GHz (889 ps) with nine single-port SRAM macros.
 
 ![Detailed placement of run flow-5](runs/flow-5.png)
 
-The block is **not signed off**. The RTL is frozen at commit 2527c72 and
-its run flow-5 has reached global route (no overflow); detailed routing, the
-GDS and the whole sign-off run have not been reached in any run yet, and the design is
-over its planned size and misses timing at placement (see Status). Figures
+The block is **not signed off**. Run flow-5 (commit 2527c72) reached global
+route with no overflow; detailed routing, the GDS and the whole sign-off run
+have not been reached in any run. That RTL is over its size ceiling and
+misses timing, so its freeze is withdrawn and the units are being rebuilt
+(see RTL Freeze and Status). Figures
 come from the runs and commits named in the table below.
 
 ## Documents
@@ -61,16 +62,18 @@ facing its channel, with the channel blockages hatched.
 
 ## RTL Freeze
 
-The RTL is frozen at commit 2527c72. With it the floorplan gives a die of
-374.976 x 234.360 um (core 370.656 x 230.040 um) at 46% utilization and
-1.6:1. Later RTL changes go through an ECO on the frozen database.
+A freeze was declared at commit 2527c72 and is withdrawn: run flow-5 showed
+that RTL at 226,008 cells, 2.3 times the ceiling, with setup 185 ps short
+after the clock tree. The units are being rebuilt to the size budget of the
+specification (section 3), and the freeze will be declared again from RTL
+that meets it, with the outline fixed from that netlist.
 
 ## Status
 
 Closed:
 - Specification, interface specification and design review (R1 to R14, S1 to S20).
 - Bit-exact reference model (model/) with 22 self-tests, and the generated cases (tests/cases/).
-- RTL of every unit and the top (rtl/), with K = 8, frozen at 2527c72.
+- RTL of every unit and the top (rtl/), with K = 8.
 - Self-checking testbench (tb/): twelve runs, all passing, latency identical in every run; coverage and mutants meet their bars.
 - Constraints for func and shift (flow/sdc/), and the flow from ORFS synthesis through floorplan, power grid, scan swap, global placement, chain stitching, detailed placement, clock tree, global route, fill and detailed route, the final database and the GDS (flow/, Makefile).
 - Hand-off view targets (`make views`: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC), each checked against the port table; run on a placed database only.
@@ -116,7 +119,8 @@ clock, scan shift, four-state) and lists each result. It takes hours.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make
 final`, `make gds`, `make views`, `make flow-report`, `make layout-picture`,
-`make check-clock`, `make scan-shift-sim`, `make four-state-sim`, and
+`make check-clock`, `make scan-shift-sim`, `make four-state-sim`, `make
+unit-synth UNIT=pmi_fft` (one unit synthesized out of context), and
 `python3 model/gen_cases.py --k 8 --out tests/cases` (regenerate the cases).
 
 ## Tools
