@@ -29,4 +29,4 @@ unit-synth:
 	    UNIT_ODB=$(abspath $(UNIT_BUILD))/orfs/results/asap7/$(UNIT)/base/1_synth.odb \
 	    openroad -exit -no_init $(SCRIPTS)/unit_report.tcl > $(UNIT_BUILD)/report.txt 2>&1 \
 	    || { tail -30 $(UNIT_BUILD)/report.txt; exit 1; }
-	@grep -E '^(unit|worst path) ' $(UNIT_BUILD)/report.txt
+	@grep -E '^(unit|worst path|failing|block) ' $(UNIT_BUILD)/report.txt
