@@ -38,14 +38,30 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m
 # Synthesis
 # --------------------------------------------------------------------------
 
+# Each setting was changed alone on the frozen RTL. The figures are cells and
+# the worst register-to-register delay at SS (Unit Synthesis Out of Context,
+# section 3).
+
 # Units keep their names, so cells can be counted per unit and placed by
-# module. Small modules on ASAP7 are flattened unless the keep size is 0.
-export SYNTH_HIERARCHICAL      = 1
+# module.
+export SYNTH_HIERARCHICAL = 1
+
+# The platform's keep size of 1,000 flattens u_egress and u_sequencer into
+# the top. Keep size 1,000: lajes_pmi 224,024 cells and 1,287 ps, against
+# 225,999 and 1,228 ps at 0.
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# The stock adder map (FAx1, HAxp5) and the generic ABC pass before mapping
-# give slow arithmetic at this clock, so both are left out.
+# Stock adder map: pmi_fft 24,635 cells and 873 ps, pmi_capacity 149,164
+# and 1,576 ps, against 26,092 and 684 ps, 153,255 and 1,204 ps without.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS     = -noabc
+
+# Generic ABC pass: pmi_capacity 150,493 cells, u_forms 1,095 ps and
+# -126.5 ns TNS, against 153,255, 976 ps and -93.4 ns without.
+export SYNTH_ARGS = -noabc
+
+# Area script, which maps for delay: pmi_capacity 198,114 cells and 940 ps,
+# against 153,255 and 1,204 ps. It stays off until the rebuilt capacity unit
+# is measured, because the other units meet without it.
+export ABC_AREA = 0
 
 export SKIP_REPORT_METRICS = 1
