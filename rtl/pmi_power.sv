@@ -56,7 +56,7 @@ module pmi_power (
   logic i_valid;
   logic square_clk;
   logic a_valid;
-  logic low_clk;
+  logic total_clk;
 
   assign in_valid = beam_valid & ph_pass1;
 
@@ -74,31 +74,23 @@ module pmi_power (
     .gclk    (square_clk)
   );
 
-  pmi_clock_gate u_cg_low (
+  pmi_clock_gate u_cg_total (
     .clk     (clk),
     .enable  (unit_enable & (a_valid | ~rst_n_unit)),
     .scan_en (scan_en),
-    .gclk    (low_clk)
+    .gclk    (total_clk)
   );
 
   // ----------------------------------------------------------------------
   // Stage I: beam stream from the FFT
   // ----------------------------------------------------------------------
 
-  // The stream is registered before the squares, so that the wire from
-  // the FFT does not share a cycle with the carry-save tree.
-  logic [127:0] i_y;
-  logic [2:0]   i_vec;
-  logic [1:0]   i_group;
-  logic [3:0]   i_block;
-  logic [4:0]   i_sub;
+  logic [2:0] i_vec;
+  logic [1:0] i_group;
 
   always_ff @(posedge input_clk) begin
-    i_y     <= beam_y;
     i_vec   <= beam_vec;
     i_group <= beam_base[3:2];
-    i_block <= beam_base[7:4];
-    i_sub   <= beam_sub;
   end
 
   always_ff @(posedge gclk) begin
@@ -107,85 +99,26 @@ module pmi_power (
   end
 
   // ----------------------------------------------------------------------
-  // Stage A: running sum plus the squares of four beams, carry-save
+  // Stages A and B: running sums of four beams
   // ----------------------------------------------------------------------
 
   // Within a block the sums are kept exact on 35 bits, because eight beam
   // powers stay below 2^35. The four beat groups of a block arrive in a
-  // fixed rotation, so the running sums circulate through stages A, B1
-  // and B2 and a two-deep ring, four registers in all, and the ring head
-  // holds the arriving group's sums.
-  logic [1:0][3:0][34:0] ring;
-  logic [3:0][34:0]      square_sum;
-  logic [3:0][34:0]      square_carry;
-  logic [3:0][34:0]      a_sum;
-  logic [3:0][34:0]      a_carry;
-  logic                  a_last;
-  logic [1:0]            a_group;
+  // fixed rotation, so the running sums circulate through stages A and B
+  // and a two-deep ring, four registers in all, and the ring head holds
+  // the arriving group's sums. Each lane keeps its sums in chunks of
+  // CHUNK bits with the carries between them apart.
+  localparam int CHUNK   = 12;
+  localparam int CARRIES = 34 / CHUNK;
+  localparam int HELD    = 32 + CARRIES;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_square
-    pmi_power_square u_square (
-      .y      (i_y[32*lane +: 32]),
-      .addend ((i_vec == 3'd0) ? 35'd0 : ring[0][lane]),
-      .sum    (square_sum[lane]),
-      .carry  (square_carry[lane])
-    );
-  end
-
-  always_ff @(posedge square_clk) begin
-    a_sum   <= square_sum;
-    a_carry <= square_carry;
-    a_last  <= (i_vec == 3'd7);
-    a_group <= i_group;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n_unit) a_valid <= 1'b0;
-    else             a_valid <= i_valid;
-  end
-
-  // ----------------------------------------------------------------------
-  // Stages B1 and B2: carry-propagate add, low then high half
-  // ----------------------------------------------------------------------
-
-  logic             b_valid;
-  logic             b_last;
-  logic [1:0]       b_group;
-  logic [3:0][34:0] b_total;
-  logic             c_valid;
-  logic             c_last;
-  logic [1:0]       c_group;
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_total
-    logic [18:0] low;
-    logic [16:0] sum_high;
-    logic [16:0] carry_high;
-
-    always_ff @(posedge low_clk) begin
-      low        <= {1'b0, a_sum[lane][17:0]} + {1'b0, a_carry[lane][17:0]};
-      sum_high   <= a_sum[lane][34:18];
-      carry_high <= a_carry[lane][34:18];
-    end
-
-    assign b_total[lane] = {sum_high + carry_high + 17'(low[18]), low[17:0]};
-  end
-
-  always_ff @(posedge low_clk) begin
-    b_last  <= a_last;
-    b_group <= a_group;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n_unit) begin
-      b_valid <= 1'b0;
-      c_valid <= 1'b0;
-    end else begin
-      b_valid <= a_valid;
-      c_valid <= b_valid;
-    end
-  end
-
-  logic tail_clk;
+  logic                 a_last;
+  logic [1:0]           a_group;
+  logic                 b_valid;
+  logic                 b_last;
+  logic [1:0]           b_group;
+  logic                 tail_clk;
+  logic [3:0][HELD-1:0] held_n;
 
   pmi_clock_gate u_cg_tail (
     .clk     (clk),
@@ -194,52 +127,96 @@ module pmi_power (
     .gclk    (tail_clk)
   );
 
-  always_ff @(posedge tail_clk) begin
-    ring    <= {b_total, ring[1]};
-    c_last  <= b_last;
-    c_group <= b_group;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    pmi_power_square #(
+      .CHUNK (CHUNK)
+    ) u_square (
+      .input_clk  (input_clk),
+      .square_clk (square_clk),
+      .total_clk  (total_clk),
+      .tail_clk   (tail_clk),
+      .beam_y     (beam_y[32*lane +: 32]),
+      .first      (i_vec == 3'd0),
+      .held_n     (held_n[lane])
+    );
   end
 
-  // block sums of one subband, three bits dropped, one group per beat of
-  // the last vector
-  logic [15:0][31:0] hold;
+  always_ff @(posedge square_clk) begin
+    a_last  <= (i_vec == 3'd7);
+    a_group <= i_group;
+  end
+
+  always_ff @(posedge total_clk) begin
+    b_last  <= a_last;
+    b_group <= a_group;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      a_valid <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      a_valid <= i_valid;
+      b_valid <= a_valid;
+    end
+  end
+
+  // complements of the block sums of one subband with their chunk
+  // carries, three bits dropped, one group per beat of the last vector
+  logic [15:0][HELD-1:0] hold_n;
 
   for (genvar group = 0; group < 4; group++) begin : g_hold
-    logic             hold_clk;
-    logic [3:0][31:0] value;
+    logic                 hold_clk;
+    logic [3:0][HELD-1:0] value;
 
     pmi_clock_gate u_cg_hold (
       .clk     (clk),
-      .enable  (unit_enable & ((c_valid & c_last & (c_group == 2'(group))) | ~rst_n_unit)),
+      .enable  (unit_enable & ((b_valid & b_last & (b_group == 2'(group))) | ~rst_n_unit)),
       .scan_en (scan_en),
       .gclk    (hold_clk)
     );
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       always_ff @(posedge hold_clk) begin
-        value[lane] <= ring[1][lane][34:3];
+        value[lane] <= held_n[lane];
       end
     end
 
-    assign hold[4*group +: 4] = value;
+    assign hold_n[4*group +: 4] = value;
   end
 
   // ----------------------------------------------------------------------
-  // Map update: request, read data, two sum stages, write or key
+  // Map update: request, read data, sum, write or key
   // ----------------------------------------------------------------------
 
-  // The requests start at the third beat of the last vector, so that each
-  // block sum is held before its read data comes back, and both go into
-  // flip-flops side by side.
+  // The block, its bank and its place in the pass are taken from the last
+  // beat of the block and stay for the whole update, which ends well
+  // before the next block's last beat. use_old names the bank that is
+  // read, none in subband 0. The requests start one cycle later, so that
+  // each block sum is held before it is picked.
+  logic       latch;
+  logic [3:0] block;
+  logic       bank;
+  logic [1:0] use_old;
+  logic       last_sub;
+
+  assign latch = in_valid & (beam_vec == 3'd7) & (beam_base[3:2] == 2'd3);
+
+  always_ff @(posedge input_clk) begin
+    if (latch) begin
+      block      <= beam_base[7:4];
+      bank       <= beam_sub[0];
+      use_old[0] <= (beam_sub != 5'd0) & ~beam_sub[0];
+      use_old[1] <= (beam_sub != 5'd0) &  beam_sub[0];
+      last_sub   <= (beam_sub == cfg_n_sb - 5'd1);
+    end
+  end
+
   logic       start;
   logic       q_valid;
   logic [3:0] q_index;
-  logic [3:0] q_block;
-  logic       q_bank;
-  logic       q_first;
-  logic       q_last;
 
-  assign start = i_valid & (i_vec == 3'd7) & (i_group == 2'd2);
+  assign start = i_valid & (i_vec == 3'd7) & (i_group == 2'd3);
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -254,62 +231,41 @@ module pmi_power (
   always_ff @(posedge gclk) begin
     if (start) begin
       q_index <= 4'd0;
-      q_block <= i_block;
-      q_bank  <= i_sub[0];
-      q_first <= (i_sub == 5'd0);
-      q_last  <= (i_sub == cfg_n_sb - 5'd1);
     end else if (q_valid) begin
       q_index <= q_index + 4'd1;
     end
   end
 
-  // per-stage control: valid, beam, bank read, first subband, last subband
-  logic       d_valid;
-  logic [7:0] d_beam;
-  logic       d_bank;
-  logic       d_first;
-  logic       d_last;
-  logic       s_valid;
-  logic [7:0] s_beam;
-  logic       s_bank;
-  logic       s_first;
-  logic       s_last;
-  logic       t_valid;
-  logic [7:0] t_beam;
-  logic       t_bank;
-  logic       t_last;
+  // per-stage valid and beam within the block
+  logic        d_valid;
+  logic [3:0]  d_index;
+  logic [15:0] d_select;
+  logic        s_valid;
+  logic [3:0]  s_index;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       d_valid <= 1'b0;
       s_valid <= 1'b0;
-      t_valid <= 1'b0;
     end else begin
       d_valid <= q_valid;
       s_valid <= d_valid;
-      t_valid <= s_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    d_beam  <= {q_block, q_index};
-    d_bank  <= q_bank;
-    d_first <= q_first;
-    d_last  <= q_last;
-    s_beam  <= d_beam;
-    s_bank  <= d_bank;
-    s_first <= d_first;
-    s_last  <= d_last;
-    t_beam  <= s_beam;
-    t_bank  <= s_bank;
-    t_last  <= s_last;
+    d_index  <= q_index;
+    d_select <= 16'd1 << q_index;
+    s_index  <= d_index;
   end
 
   // read data straight into flip-flops, beside the block sum it meets
-  logic        pick_clk;
-  logic [31:0] old0;
-  logic [31:0] old1;
-  logic [31:0] pick;
+  logic            pick_clk;
+  logic [HELD-1:0] picked;
+  logic [31:0]     carried;
+  logic [31:0]     old0;
+  logic [31:0]     old1;
+  logic [31:0]     pick;
 
   pmi_clock_gate u_cg_pick (
     .clk     (clk),
@@ -318,60 +274,59 @@ module pmi_power (
     .gclk    (pick_clk)
   );
 
-  always_ff @(posedge pick_clk) begin
-    old0 <= map0_rdata;
-    old1 <= map1_rdata;
-    pick <= hold[d_beam[3:0]];
-  end
-
-  // Stage S adds the low halves for both banks and selects behind the
-  // adders, so that no bank select sits in front of one. Stage T adds the
-  // high halves.
-  logic [16:0] low0;
-  logic [16:0] low1;
-  logic [16:0] t_low;
-  logic [15:0] t_pick_high;
-  logic [15:0] t_old_high;
-
-  assign low0 = {1'b0, pick[15:0]} + {1'b0, old0[15:0]};
-  assign low1 = {1'b0, pick[15:0]} + {1'b0, old1[15:0]};
-
-  always_ff @(posedge gclk) begin
-    if (s_valid) begin
-      t_low       <= s_first ? {1'b0, pick[15:0]} : (s_bank ? low1 : low0);
-      t_pick_high <= pick[31:16];
-      t_old_high  <= s_first ? 16'd0 : (s_bank ? old1[31:16] : old0[31:16]);
+  // The held sum is picked by a one-hot select, which maps to a plain
+  // AND-OR and is half the size of an indexed mux.
+  always_comb begin
+    picked = '1;
+    for (int beam = 0; beam < 16; beam++) begin
+      picked = picked & ~(hold_n[beam] & {HELD{d_select[beam]}});
     end
   end
 
+  // The chunk carries go back to their columns, three bits lower, and
+  // the sum is taken modulo 2^32 like the running sum it comes from.
+  always_comb begin
+    carried = '0;
+    for (int k = 0; k < CARRIES; k++) begin
+      carried[CHUNK*(k+1)-3] = picked[32+k];
+    end
+  end
+
+  always_ff @(posedge pick_clk) begin
+    old0 <= map0_rdata;
+    old1 <= map1_rdata;
+    pick <= picked[31:0] + carried;
+  end
+
   // The sum is saturated behind its register, which keeps the adder alone
-  // in stage T.
+  // in stage S.
+  logic [31:0] old;
   logic        w_write;
-  logic        w_bank;
-  logic [7:0]  w_beam;
+  logic [3:0]  w_index;
   logic [32:0] w_total;
   logic [31:0] w_sum;
+
+  assign old = (old0 & {32{use_old[0]}}) | (old1 & {32{use_old[1]}});
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       w_write   <= 1'b0;
       key_valid <= 1'b0;
     end else begin
-      w_write   <= t_valid & ~t_last;
-      key_valid <= t_valid & t_last;
+      w_write   <= s_valid & ~last_sub;
+      key_valid <= s_valid & last_sub;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (t_valid) begin
-      w_bank  <= ~t_bank;
-      w_beam  <= t_beam;
-      w_total <= {{1'b0, t_pick_high} + {1'b0, t_old_high} + 17'(t_low[16]), t_low[15:0]};
+    if (s_valid) begin
+      w_index <= s_index;
+      w_total <= {1'b0, pick} + {1'b0, old};
     end
   end
 
   assign w_sum     = w_total[32] ? 32'hFFFF_FFFF : w_total[31:0];
-  assign key_beam  = w_beam;
+  assign key_beam  = {block, w_index};
   assign key_power = w_sum;
 
   // ----------------------------------------------------------------------
@@ -383,18 +338,18 @@ module pmi_power (
   logic write0;
   logic write1;
 
-  assign read0  = q_valid & ~q_first & ~q_bank;
-  assign read1  = q_valid & ~q_first &  q_bank;
-  assign write0 = w_write & ~w_bank;
-  assign write1 = w_write &  w_bank;
+  assign read0  = q_valid & use_old[0];
+  assign read1  = q_valid & use_old[1];
+  assign write0 = w_write &  bank;
+  assign write1 = w_write & ~bank;
 
   assign map0_ce    = read0 | write0;
   assign map0_we    = write0;
-  assign map0_addr  = read0 ? {q_block, q_index} : (write0 ? w_beam : 8'd0);
+  assign map0_addr  = read0 ? {block, q_index} : (write0 ? {block, w_index} : 8'd0);
   assign map0_wdata = write0 ? w_sum : 32'd0;
   assign map1_ce    = read1 | write1;
   assign map1_we    = write1;
-  assign map1_addr  = read1 ? {q_block, q_index} : (write1 ? w_beam : 8'd0);
+  assign map1_addr  = read1 ? {block, q_index} : (write1 ? {block, w_index} : 8'd0);
   assign map1_wdata = write1 ? w_sum : 32'd0;
 
   // ----------------------------------------------------------------------
