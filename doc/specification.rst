@@ -271,7 +271,7 @@ running sorted list of K. Its bitonic network is folded onto one column of compa
 elements behind a perfect shuffle and runs one level a cycle, because a
 pipelined network of two levels a stage missed 889 ps and took 24,000 cells
 at K = 8. One block occupies it for 23 cycles (28 at K = 20) of the 32-cycle
-block interval. Its merge of the last block ends 57 cycles after the last block's
+block interval. Its merge of the last block ends 54 cycles after the last block's
 vectors, so pass 1 is given 512N + 64 cycles. When pass 1 ends the list is written to the candidate macro, read
 back into registers, and the table of each candidate's three rank-2 partner
 slots is built, so the later stages never read the one-port candidate macro.

@@ -161,13 +161,53 @@ module pmi_power (
     end
   end
 
-  // complements of the block sums of one subband with their chunk
-  // carries, three bits dropped, one group per beat of the last vector
-  logic [15:0][HELD-1:0] hold_n;
+  // ----------------------------------------------------------------------
+  // Hold
+  // ----------------------------------------------------------------------
 
-  for (genvar group = 0; group < 4; group++) begin : g_hold
-    logic                 hold_clk;
-    logic [3:0][HELD-1:0] value;
+  // The block sums arrive four per beat of the last vector and leave one
+  // per cycle, so at most twelve wait at once. Sum i is picked i cycles
+  // after group 0 reaches stage B, and sum 0 comes straight from lane 0's
+  // stage B. The shared slot of lane l holds its group 0 sum and takes its
+  // group l sum in the cycle that picks the first. Nine more slots hold
+  // one sum each, so every slot loads from one lane only. The slots keep
+  // complements of the sums with their chunk carries, three bits dropped.
+  // source(i) is the pick input of sum i: 0 for lane 0's stage B, 1 to 3
+  // for the shared slots and 4 to 12 for the others.
+  function automatic int source(input int beam);
+    int group;
+    int lane;
+    group = beam / 4;
+    lane  = beam % 4;
+    if (group == 0 || group == lane) return lane;
+    return 4 + 3 * (group - 1) + ((lane < group) ? lane : lane - 1);
+  endfunction
+
+  logic [12:0][HELD-1:0] source_n;
+
+  assign source_n[0] = held_n[0];
+
+  for (genvar lane = 1; lane < 4; lane++) begin : g_shared
+    logic            shared_clk;
+    logic [HELD-1:0] slot;
+
+    pmi_clock_gate u_cg_shared (
+      .clk     (clk),
+      .enable  (unit_enable & ((b_valid & b_last & (b_group == 2'd0 || b_group == 2'(lane))) |
+                               ~rst_n_unit)),
+      .scan_en (scan_en),
+      .gclk    (shared_clk)
+    );
+
+    always_ff @(posedge shared_clk) begin
+      slot <= held_n[lane];
+    end
+
+    assign source_n[lane] = slot;
+  end
+
+  for (genvar group = 1; group < 4; group++) begin : g_hold
+    logic hold_clk;
 
     pmi_clock_gate u_cg_hold (
       .clk     (clk),
@@ -177,30 +217,34 @@ module pmi_power (
     );
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      always_ff @(posedge hold_clk) begin
-        value[lane] <= held_n[lane];
+      if (lane != group) begin : g_slot
+        logic [HELD-1:0] slot;
+
+        always_ff @(posedge hold_clk) begin
+          slot <= held_n[lane];
+        end
+
+        assign source_n[source(4*group+lane)] = slot;
       end
     end
-
-    assign hold_n[4*group +: 4] = value;
   end
 
   // ----------------------------------------------------------------------
   // Map update: request, read data, sum, write or key
   // ----------------------------------------------------------------------
 
-  // The block, its bank and its place in the pass are taken from the last
-  // beat of the block and stay for the whole update, which ends well
-  // before the next block's last beat. use_old names the bank that is
-  // read, none in subband 0. The requests start one cycle later, so that
-  // each block sum is held before it is picked.
+  // The block, its bank and its place in the pass are taken from the first
+  // beat of the last vector and stay for the whole update, which ends
+  // well before the next block's last vector. use_old names the bank that
+  // is read, none in subband 0. The requests start one cycle later, so
+  // that sum 0 is read in the cycle that picks it.
   logic       latch;
   logic [3:0] block;
   logic       bank;
   logic [1:0] use_old;
   logic       last_sub;
 
-  assign latch = in_valid & (beam_vec == 3'd7) & (beam_base[3:2] == 2'd3);
+  assign latch = in_valid & (beam_vec == 3'd7) & (beam_base[3:2] == 2'd0);
 
   always_ff @(posedge input_clk) begin
     if (latch) begin
@@ -216,7 +260,7 @@ module pmi_power (
   logic       q_valid;
   logic [3:0] q_index;
 
-  assign start = i_valid & (i_vec == 3'd7) & (i_group == 2'd3);
+  assign start = i_valid & (i_vec == 3'd7) & (i_group == 2'd0);
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -239,7 +283,7 @@ module pmi_power (
   // per-stage valid and beam within the block
   logic        d_valid;
   logic [3:0]  d_index;
-  logic [15:0] d_select;
+  logic [12:0] d_select;
   logic        s_valid;
   logic [3:0]  s_index;
 
@@ -255,7 +299,7 @@ module pmi_power (
 
   always_ff @(posedge gclk) begin
     d_index  <= q_index;
-    d_select <= 16'd1 << q_index;
+    d_select <= 13'd1 << source(int'(q_index));
     s_index  <= d_index;
   end
 
@@ -278,8 +322,8 @@ module pmi_power (
   // AND-OR and is half the size of an indexed mux.
   always_comb begin
     picked = '1;
-    for (int beam = 0; beam < 16; beam++) begin
-      picked = picked & ~(hold_n[beam] & {HELD{d_select[beam]}});
+    for (int slot = 0; slot < 13; slot++) begin
+      picked = picked & ~(source_n[slot] & {HELD{d_select[slot]}});
     end
   end
 

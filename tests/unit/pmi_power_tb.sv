@@ -10,7 +10,7 @@ module pmi_power_tb;
   // the last beam of a pass to the last key
   parameter int FFT_LAT = 6;
 
-  localparam int KEY_DELAY = 20;
+  localparam int KEY_DELAY = 17;
   localparam int NSB_MAX   = 18;
 
   // ----------------------------------------------------------------------
