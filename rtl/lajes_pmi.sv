@@ -116,9 +116,7 @@ module lajes_pmi #(
   logic [255:0] fft_coef0_wdata,      fft_coef1_wdata;
 
   logic         cov_coef0_ce,         cov_coef1_ce;
-  logic         cov_coef0_we,         cov_coef1_we;
   logic [5:0]   cov_coef0_addr,       cov_coef1_addr;
-  logic [255:0] cov_coef0_wdata,      cov_coef1_wdata;
 
   logic         cov_cov0_ce,          cov_cov1_ce;
   logic         cov_cov0_we,          cov_cov1_we;
@@ -322,14 +320,10 @@ module lajes_pmi #(
     .win_partner_slot (win_partner_slot),
     .part_slot        (part_slot),
     .coef0_ce         (cov_coef0_ce),
-    .coef0_we         (cov_coef0_we),
     .coef0_addr       (cov_coef0_addr),
-    .coef0_wdata      (cov_coef0_wdata),
     .coef0_rdata      (coef0_rdata),
     .coef1_ce         (cov_coef1_ce),
-    .coef1_we         (cov_coef1_we),
     .coef1_addr       (cov_coef1_addr),
-    .coef1_wdata      (cov_coef1_wdata),
     .coef1_rdata      (coef1_rdata),
     .cov0_ce          (cov_cov0_ce),
     .cov0_we          (cov_cov0_we),
@@ -468,18 +462,18 @@ module lajes_pmi #(
   pmi_sram_64x256 u_coef0 (
     .clk   (clk),
     .ce    (fft_coef0_ce    | cov_coef0_ce),
-    .we    (fft_coef0_we    | cov_coef0_we),
+    .we    (fft_coef0_we),
     .addr  (fft_coef0_addr  | cov_coef0_addr),
-    .wdata (fft_coef0_wdata | cov_coef0_wdata),
+    .wdata (fft_coef0_wdata),
     .rdata (coef0_rdata)
   );
 
   pmi_sram_64x256 u_coef1 (
     .clk   (clk),
     .ce    (fft_coef1_ce    | cov_coef1_ce),
-    .we    (fft_coef1_we    | cov_coef1_we),
+    .we    (fft_coef1_we),
     .addr  (fft_coef1_addr  | cov_coef1_addr),
-    .wdata (fft_coef1_wdata | cov_coef1_wdata),
+    .wdata (fft_coef1_wdata),
     .rdata (coef1_rdata)
   );
 

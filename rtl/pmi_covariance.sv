@@ -18,14 +18,10 @@ module pmi_covariance #(
   input  logic [4:0]      win_partner_slot,
   input  logic [K*15-1:0] part_slot,
   output logic            coef0_ce,
-  output logic            coef0_we,
   output logic [5:0]      coef0_addr,
-  output logic [255:0]    coef0_wdata,
   input  logic [255:0]    coef0_rdata,
   output logic            coef1_ce,
-  output logic            coef1_we,
   output logic [5:0]      coef1_addr,
-  output logic [255:0]    coef1_wdata,
   input  logic [255:0]    coef1_rdata,
   output logic            cov0_ce,
   output logic            cov0_we,
@@ -200,10 +196,6 @@ module pmi_covariance #(
   logic [5:0] read_address;
 
   assign read_address = {read_slot, read_word};
-  assign coef0_we     = 1'b0;
-  assign coef1_we     = 1'b0;
-  assign coef0_wdata  = 256'd0;
-  assign coef1_wdata  = 256'd0;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -240,13 +232,12 @@ module pmi_covariance #(
   end
 
   // ==================================================================
-  // Operand registers
+  // Operand words
   // ==================================================================
-  // Field (2*antenna + pol)*3 + kind of the word. Per antenna pair:
-  //   own_full  g(pol0), g(pol1) of both antennas
-  //   own_half  f0..f3 = (pol0 half0, pol0 half1, pol1 half0, pol1 half1)
-  //   partner   g'(pol0), g'(pol1) of both antennas
-  // The bank select is constant for a whole job.
+  // Field (2*antenna + pol)*3 + kind of the word. The full-aperture
+  // fields go to the own_full and partner groups of a pair, the half-
+  // aperture fields to its own_half group. The bank select is constant
+  // for a whole job.
 
   logic [255:0] coef_word;
   logic [79:0]  word_full;
@@ -257,48 +248,32 @@ module pmi_covariance #(
   assign word_half = {coef_word[220 +: 20], coef_word[200 +: 20], coef_word[160 +: 20], coef_word[140 +: 20],
                       coef_word[100 +: 20], coef_word[80 +: 20], coef_word[40 +: 20], coef_word[20 +: 20]};
 
-  logic [1:0][79:0]  own_full;
-  logic [1:0][159:0] own_half;
-  logic [1:0][79:0]  partner;
+  logic [1:0] gclk_own_full;
+  logic [1:0] gclk_own_half;
+  logic [1:0] gclk_partner;
 
   for (genvar h = 0; h < 2; h++) begin : g_operands
-
-    logic gclk_own_full;
-    logic gclk_own_half;
-    logic gclk_partner;
 
     pmi_clock_gate u_cg_own_full (
       .clk     (clk),
       .enable  (load_own_full[h] | ~rst_n_unit),
       .scan_en (scan_en),
-      .gclk    (gclk_own_full)
+      .gclk    (gclk_own_full[h])
     );
 
     pmi_clock_gate u_cg_own_half (
       .clk     (clk),
       .enable  (load_own_half[h] | ~rst_n_unit),
       .scan_en (scan_en),
-      .gclk    (gclk_own_half)
+      .gclk    (gclk_own_half[h])
     );
 
     pmi_clock_gate u_cg_partner (
       .clk     (clk),
       .enable  (load_partner[h] | ~rst_n_unit),
       .scan_en (scan_en),
-      .gclk    (gclk_partner)
+      .gclk    (gclk_partner[h])
     );
-
-    always_ff @(posedge gclk_own_full) begin
-      own_full[h] <= word_full;
-    end
-
-    always_ff @(posedge gclk_own_half) begin
-      own_half[h] <= word_half;
-    end
-
-    always_ff @(posedge gclk_partner) begin
-      partner[h] <= word_full;
-    end
 
   end
 
@@ -327,60 +302,80 @@ module pmi_covariance #(
   // ==================================================================
   // Antenna pairs
   // ==================================================================
-  // Each pair leaves its sum of products as two rows modulo 2^23, three
-  // cycles after it takes the entry.
-  // Pair 0 adds 32, which turns the final shift into round half up; a
-  // zero remainder then marks the ties that go back to even.
+  // Pair 0 leaves its sums as two rows one cycle early, and pair 1
+  // takes them into its own reduction, so the four antennas meet in
+  // carry-save form. The trees of pair 0 carry no constant. Pair 1
+  // adds the sign corrections of both pairs' Booth rows and 32, which
+  // turns the final shift into round half up. A zero remainder then
+  // marks the ties that go back to even.
 
-  logic [1:0][1:0][22:0] rows_re;
-  logic [1:0][1:0][22:0] rows_im;
-
-  for (genvar h = 0; h < 2; h++) begin : g_pair
-    pmi_covariance_pair #(
-      .BIAS (h == 0 ? 23'd32 : 23'd0)
-    ) u_pair (
-      .clk      (gclk),
-      .entry    (entry[h]),
-      .own_full (own_full[h]),
-      .own_half (own_half[h]),
-      .partner  (partner[h]),
-      .rows_re  (rows_re[h]),
-      .rows_im  (rows_im[h])
-    );
-  end
-
-  // ==================================================================
-  // Antenna sum
-  // ==================================================================
-  // Pair 0 is one cycle ahead, so its sum meets the rows of pair 1 in
-  // the next add, whose 3:2 step is written out to keep one
-  // carry-propagate adder in the stage.
-
-  function automatic logic [22:0] add_three(input logic [22:0] x, input logic [1:0][22:0] rows);
-    logic [22:0] sum;
-    logic [22:0] carry;
-    sum   = x ^ rows[0] ^ rows[1];
-    carry = {(x[21:0] & rows[0][21:0]) | (x[21:0] & rows[1][21:0]) | (rows[0][21:0] & rows[1][21:0]), 1'b0};
-    return sum + carry;
+  function automatic logic [22:0] sign_correction();
+    logic [22:0] value;
+    value = 23'd0;
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 5; k++) begin
+        value = value - (23'd1 << (2 * k + 10));
+      end
+    end
+    return value;
   endfunction
 
-  logic [22:0] pair_re;
-  logic [22:0] pair_im;
-  logic [22:0] total_re;
-  logic [22:0] total_im;
+  localparam logic [22:0] CORRECTION = 23'd32 + sign_correction() + sign_correction();
+
+  logic [1:0][1:0][22:0] sums_re;
+  logic [1:0][1:0][22:0] sums_im;
+
+  pmi_covariance_pair #(
+    .CHAINED  (1'b0),
+    .CONSTANT (23'd0)
+  ) u_pair0 (
+    .clk          (gclk),
+    .clk_own_full (gclk_own_full[0]),
+    .clk_own_half (gclk_own_half[0]),
+    .clk_partner  (gclk_partner[0]),
+    .word_full    (word_full),
+    .word_half    (word_half),
+    .entry        (entry[0]),
+    .chain_re     ('0),
+    .chain_im     ('0),
+    .sum_re       (sums_re[0]),
+    .sum_im       (sums_im[0])
+  );
+
+  pmi_covariance_pair #(
+    .CHAINED  (1'b1),
+    .CONSTANT (CORRECTION)
+  ) u_pair1 (
+    .clk          (gclk),
+    .clk_own_full (gclk_own_full[1]),
+    .clk_own_half (gclk_own_half[1]),
+    .clk_partner  (gclk_partner[1]),
+    .word_full    (word_full),
+    .word_half    (word_half),
+    .entry        (entry[1]),
+    .chain_re     (sums_re[0]),
+    .chain_im     (sums_im[0]),
+    .sum_re       (sums_re[1]),
+    .sum_im       (sums_im[1])
+  );
+
+  // ==================================================================
+  // Rounding
+  // ==================================================================
+
+  logic [1:0][22:0] total_re;
+  logic [1:0][22:0] total_im;
 
   always_ff @(posedge gclk) begin
-    pair_re  <= rows_re[0][0] + rows_re[0][1];
-    pair_im  <= rows_im[0][0] + rows_im[0][1];
-    total_re <= add_three(pair_re, rows_re[1]);
-    total_im <= add_three(pair_im, rows_im[1]);
+    total_re <= sums_re[1];
+    total_im <= sums_im[1];
   end
 
   logic [15:0] entry_re;
   logic [15:0] entry_im;
 
-  assign entry_re = round_saturate(total_re);
-  assign entry_im = round_saturate(total_im);
+  assign entry_re = round_saturate(total_re[0] + total_re[1]);
+  assign entry_im = round_saturate(total_im[0] + total_im[1]);
 
   // Only +32768 can leave the 16-bit range: with 10-bit coefficients
   // the most negative sum rounds to -32736, so no lower clamp is built.
@@ -404,9 +399,9 @@ module pmi_covariance #(
   // cycle after its last field. Word 5 holds four fields, so it is
   // written from the upper half of the register.
 
-  logic [3:0] narrow;
-  logic [3:0] word_end;
-  logic [3:0] tail;
+  logic [1:0] narrow;
+  logic [1:0] word_end;
+  logic [1:0] tail;
   logic       entry_narrow;
   logic       entry_word_end;
 
@@ -430,21 +425,21 @@ module pmi_covariance #(
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      word_end <= 4'b0000;
+      word_end <= 2'b00;
     end else begin
-      word_end <= {word_end[2:0], issue[1] & entry_word_end};
+      word_end <= {word_end[0], issue[1] & entry_word_end};
     end
   end
 
   always_ff @(posedge gclk) begin
-    narrow <= {narrow[2:0], entry_narrow};
-    tail   <= {tail[2:0], entry[1] == 5'd24};
+    narrow <= {narrow[0], entry_narrow};
+    tail   <= {tail[0], entry[1] == 5'd24};
   end
 
   logic [127:0] assembly;
 
   always_ff @(posedge gclk) begin
-    if (narrow[3]) begin
+    if (narrow[1]) begin
       assembly <= {entry_re, assembly[127:16]};
     end else begin
       assembly <= {entry_im, entry_re, assembly[127:32]};
@@ -471,8 +466,8 @@ module pmi_covariance #(
       cov0_ce <= 1'b0;
       cov1_ce <= 1'b0;
     end else begin
-      cov0_ce <= word_end[3] & ~bank;
-      cov1_ce <= word_end[3] & bank;
+      cov0_ce <= word_end[1] & ~bank;
+      cov1_ce <= word_end[1] & bank;
     end
   end
 
@@ -485,7 +480,7 @@ module pmi_covariance #(
   end
 
   always_ff @(posedge gclk) begin
-    write_tail <= tail[3];
+    write_tail <= tail[1];
   end
 
   logic [127:0] write_word;

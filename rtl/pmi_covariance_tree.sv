@@ -1,166 +1,263 @@
 // ======================================================================
-// pmi_covariance_tree.sv : four signed products as two rows
+// pmi_covariance_tree.sv : Dadda reduction of Booth rows
 // ======================================================================
 
 module pmi_covariance_tree #(
-  parameter logic [3:0]  NEGATIVE = 4'b0000,
-  parameter logic [22:0] BIAS     = 23'd0
+  parameter int          TERMS    = 4,
+  parameter bit          CHAINED  = 1'b0,
+  parameter logic [22:0] CONSTANT = 23'd0
 ) (
-  input  logic             clk,
-  input  logic [3:0][9:0]  a,
-  input  logic [3:0][9:0]  b,
-  output logic [1:0][22:0] rows
+  input  logic                        clk,
+  input  logic [TERMS-1:0][4:0][10:0] rows,
+  input  logic [TERMS-1:0][4:0]       carries,
+  input  logic [1:0][22:0]            chain,
+  output logic [1:0][22:0]            sum
 );
 
-  // rows[0] + rows[1] = BIAS + sum over t of (+/-) a[t] * b[t], modulo 2^23,
-  // one cycle after a and b. The products are written out, not left to
-  // the * operator, so that four of them share one tree and the
-  // carry-propagate add moves to the next stage. The Booth rows and the
-  // whole tree do not fit one cycle at the slow corner once placed, so
-  // the partial sums are registered after level SPLIT.
+  // sum[0] + sum[1] = CONSTANT + the Booth rows + the chain of the
+  // previous cycle, modulo 2^23. Row (t, k) is an 11-bit two's
+  // complement value of weight 4^k, and carries[t][k] adds 4^k. The
+  // sign bit of every row enters inverted, which adds 2^(2k+10) that
+  // CONSTANT, here or in a later tree, has to take off again. A chained
+  // tree takes the two rows of the other antenna pair's tree, which
+  // runs one cycle ahead.
 
-  localparam int WIDTH = 23;
+  localparam int W     = 23;
+  localparam int EXTRA = CHAINED ? 2 : 0;
 
   // ------------------------------------------------------------------
-  // Tree shape
+  // Column heights
   // ------------------------------------------------------------------
-  // b is recoded into five radix-4 digits, so each term gives five rows.
-  // The twenty product rows, four rows for the negation bits of the top
-  // digits and one constant row reduce three to two per level.
+  // Bits of a column, in order: row bits by term and digit, carries by
+  // term, chain rows, then the constant bit.
 
-  localparam int ROWS = 25;
+  function automatic int first_digit(input int c);
+    return (c > 10) ? (c - 9) / 2 : 0;
+  endfunction
 
-  function automatic int rows_after(input int level);
+  function automatic int last_digit(input int c);
+    return (c / 2 < 4) ? c / 2 : 4;
+  endfunction
+
+  function automatic int digits_at(input int c);
+    return (last_digit(c) >= first_digit(c)) ? last_digit(c) - first_digit(c) + 1 : 0;
+  endfunction
+
+  function automatic int carries_at(input int c);
+    return (c % 2 == 0 && c <= 8) ? TERMS : 0;
+  endfunction
+
+  function automatic int initial_height(input int c);
+    return TERMS * digits_at(c) + carries_at(c) + EXTRA + int'(CONSTANT[c]);
+  endfunction
+
+  function automatic int tallest();
+    int top;
+    top = 0;
+    for (int c = 0; c < W; c++) begin
+      if (initial_height(c) > top) begin
+        top = initial_height(c);
+      end
+    end
+    return top;
+  endfunction
+
+  localparam int HEIGHT = tallest();
+
+  // ------------------------------------------------------------------
+  // Reduction plan
+  // ------------------------------------------------------------------
+  // Each stage brings every column down to the largest Dadda number
+  // below the tallest column, counting the carries that arrive from
+  // the column below. Per stage and column the plan holds the height,
+  // the full adders and the half adders, eight bits each.
+
+  localparam int STAGES_MAX = 12;
+
+  function automatic logic [STAGES_MAX*W*24-1:0] plan();
+    int height [W];
+    int full [W];
+    int half [W];
+    int top;
+    int target;
+    int need;
+    int arriving;
+    plan = '0;
+    for (int c = 0; c < W; c++) begin
+      height[c] = initial_height(c);
+      full[c]   = 0;
+      half[c]   = 0;
+    end
+    for (int s = 0; s < STAGES_MAX; s++) begin
+      top = 0;
+      for (int c = 0; c < W; c++) begin
+        if (height[c] > top) begin
+          top = height[c];
+        end
+      end
+      target = 2;
+      while ((3 * target) / 2 < top) begin
+        target = (3 * target) / 2;
+      end
+      for (int c = 0; c < W; c++) begin
+        arriving = (c > 0) ? full[c-1] + half[c-1] : 0;
+        need     = height[c] + arriving - target;
+        full[c]  = 0;
+        half[c]  = 0;
+        if (top > 2 && need > 0) begin
+          full[c] = (need / 2 < height[c] / 3) ? need / 2 : height[c] / 3;
+          if (need > 2 * full[c] && height[c] - 3 * full[c] >= 2) begin
+            half[c] = 1;
+          end
+        end
+        plan[(s*W + c)*24 +: 24] = {8'(height[c]), 8'(full[c]), 8'(half[c])};
+      end
+      for (int c = W - 1; c >= 0; c--) begin
+        arriving  = (c > 0) ? full[c-1] + half[c-1] : 0;
+        height[c] = height[c] - 2 * full[c] - half[c] + arriving;
+      end
+    end
+    return plan;
+  endfunction
+
+  localparam logic [STAGES_MAX*W*24-1:0] PLAN = plan();
+
+  function automatic int height_of(input int s, input int c);
+    return (c < 0 || c >= W) ? 0 : int'(PLAN[(s*W + c)*24 + 16 +: 8]);
+  endfunction
+
+  function automatic int full_of(input int s, input int c);
+    return (c < 0 || c >= W) ? 0 : int'(PLAN[(s*W + c)*24 + 8 +: 8]);
+  endfunction
+
+  function automatic int half_of(input int s, input int c);
+    return (c < 0 || c >= W) ? 0 : int'(PLAN[(s*W + c)*24 +: 8]);
+  endfunction
+
+  function automatic int stage_count();
     int n;
-    n = ROWS;
-    for (int l = 0; l < level; l++) begin
-      n = 2 * (n / 3) + n % 3;
+    n = 0;
+    for (int s = 0; s < STAGES_MAX; s++) begin
+      for (int c = 0; c < W; c++) begin
+        if (full_of(s, c) + half_of(s, c) > 0) begin
+          n = s + 1;
+        end
+      end
     end
     return n;
   endfunction
 
-  function automatic int level_count();
-    int l;
-    l = 0;
-    while (rows_after(l) > 2) begin
-      l++;
-    end
-    return l;
-  endfunction
-
-  localparam int LEVELS = level_count();
-  localparam int SPLIT  = 3;
-  localparam int HELD   = rows_after(SPLIT);
-
-  // The top bit of each 11-bit row enters inverted, which replaces its
-  // sign extension by the constant -2^(2k+10).
-  function automatic logic [WIDTH-1:0] correction();
-    logic [WIDTH-1:0] value;
-    value = BIAS;
-    for (int t = 0; t < 4; t++) begin
-      for (int k = 0; k < 5; k++) begin
-        value = value - (WIDTH'(1) << (2 * k + 10));
-      end
-    end
-    return value;
-  endfunction
-
-  logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] tree;
+  localparam int STAGES = stage_count();
 
   // ------------------------------------------------------------------
-  // Radix-4 rows
+  // Initial bits
   // ------------------------------------------------------------------
-  // Digit k of b is -2*b[2k+1] + b[2k] + b[2k-1]. A row holds digit
-  // times a as 11 bits, inverted when the digit (or the term) is
-  // negative; the missing +1 enters at column 2k of the next row, or
-  // in a row of its own for the top digit.
 
-  for (genvar t = 0; t < 4; t++) begin : g_term
+  logic [1:0][22:0]         chain_q;
+  logic [W-1:0][HEIGHT-1:0] heap;
 
-    logic [10:0]     multiplicand;
-    logic [4:0][2:0] window;
-    logic [4:0]      negate;
+  if (CHAINED) begin : g_chain
+    always_ff @(posedge clk) begin
+      chain_q <= chain;
+    end
+  end else begin : g_open
+    assign chain_q = '0;
+  end
 
-    assign multiplicand = {a[t][9], a[t]};
+  for (genvar c = 0; c < W; c++) begin : g_column
+    localparam int DIGITS = digits_at(c);
+    localparam int FIRST  = first_digit(c);
+    localparam int BASE   = TERMS * DIGITS;
 
-    for (genvar k = 0; k < 5; k++) begin : g_digit
-      logic        one;
-      logic        two;
-      logic [10:0] row;
-
-      if (k == 0) begin : g_first
-        assign window[k] = {b[t][1:0], 1'b0};
-      end else begin : g_next
-        assign window[k] = b[t][2*k+1 : 2*k-1];
-      end
-
-      assign one       = window[k][0] ^ window[k][1];
-      assign two       = (window[k] == 3'b100) | (window[k] == 3'b011);
-      assign negate[k] = window[k][2] ^ NEGATIVE[t];
-      assign row       = (({11{one}} & multiplicand) | ({11{two}} & {multiplicand[9:0], 1'b0})) ^ {11{negate[k]}};
-
-      for (genvar col = 0; col < WIDTH; col++) begin : g_bit
-        localparam int I = col - 2 * k;
-        if (I >= 0 && I < 10) begin : g_low
-          assign tree[0][5*t + k][col] = row[I];
-        end else if (I == 10) begin : g_top
-          assign tree[0][5*t + k][col] = ~row[10];
-        end else if (k > 0 && I == -2) begin : g_carry
-          assign tree[0][5*t + k][col] = negate[k-1];
-        end else begin : g_zero
-          assign tree[0][5*t + k][col] = 1'b0;
+    for (genvar t = 0; t < TERMS; t++) begin : g_term
+      for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+        localparam int K = FIRST + d;
+        localparam int I = c - 2 * K;
+        if (I == 10) begin : g_sign
+          assign heap[c][t*DIGITS + d] = ~rows[t][K][I];
+        end else begin : g_bit
+          assign heap[c][t*DIGITS + d] = rows[t][K][I];
         end
       end
+      if (carries_at(c) > 0) begin : g_carry
+        assign heap[c][BASE + t] = carries[t][c/2];
+      end
     end
 
-    assign tree[0][20 + t] = WIDTH'(negate[4]) << 8;
-  end
+    for (genvar r = 0; r < EXTRA; r++) begin : g_chained
+      assign heap[c][BASE + carries_at(c) + r] = chain_q[r][c];
+    end
 
-  assign tree[0][24] = correction();
+    if (CONSTANT[c]) begin : g_one
+      assign heap[c][initial_height(c) - 1] = 1'b1;
+    end
+
+    for (genvar j = initial_height(c); j < HEIGHT; j++) begin : g_empty
+      assign heap[c][j] = 1'b0;
+    end
+  end
 
   // ------------------------------------------------------------------
-  // 3:2 levels, registered after level SPLIT
+  // Stages
   // ------------------------------------------------------------------
+  // A column's next bits are its full adder sums, its half adder sums,
+  // the bits passed through and then the carries from the column below.
 
-  logic [HELD-1:0][WIDTH-1:0] partial;
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [W-1:0][HEIGHT-1:0] source;
+    logic [W-1:0][HEIGHT-1:0] result;
 
-  always_ff @(posedge clk) begin
-    partial <= tree[SPLIT][HELD-1:0];
+    if (s == 0) begin : g_first
+      assign source = heap;
+    end else begin : g_next
+      assign source = g_stage[s-1].result;
+    end
+
+    for (genvar c = 0; c < W; c++) begin : g_column
+      localparam int FULL       = full_of(s, c);
+      localparam int HALF       = half_of(s, c);
+      localparam int PASS       = height_of(s, c) - 3 * FULL - 2 * HALF;
+      localparam int ARRIVING   = full_of(s, c - 1) + half_of(s, c - 1);
+      localparam int ABOVE_KEPT = full_of(s, c + 1) + half_of(s, c + 1) + height_of(s, c + 1)
+                                  - 3 * full_of(s, c + 1) - 2 * half_of(s, c + 1);
+
+      for (genvar f = 0; f < FULL; f++) begin : g_full
+        logic x;
+        logic y;
+        logic z;
+        assign x                 = source[c][3*f];
+        assign y                 = source[c][3*f + 1];
+        assign z                 = source[c][3*f + 2];
+        assign result[c][f]      = x ^ y ^ z;
+        if (c + 1 < W) begin : g_up
+          assign result[c+1][ABOVE_KEPT + f] = (x & y) | (x & z) | (y & z);
+        end
+      end
+
+      for (genvar f = 0; f < HALF; f++) begin : g_half
+        logic x;
+        logic y;
+        assign x                   = source[c][3*FULL + 2*f];
+        assign y                   = source[c][3*FULL + 2*f + 1];
+        assign result[c][FULL + f] = x ^ y;
+        if (c + 1 < W) begin : g_up
+          assign result[c+1][ABOVE_KEPT + FULL + f] = x & y;
+        end
+      end
+
+      for (genvar p = 0; p < PASS; p++) begin : g_pass
+        assign result[c][FULL + HALF + p] = source[c][3*FULL + 2*HALF + p];
+      end
+
+      for (genvar j = FULL + HALF + PASS + ARRIVING; j < HEIGHT; j++) begin : g_empty
+        assign result[c][j] = 1'b0;
+      end
+    end
   end
 
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int N      = rows_after(l);
-    localparam int GROUPS = N / 3;
-    localparam int NEXT   = rows_after(l + 1);
-
-    logic [N-1:0][WIDTH-1:0] source;
-
-    if (l == SPLIT) begin : g_held
-      assign source = partial;
-    end else begin : g_direct
-      assign source = tree[l][N-1:0];
-    end
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      assign x                  = source[3*g];
-      assign y                  = source[3*g + 1];
-      assign z                  = source[3*g + 2];
-      assign tree[l+1][2*g]     = x ^ y ^ z;
-      assign tree[l+1][2*g + 1] = {(x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]), 1'b0};
-    end
-
-    for (genvar r = 0; r < N % 3; r++) begin : g_pass
-      assign tree[l+1][2*GROUPS + r] = source[3*GROUPS + r];
-    end
-
-    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
-      assign tree[l+1][r] = '0;
-    end
+  for (genvar c = 0; c < W; c++) begin : g_sum
+    assign sum[0][c] = g_stage[STAGES-1].result[c][0];
+    assign sum[1][c] = g_stage[STAGES-1].result[c][1];
   end
-
-  assign rows = {tree[LEVELS][1], tree[LEVELS][0]};
 
 endmodule

@@ -46,9 +46,7 @@ module pmi_covariance_tb;
   logic [4:0]      win_partner_slot;
   logic [K*15-1:0] part_slot;
   logic            coef_ce    [2];
-  logic            coef_we    [2];
   logic [5:0]      coef_addr  [2];
-  logic [255:0]    coef_wdata [2];
   logic [255:0]    coef_rdata [2];
   logic            cov_ce     [2];
   logic            cov_we     [2];
@@ -70,14 +68,10 @@ module pmi_covariance_tb;
     .win_partner_slot (win_partner_slot),
     .part_slot    (part_slot),
     .coef0_ce     (coef_ce[0]),
-    .coef0_we     (coef_we[0]),
     .coef0_addr   (coef_addr[0]),
-    .coef0_wdata  (coef_wdata[0]),
     .coef0_rdata  (coef_rdata[0]),
     .coef1_ce     (coef_ce[1]),
-    .coef1_we     (coef_we[1]),
     .coef1_addr   (coef_addr[1]),
-    .coef1_wdata  (coef_wdata[1]),
     .coef1_rdata  (coef_rdata[1]),
     .cov0_ce      (cov_ce[0]),
     .cov0_we      (cov_we[0]),
@@ -111,7 +105,7 @@ module pmi_covariance_tb;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always @(posedge clk) begin
-      if (coef_ce[b] && !coef_we[b]) begin
+      if (coef_ce[b]) begin
         coef_rdata[b] <= coef_mem[b][coef_addr[b]];
       end else begin
         coef_rdata[b] <= noise256();
@@ -138,10 +132,6 @@ module pmi_covariance_tb;
 
   always @(negedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (coef_we[b] !== 1'b0 || coef_wdata[b] !== 256'd0) begin
-        $display("BENCH ERROR: coef%0d written at %0t", b, $time);
-        errors++;
-      end
       if (coef_ce[b] !== 1'b1 && coef_addr[b] !== 6'd0) begin
         $display("BENCH ERROR: coef%0d idle address not zero at %0t", b, $time);
         errors++;
