@@ -83,7 +83,6 @@ module pmi_fft #(
 
   logic        work;
   logic        start;
-  logic        next_pass1;
   logic        run_pass1;
   logic        run_reeval;
   logic [4:0]  run_sub;
@@ -92,7 +91,6 @@ module pmi_fft #(
 
   assign work       = period_start & (period_index < cfg_n_sb);
   assign start      = p1_start | work;
-  assign next_pass1 = start ? p1_start : run_pass1;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -124,45 +122,63 @@ module pmi_fft #(
   logic [1:0] cw_offset;
   logic [2:0] cw_vector;
   logic [8:0] cw_job;
+  logic       cw_next_active;
+  logic [1:0] cw_next_offset;
+  logic [2:0] cw_next_vector;
+  logic [8:0] cw_next_job;
   logic       yw_active;
   logic [1:0] yw_offset;
   logic [2:0] yw_vector;
   logic [8:0] yw_job;
+  logic [1:0] yw_next_offset;
+  logic [8:0] yw_next_job;
 
   pmi_fft_walk u_read_walk (
-    .clk      (gclk),
-    .rst_n    (rst_n_unit),
-    .start    (start),
-    .slot4    (run_pass1),
-    .job_last (run_last),
-    .active   (rw_active),
-    .offset   (rw_offset),
-    .vector   (rw_vector),
-    .job      (rw_job)
+    .clk         (gclk),
+    .rst_n       (rst_n_unit),
+    .start       (start),
+    .slot4       (run_pass1),
+    .job_last    (run_last),
+    .active      (rw_active),
+    .offset      (rw_offset),
+    .vector      (rw_vector),
+    .job         (rw_job),
+    .next_active (),
+    .next_offset (),
+    .next_vector (),
+    .next_job    ()
   );
 
   pmi_fft_walk u_product_walk (
-    .clk      (gclk),
-    .rst_n    (rst_n_unit),
-    .start    (start_d[4]),
-    .slot4    (run_pass1),
-    .job_last (run_last),
-    .active   (cw_active),
-    .offset   (cw_offset),
-    .vector   (cw_vector),
-    .job      (cw_job)
+    .clk         (gclk),
+    .rst_n       (rst_n_unit),
+    .start       (start_d[4]),
+    .slot4       (run_pass1),
+    .job_last    (run_last),
+    .active      (cw_active),
+    .offset      (cw_offset),
+    .vector      (cw_vector),
+    .job         (cw_job),
+    .next_active (cw_next_active),
+    .next_offset (cw_next_offset),
+    .next_vector (cw_next_vector),
+    .next_job    (cw_next_job)
   );
 
   pmi_fft_walk u_beam_walk (
-    .clk      (gclk),
-    .rst_n    (rst_n_unit),
-    .start    (start_d[11]),
-    .slot4    (run_pass1),
-    .job_last (run_last),
-    .active   (yw_active),
-    .offset   (yw_offset),
-    .vector   (yw_vector),
-    .job      (yw_job)
+    .clk         (gclk),
+    .rst_n       (rst_n_unit),
+    .start       (start_d[11]),
+    .slot4       (run_pass1),
+    .job_last    (run_last),
+    .active      (yw_active),
+    .offset      (yw_offset),
+    .vector      (yw_vector),
+    .job         (yw_job),
+    .next_active (),
+    .next_offset (yw_next_offset),
+    .next_vector (),
+    .next_job    (yw_next_job)
   );
 
   // ----------------------------------------------------------------------
@@ -210,20 +226,6 @@ module pmi_fft #(
     hold_bank    <= capture_bank;
   end
 
-  // Candidate beam of the slot being read, delayed to the product stage
-  // (five cycles after the read walker) and the beam stage (twelve).
-  logic [4:0] read_slot;
-  logic [7:0] job_beam [12];
-
-  assign read_slot = run_reeval ? (rw_job[0] ? win_partner_slot : win_slot) : rw_job[4:0];
-
-  always_ff @(posedge gclk) begin
-    job_beam[0] <= cand_beam[8*read_slot +: 8];
-    for (int i = 1; i < 12; i++) begin
-      job_beam[i] <= job_beam[i-1];
-    end
-  end
-
   assign chbuf0_ce    = read_ce[0];
   assign chbuf0_we    = 1'b0;
   assign chbuf0_addr  = read_ce[0] ? read_addr_q : 8'd0;
@@ -237,7 +239,50 @@ module pmi_fft #(
   // Operands of the slot in compute
   // ----------------------------------------------------------------------
 
+  // Every select of the pre-adder stage is loaded from the product
+  // walker's next state, so that it leaves a register in its own cycle.
+  // Beam index l of the slot: pass 1 takes 2k in phases 0, 1 and 2k + 1
+  // in phases 2, 3; stage A takes l1 of the candidate, with lh = l1 & ~1.
+  // Stage-A phase 2 serves half 1 of both n2.
+  logic [4:0]       next_slot;
+  logic [7:0]       next_beam;
+  logic [4:0]       next_l;
+  logic             next_second_half;
+  logic [3:0][1:0]  next_rot;
+  logic [2:0]       next_step_a;
+  logic [2:0]       next_step_b;
+  logic [4:0]       l;
   logic             second_half;
+
+  assign next_slot        = run_reeval ? (cw_next_job[0] ? win_partner_slot : win_slot) : cw_next_job[4:0];
+  assign next_beam        = cand_beam[8*next_slot +: 8];
+  assign next_l           = run_pass1 ? {cw_next_job[3:0], cw_next_offset[1]} : next_beam[7:3];
+  assign next_second_half = cw_next_active & ~run_pass1 & (cw_next_offset == 2'd2);
+
+  // pairs (1, 7), (2, 6), (3, 5) take partner rotation j^l; the half
+  // pairs take j^(lh / 2)
+  assign next_rot[0] = next_l[1:0];
+  assign next_rot[1] = next_second_half ? next_l[2:1] : next_l[1:0];
+  assign next_rot[2] = next_l[1:0];
+  assign next_rot[3] = next_l[2:1];
+
+  // n1 = 4 of the full aperture takes T32[4 l], n1 = 2 and 6 of the
+  // halves T32[2 lh]
+  assign next_step_a = next_second_half ? next_l[3:1] : next_l[2:0];
+  assign next_step_b = next_l[3:1];
+
+  always_ff @(posedge gclk) begin
+    l <= next_l;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      second_half <= 1'b0;
+    end else begin
+      second_half <= next_second_half;
+    end
+  end
+
   logic [3:0][23:0] pair_x;
   logic [3:0][23:0] pair_v;
   logic [23:0]      scale_port_a;
@@ -245,85 +290,47 @@ module pmi_fft #(
   logic [23:0]      unit_port_a;
   logic [23:0]      unit_port_b;
 
-  // stage A phase 2 serves half 1 of both n2; it follows phase 1
-  always_ff @(posedge gclk) begin
-    if (!rst_n_unit) begin
-      second_half <= 1'b0;
-    end else begin
-      second_half <= cw_active & ~run_pass1 & (cw_offset == 2'd1);
-    end
-  end
-
   pmi_fft_input u_input (
-    .clk         (clk),
-    .rst_n       (rst_n_unit),
-    .unit_enable (unit_enable),
-    .scan_en     (scan_en),
-    .rdata0      (chbuf0_rdata),
-    .rdata1      (chbuf1_rdata),
-    .capture     (capture),
-    .hold_valid  (hold_valid),
-    .hold_word   (hold_word),
-    .hold_bank   (hold_bank),
-    .view_bank   (cw_vector[0]),
-    .n2          (cw_offset[0]),
-    .second_half (second_half),
-    .pair_x      (pair_x),
-    .pair_v      (pair_v),
-    .scale_a     (scale_port_a),
-    .scale_b     (scale_port_b),
-    .unit_a      (unit_port_a),
-    .unit_b      (unit_port_b)
+    .clk              (clk),
+    .gclk             (gclk),
+    .rst_n            (rst_n_unit),
+    .unit_enable      (unit_enable),
+    .scan_en          (scan_en),
+    .rdata0           (chbuf0_rdata),
+    .rdata1           (chbuf1_rdata),
+    .capture          (capture),
+    .hold_valid       (hold_valid),
+    .hold_word        (hold_word),
+    .hold_bank        (hold_bank),
+    .next_view_bank   (cw_next_vector[0]),
+    .next_n2          (cw_next_offset[0]),
+    .next_second_half (next_second_half),
+    .pair_x           (pair_x),
+    .pair_v           (pair_v),
+    .scale_a          (scale_port_a),
+    .scale_b          (scale_port_b),
+    .unit_a           (unit_port_a),
+    .unit_b           (unit_port_b)
   );
 
-  // beam index l of the slot: pass 1 takes 2k in phases 0, 1 and 2k + 1
-  // in phases 2, 3; stage A takes l1 of the candidate, with lh = l1 & ~1
-  logic            next_step;
-  logic [3:0]      next_block;
-  logic            next_odd;
-  logic [4:0]      l;
+  // pair twiddles: T32[l n1] for n1 = 1, 2, 3 of the full aperture, and
+  // T32[lh] for the half pairs
   logic [4:0]      l_half;
   logic [3:0][4:0] index;
-  logic [3:0][1:0] rot;
   logic [3:0]      zero;
-  logic [2:0]      step_a;
-  logic [2:0]      step_b;
-
-  // l is run_pass1 ? {cw_job[3:0], cw_offset[1]} : job_beam[4][7:3],
-  // registered from next-cycle values, because it steers every twiddle
-  // and partner rotation of the pre-adders. In pass 1 the walker's offset
-  // counts 0 to 3 and its job steps after offset 3 of vector 7.
-  assign next_step  = cw_active & (cw_offset == 2'd3) & (cw_vector == 3'd7);
-  assign next_block = start_d[4] ? 4'd0 : cw_job[3:0] + {3'd0, next_step};
-  assign next_odd   = ~start_d[4] & (cw_offset[1] ^ (cw_active & cw_offset[0]));
-
-  always_ff @(posedge gclk) begin
-    l <= next_pass1 ? {next_block, next_odd} : job_beam[3][7:3];
-  end
 
   assign l_half = {l[4:1], 1'b0};
 
-  // pairs (1, 7), (2, 6), (3, 5) take T32[l n1] with partner rotation
-  // j^l; the half pairs take T32[lh] with rotation j^(lh / 2)
   always_comb begin
     index[0] = l;
     index[1] = second_half ? l_half : {l[3:0], 1'b0};
     index[2] = l + {l[3:0], 1'b0};
     index[3] = l_half;
-    rot[0]   = l[1:0];
-    rot[1]   = second_half ? l[2:1] : l[1:0];
-    rot[2]   = l[1:0];
-    rot[3]   = l[2:1];
     zero[0]  = second_half;
     zero[1]  = 1'b0;
     zero[2]  = second_half;
     zero[3]  = 1'b0;
   end
-
-  // n1 = 4 of the full aperture takes T32[4 l], n1 = 2 and 6 of the
-  // halves T32[2 lh]
-  assign step_a = second_half ? l[3:1] : l[2:0];
-  assign step_b = l[3:1];
 
   // ----------------------------------------------------------------------
   // Pre-adders
@@ -371,9 +378,10 @@ module pmi_fft #(
 
     pmi_fft_pair u_pair (
       .clk      (pair_clk),
+      .gclk     (gclk),
       .x        (pair_x[u]),
       .v        (pair_v[u]),
-      .rot      (rot[u]),
+      .next_rot (next_rot[u]),
       .index    (index[u]),
       .zero     (zero[u]),
       .p        (p),
@@ -406,25 +414,27 @@ module pmi_fft #(
   logic [23:0] unit_b;
 
   pmi_fft_scale u_scale_a (
-    .clk    (pre_a_clk),
-    .h      (scale_port_a),
-    .step   (step_a),
-    .op_re  (scale_a_re),
-    .op_im  (scale_a_im),
-    .odd    (scale_a_odd),
-    .neg_re (scale_a_neg_re),
-    .neg_im (scale_a_neg_im)
+    .clk       (pre_a_clk),
+    .gclk      (gclk),
+    .h         (scale_port_a),
+    .next_step (next_step_a),
+    .op_re     (scale_a_re),
+    .op_im     (scale_a_im),
+    .odd       (scale_a_odd),
+    .neg_re    (scale_a_neg_re),
+    .neg_im    (scale_a_neg_im)
   );
 
   pmi_fft_scale u_scale_b (
-    .clk    (pre_b_clk),
-    .h      (scale_port_b),
-    .step   (step_b),
-    .op_re  (scale_b_re),
-    .op_im  (scale_b_im),
-    .odd    (scale_b_odd),
-    .neg_re (scale_b_neg_re),
-    .neg_im (scale_b_neg_im)
+    .clk       (pre_b_clk),
+    .gclk      (gclk),
+    .h         (scale_port_b),
+    .next_step (next_step_b),
+    .op_re     (scale_b_re),
+    .op_im     (scale_b_im),
+    .odd       (scale_b_odd),
+    .neg_re    (scale_b_neg_re),
+    .neg_im    (scale_b_neg_im)
   );
 
   // n1 = 0, and n1 = 4 of half 1, take T32[0] = 256
@@ -639,41 +649,45 @@ module pmi_fft #(
     hold_b1 <= zq_b;
   end
 
-  always_comb begin
-    if (zq_after) begin
-      pair_z0 = hold_b;
-      pair_z1 = hold_b1;
-    end else if (!run_pass1 && zq_phase == 2'd2) begin
-      pair_z0 = zq_b;
-      pair_z1 = zq_a;
-    end else begin
-      pair_z0 = hold_a;
-      pair_z1 = zq_a;
-    end
+  // The pair selects are registered one cycle ahead, one copy for each
+  // side, because they steer 64 bits straight into the beam adders.
+  logic [1:0] pick_after;
+  logic       pick_b;
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    pick_after[0] <= zq_valid & ~run_pass1 & (zq_phase == 2'd2);
+    pick_after[1] <= zq_valid & ~run_pass1 & (zq_phase == 2'd2);
+    pick_b        <= z_valid & ~run_pass1 & (z_phase == 2'd2);
   end
+
+  assign pair_z0 = pick_after[0] ? hold_b : (pick_b ? zq_b : hold_a);
+  assign pair_z1 = pick_after[1] ? hold_b1 : zq_a;
 
   // ----------------------------------------------------------------------
   // Beams
   // ----------------------------------------------------------------------
 
   logic [4:0] yw_slot;
-  logic       next_offset;
+  logic [4:0] yw_next_slot;
+  logic [7:0] yw_next_beam;
   logic       flip;
+  logic [1:0] beam_lane;
   logic       pair_taken;
   logic       y1_clk;
   logic       y2_clk;
   logic       y3_clk;
 
-  assign yw_slot = run_reeval ? (yw_job[0] ? win_partner_slot : win_slot) : yw_job[4:0];
+  assign yw_slot      = run_reeval ? (yw_job[0] ? win_partner_slot : win_slot) : yw_job[4:0];
+  assign yw_next_slot = run_reeval ? (yw_next_job[0] ? win_partner_slot : win_slot) : yw_next_job[4:0];
+  assign yw_next_beam = cand_beam[8*yw_next_slot +: 8];
 
-  // flip is run_pass1 ? yw_offset[0] : job_beam[11][2], registered from
-  // next-cycle values, because it sets the sign of every lane adder and a
-  // mux in front of that fanout misses the beam stage. In pass 1 the
-  // walker's offset counts 0 to 3, so its low bit toggles while active.
-  assign next_offset = ~start_d[11] & (yw_offset[0] ^ yw_active);
-
+  // flip is run_pass1 ? yw_offset[0] : the candidate's m / 4, loaded from
+  // the beam walker's next state, because it sets the sign of every lane
+  // adder and a mux in front of that fanout misses the beam stage
   always_ff @(posedge gclk) begin
-    flip <= next_pass1 ? next_offset : job_beam[10][2];
+    flip      <= run_pass1 ? yw_next_offset[0] : yw_next_beam[2];
+    beam_lane <= yw_next_beam[1:0];
   end
 
   always_ff @(posedge gclk) begin
@@ -816,7 +830,7 @@ module pmi_fft #(
     coef_order  <= yw_offset;
     coef_vector <= yw_vector;
     coef_slot   <= yw_slot;
-    coef_lane   <= job_beam[11][1:0];
+    coef_lane   <= beam_lane;
   end
 
   pmi_fft_coef u_coef (
@@ -861,12 +875,20 @@ module pmi_fft #(
 
   // the registered l and flip match their definitions in every product
   // and beam cycle
+  logic [4:0] cw_slot;
+  logic [7:0] cw_beam;
+  logic [7:0] yw_beam;
+
+  assign cw_slot = run_reeval ? (cw_job[0] ? win_partner_slot : win_slot) : cw_job[4:0];
+  assign cw_beam = cand_beam[8*cw_slot +: 8];
+  assign yw_beam = cand_beam[8*yw_slot +: 8];
+
   always_ff @(posedge clk) begin
     if (rst_n_unit && cw_active) begin
-      assert (l == (run_pass1 ? {cw_job[3:0], cw_offset[1]} : job_beam[4][7:3]));
+      assert (l == (run_pass1 ? {cw_job[3:0], cw_offset[1]} : cw_beam[7:3]));
     end
     if (rst_n_unit && yw_active) begin
-      assert (flip == (run_pass1 ? yw_offset[0] : job_beam[11][2]));
+      assert (flip == (run_pass1 ? yw_offset[0] : yw_beam[2]));
     end
   end
 

@@ -101,33 +101,35 @@ module pmi_fft_coef (
   end
 
   // ----------------------------------------------------------------------
-  // Write port
+  // Write ports
   // ----------------------------------------------------------------------
 
-  logic       write;
-  logic       write_bank;
-  logic [5:0] write_addr;
+  // Each bank gets its own enable and address register, so that no select
+  // crosses to the far bank in the cycle of the write. The data is not
+  // gated, because the FFT is the only writer of both banks.
+  logic       last_field;
+  logic [5:0] address;
+
+  assign last_field = valid & (order == 2'd2) & (vector[1:0] == 2'd3);
+  assign address    = {slot, vector[2]};
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      write <= 1'b0;
+      coef0_ce   <= 1'b0;
+      coef1_ce   <= 1'b0;
+      coef0_addr <= 6'd0;
+      coef1_addr <= 6'd0;
     end else begin
-      write <= valid & (order == 2'd2) & (vector[1:0] == 2'd3);
+      coef0_ce   <= last_field & ~bank;
+      coef1_ce   <= last_field & bank;
+      coef0_addr <= (last_field & ~bank) ? address : 6'd0;
+      coef1_addr <= (last_field & bank) ? address : 6'd0;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    write_bank <= bank;
-    write_addr <= {slot, vector[2]};
-  end
-
-  assign coef0_ce    = write & ~write_bank;
   assign coef0_we    = coef0_ce;
-  assign coef0_addr  = coef0_ce ? write_addr : 6'd0;
-  assign coef0_wdata = coef0_ce ? word : 256'd0;
-  assign coef1_ce    = write & write_bank;
+  assign coef0_wdata = word;
   assign coef1_we    = coef1_ce;
-  assign coef1_addr  = coef1_ce ? write_addr : 6'd0;
-  assign coef1_wdata = coef1_ce ? word : 256'd0;
+  assign coef1_wdata = word;
 
 endmodule

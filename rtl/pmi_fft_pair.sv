@@ -4,9 +4,10 @@
 
 module pmi_fft_pair (
   input  logic        clk,
+  input  logic        gclk,
   input  logic [23:0] x,
   input  logic [23:0] v,
-  input  logic [1:0]  rot,
+  input  logic [1:0]  next_rot,
   input  logic [4:0]  index,
   input  logic        zero,
   output logic [12:0] p,
@@ -51,10 +52,19 @@ module pmi_fft_pair (
   // Partner rotation and pre-adders
   // ----------------------------------------------------------------------
 
+  logic [1:0]  rot;
   logic [11:0] u;
   logic [11:0] w;
   logic        neg_re;
   logic        neg_im;
+
+  // the rotation is registered here from next-cycle values and kept
+  // apart from equal copies in other pairs, because it steers the whole
+  // operand
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    rot <= next_rot;
+  end
 
   // y.re = +-u and y.im = +-w
   assign u      = rot[0] ? v[23:12] : v[11:0];

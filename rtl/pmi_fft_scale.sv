@@ -4,8 +4,9 @@
 
 module pmi_fft_scale (
   input  logic        clk,
+  input  logic        gclk,
   input  logic [23:0] h,
-  input  logic [2:0]  step,
+  input  logic [2:0]  next_step,
   output logic [12:0] op_re,
   output logic [12:0] op_im,
   output logic        odd,
@@ -29,12 +30,18 @@ module pmi_fft_scale (
     return total[13:1];
   endfunction
 
+  logic [2:0]  step;
   logic [11:0] a;
   logic [11:0] b;
   logic [1:0]  quarter;
   logic [11:0] first_re;
   logic [11:0] first_im;
   logic [11:0] second;
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    step <= next_step;
+  end
 
   assign a        = h[11:0];
   assign b        = h[23:12];

@@ -354,8 +354,10 @@ module pmi_fft_tb;
       if (coef_ce[bank] != coef_we[bank]) begin
         fail($sformatf("coefficient bank %0d read", bank));
       end
-      if (!coef_ce[bank] && (coef_addr[bank] != '0 || coef_wdata[bank] != '0)) begin
-        fail($sformatf("coefficient bank %0d bundle not zero while idle", bank));
+      // the address is ORed with the covariance unit's reads; the data is
+      // not, since the FFT is the only writer
+      if (!coef_ce[bank] && coef_addr[bank] != '0) begin
+        fail($sformatf("coefficient bank %0d address not zero while idle", bank));
       end
     end
     if (in_reset && (beam_valid || chbuf_ce[0] || chbuf_ce[1] || coef_ce[0] || coef_ce[1])) begin
