@@ -106,14 +106,12 @@ module lajes_pmi #(
   logic [127:0] ingress_chbuf0_wdata, ingress_chbuf1_wdata;
 
   logic         fft_chbuf0_ce,        fft_chbuf1_ce;
-  logic         fft_chbuf0_we,        fft_chbuf1_we;
   logic [7:0]   fft_chbuf0_addr,      fft_chbuf1_addr;
-  logic [127:0] fft_chbuf0_wdata,     fft_chbuf1_wdata;
 
   logic         fft_coef0_ce,         fft_coef1_ce;
   logic         fft_coef0_we,         fft_coef1_we;
   logic [5:0]   fft_coef0_addr,       fft_coef1_addr;
-  logic [255:0] fft_coef0_wdata,      fft_coef1_wdata;
+  logic [239:0] fft_coef_wdata;
 
   logic         cov_coef0_ce,         cov_coef1_ce;
   logic         cov_coef0_we,         cov_coef1_we;
@@ -227,23 +225,18 @@ module lajes_pmi #(
     .win_slot         (win_slot),
     .win_partner_slot (win_partner_slot),
     .chbuf0_ce        (fft_chbuf0_ce),
-    .chbuf0_we        (fft_chbuf0_we),
     .chbuf0_addr      (fft_chbuf0_addr),
-    .chbuf0_wdata     (fft_chbuf0_wdata),
     .chbuf0_rdata     (chbuf0_rdata),
     .chbuf1_ce        (fft_chbuf1_ce),
-    .chbuf1_we        (fft_chbuf1_we),
     .chbuf1_addr      (fft_chbuf1_addr),
-    .chbuf1_wdata     (fft_chbuf1_wdata),
     .chbuf1_rdata     (chbuf1_rdata),
     .coef0_ce         (fft_coef0_ce),
     .coef0_we         (fft_coef0_we),
     .coef0_addr       (fft_coef0_addr),
-    .coef0_wdata      (fft_coef0_wdata),
     .coef1_ce         (fft_coef1_ce),
     .coef1_we         (fft_coef1_we),
     .coef1_addr       (fft_coef1_addr),
-    .coef1_wdata      (fft_coef1_wdata),
+    .coef_wdata       (fft_coef_wdata),
     .s_c              (s_c),
     .beam_valid       (beam_valid),
     .beam_base        (beam_base),
@@ -419,22 +412,24 @@ module lajes_pmi #(
   // ====================================================================
 
   // Each owner drives zeros while it does not access a bank, so the
-  // bundles are ORed.
+  // bundles are ORed. The FFT only reads the channel banks, and it is the
+  // only writer of the coefficient banks, whose write data it drives
+  // ungated.
   pmi_sram_256x128 u_chbuf0 (
     .clk   (clk),
     .ce    (ingress_chbuf0_ce    | fft_chbuf0_ce),
-    .we    (ingress_chbuf0_we    | fft_chbuf0_we),
+    .we    (ingress_chbuf0_we),
     .addr  (ingress_chbuf0_addr  | fft_chbuf0_addr),
-    .wdata (ingress_chbuf0_wdata | fft_chbuf0_wdata),
+    .wdata (ingress_chbuf0_wdata),
     .rdata (chbuf0_rdata)
   );
 
   pmi_sram_256x128 u_chbuf1 (
     .clk   (clk),
     .ce    (ingress_chbuf1_ce    | fft_chbuf1_ce),
-    .we    (ingress_chbuf1_we    | fft_chbuf1_we),
+    .we    (ingress_chbuf1_we),
     .addr  (ingress_chbuf1_addr  | fft_chbuf1_addr),
-    .wdata (ingress_chbuf1_wdata | fft_chbuf1_wdata),
+    .wdata (ingress_chbuf1_wdata),
     .rdata (chbuf1_rdata)
   );
 
@@ -470,7 +465,7 @@ module lajes_pmi #(
     .ce    (fft_coef0_ce    | cov_coef0_ce),
     .we    (fft_coef0_we    | cov_coef0_we),
     .addr  (fft_coef0_addr  | cov_coef0_addr),
-    .wdata (fft_coef0_wdata | cov_coef0_wdata),
+    .wdata ({16'd0, fft_coef_wdata} | cov_coef0_wdata),
     .rdata (coef0_rdata)
   );
 
@@ -479,7 +474,7 @@ module lajes_pmi #(
     .ce    (fft_coef1_ce    | cov_coef1_ce),
     .we    (fft_coef1_we    | cov_coef1_we),
     .addr  (fft_coef1_addr  | cov_coef1_addr),
-    .wdata (fft_coef1_wdata | cov_coef1_wdata),
+    .wdata ({16'd0, fft_coef_wdata} | cov_coef1_wdata),
     .rdata (coef1_rdata)
   );
 

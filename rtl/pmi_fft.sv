@@ -20,23 +20,18 @@ module pmi_fft #(
   input  logic [4:0]     win_slot,
   input  logic [4:0]     win_partner_slot,
   output logic           chbuf0_ce,
-  output logic           chbuf0_we,
   output logic [7:0]     chbuf0_addr,
-  output logic [127:0]   chbuf0_wdata,
   input  logic [127:0]   chbuf0_rdata,
   output logic           chbuf1_ce,
-  output logic           chbuf1_we,
   output logic [7:0]     chbuf1_addr,
-  output logic [127:0]   chbuf1_wdata,
   input  logic [127:0]   chbuf1_rdata,
   output logic           coef0_ce,
   output logic           coef0_we,
   output logic [5:0]     coef0_addr,
-  output logic [255:0]   coef0_wdata,
   output logic           coef1_ce,
   output logic           coef1_we,
   output logic [5:0]     coef1_addr,
-  output logic [255:0]   coef1_wdata,
+  output logic [239:0]   coef_wdata,
   output logic [2:0]     s_c,
   output logic           beam_valid,
   output logic [7:0]     beam_base,
@@ -226,14 +221,10 @@ module pmi_fft #(
     hold_bank    <= capture_bank;
   end
 
-  assign chbuf0_ce    = read_ce[0];
-  assign chbuf0_we    = 1'b0;
-  assign chbuf0_addr  = read_ce[0] ? read_addr_q : 8'd0;
-  assign chbuf0_wdata = 128'd0;
-  assign chbuf1_ce    = read_ce[1];
-  assign chbuf1_we    = 1'b0;
-  assign chbuf1_addr  = read_ce[1] ? read_addr_q : 8'd0;
-  assign chbuf1_wdata = 128'd0;
+  assign chbuf0_ce   = read_ce[0];
+  assign chbuf0_addr = read_ce[0] ? read_addr_q : 8'd0;
+  assign chbuf1_ce   = read_ce[1];
+  assign chbuf1_addr = read_ce[1] ? read_addr_q : 8'd0;
 
   // ----------------------------------------------------------------------
   // Operands of the slot in compute
@@ -650,19 +641,29 @@ module pmi_fft #(
   end
 
   // The pair selects are registered one cycle ahead, one copy for each
-  // side, because they steer 64 bits straight into the beam adders.
-  logic [1:0] pick_after;
-  logic       pick_b;
+  // half of each side, because they steer 64 bits straight into the beam
+  // adders.
+  logic [3:0] pick_after;
+  logic [1:0] pick_b;
 
-  (* keep *)
-  always_ff @(posedge gclk) begin
-    pick_after[0] <= zq_valid & ~run_pass1 & (zq_phase == 2'd2);
-    pick_after[1] <= zq_valid & ~run_pass1 & (zq_phase == 2'd2);
-    pick_b        <= z_valid & ~run_pass1 & (z_phase == 2'd2);
+  for (genvar half = 0; half < 4; half++) begin : g_pick_after
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      pick_after[half] <= zq_valid & ~run_pass1 & (zq_phase == 2'd2);
+    end
   end
 
-  assign pair_z0 = pick_after[0] ? hold_b : (pick_b ? zq_b : hold_a);
-  assign pair_z1 = pick_after[1] ? hold_b1 : zq_a;
+  for (genvar half = 0; half < 2; half++) begin : g_pick_b
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      pick_b[half] <= z_valid & ~run_pass1 & (z_phase == 2'd2);
+    end
+  end
+
+  assign pair_z0[15:0]  = pick_after[0] ? hold_b[15:0] : (pick_b[0] ? zq_b[15:0] : hold_a[15:0]);
+  assign pair_z0[31:16] = pick_after[1] ? hold_b[31:16] : (pick_b[1] ? zq_b[31:16] : hold_a[31:16]);
+  assign pair_z1[15:0]  = pick_after[2] ? hold_b1[15:0] : zq_a[15:0];
+  assign pair_z1[31:16] = pick_after[3] ? hold_b1[31:16] : zq_a[31:16];
 
   // ----------------------------------------------------------------------
   // Beams
@@ -850,11 +851,10 @@ module pmi_fft #(
     .coef0_ce    (coef0_ce),
     .coef0_we    (coef0_we),
     .coef0_addr  (coef0_addr),
-    .coef0_wdata (coef0_wdata),
     .coef1_ce    (coef1_ce),
     .coef1_we    (coef1_we),
     .coef1_addr  (coef1_addr),
-    .coef1_wdata (coef1_wdata)
+    .coef_wdata  (coef_wdata)
   );
 
   // ----------------------------------------------------------------------

@@ -46,10 +46,16 @@ module pmi_fft_beam (
   // Second stage: 181 u and 181 w
   // ----------------------------------------------------------------------
 
+  // Only 181 x / 256, rounded down, and whether x / 256 is whole are
+  // kept: 256 z0 has no bits below 256, so the low byte of 181 x reaches
+  // the lane only through the negation carry and the tie, and it is zero
+  // exactly when the low byte of x is, since 181 is odd.
   logic [16:0] z0p_re;
   logic [16:0] z0p_im;
-  logic [24:0] u181;
-  logic [24:0] w181;
+  logic [16:0] u181;
+  logic [16:0] w181;
+  logic        u_whole;
+  logic        w_whole;
   logic [15:0] h_re;
   logic [15:0] h_im;
 
@@ -60,13 +66,21 @@ module pmi_fft_beam (
     return (xs << 7) + (xs << 5) + (xs << 4) + (xs << 2) + xs;
   endfunction
 
+  logic [24:0] u_times;
+  logic [24:0] w_times;
+
+  assign u_times = times181(u);
+  assign w_times = times181(w);
+
   always_ff @(posedge y2_clk) begin
-    z0p_re <= z0p_re_1;
-    z0p_im <= z0p_im_1;
-    u181   <= times181(u);
-    w181   <= times181(w);
-    h_re   <= h_re_1;
-    h_im   <= h_im_1;
+    z0p_re  <= z0p_re_1;
+    z0p_im  <= z0p_im_1;
+    u181    <= u_times[24:8];
+    w181    <= w_times[24:8];
+    u_whole <= (u[7:0] == 8'd0);
+    w_whole <= (w[7:0] == 8'd0);
+    h_re    <= h_re_1;
+    h_im    <= h_im_1;
   end
 
   // ----------------------------------------------------------------------
@@ -80,22 +94,31 @@ module pmi_fft_beam (
     return {t[17:3], t[2] & t[1]};
   endfunction
 
-  // 256 (z0 + 1) + (x or -x), likewise
-  function automatic logic [15:0] far(input logic [16:0] z0p, input logic [24:0] x, input logic neg);
-    logic [26:0] t;
-    t = {z0p[16], z0p, 9'h001} + {{x[24], x} ^ {26{neg}}, neg};
-    return {t[25:11], t[10] & (t[9:1] != 9'd0)};
+  // 256 (z0 + 1) + (x or -x) on the bits from 256 up, with x = 256 xh
+  // plus a low byte that is zero when whole; the negation carries into
+  // bit 8 only then
+  function automatic logic [15:0] far(input logic [16:0] z0p, input logic [16:0] xh, input logic whole,
+                                      input logic neg);
+    logic [18:0] t;
+    t = {z0p[16], z0p, 1'b1} + {{xh[16], xh} ^ {18{neg}}, neg & whole};
+    return {t[17:3], t[2] & (t[1] | ~whole)};
   endfunction
 
+  // The lanes are held inverted, because the kit's flip-flop has an
+  // inverted output alone, so they leave the unit without an inverter.
+  logic [127:0] y_n;
+
   always_ff @(posedge y3_clk) begin
-    y[15:0]    <= near(z0p_re, h_re, flip);
-    y[31:16]   <= near(z0p_im, h_im, flip);
-    y[47:32]   <= far(z0p_re, u181, flip);
-    y[63:48]   <= far(z0p_im, w181, flip);
-    y[79:64]   <= near(z0p_re, h_im, ~flip);
-    y[95:80]   <= near(z0p_im, h_re, flip);
-    y[111:96]  <= far(z0p_re, w181, ~flip);
-    y[127:112] <= far(z0p_im, u181, flip);
+    y_n[15:0]    <= ~near(z0p_re, h_re, flip);
+    y_n[31:16]   <= ~near(z0p_im, h_im, flip);
+    y_n[47:32]   <= ~far(z0p_re, u181, u_whole, flip);
+    y_n[63:48]   <= ~far(z0p_im, w181, w_whole, flip);
+    y_n[79:64]   <= ~near(z0p_re, h_im, ~flip);
+    y_n[95:80]   <= ~near(z0p_im, h_re, flip);
+    y_n[111:96]  <= ~far(z0p_re, w181, w_whole, ~flip);
+    y_n[127:112] <= ~far(z0p_im, u181, u_whole, flip);
   end
+
+  assign y = ~y_n;
 
 endmodule

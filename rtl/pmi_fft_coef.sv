@@ -19,11 +19,10 @@ module pmi_fft_coef (
   output logic         coef0_ce,
   output logic         coef0_we,
   output logic [5:0]   coef0_addr,
-  output logic [255:0] coef0_wdata,
   output logic         coef1_ce,
   output logic         coef1_we,
   output logic [5:0]   coef1_addr,
-  output logic [255:0] coef1_wdata
+  output logic [239:0] coef_wdata
 );
 
   // ----------------------------------------------------------------------
@@ -63,40 +62,44 @@ module pmi_fft_coef (
   // Field registers
   // ----------------------------------------------------------------------
 
-  // A slot delivers full, half 1 and half 0 in that order (order 0 to 2);
-  // each order keeps the last four vectors, the oldest in the low field.
-  logic [79:0] fields [3];
+  // A slot delivers full, half 1 and half 0 in that order (order 0 to 2),
+  // and a word holds four vectors. Each field has its own gate and is
+  // loaded once a word. The fields are held inverted, because the kit's
+  // flip-flop has an inverted output alone, so the word leaves the
+  // flip-flops without an inverter.
+  logic [19:0] fields_n [3][4];
 
   for (genvar position = 0; position < 3; position++) begin : g_order
-    logic        order_clk;
-    logic        load;
-    logic [79:0] held;
+    for (genvar vec = 0; vec < 4; vec++) begin : g_vector
+      logic        field_clk;
+      logic        load;
+      logic [19:0] held_n;
 
-    assign load = valid & (order == position[1:0]);
+      assign load = valid & (order == position[1:0]) & (vector[1:0] == vec[1:0]);
 
-    pmi_clock_gate u_cg (
-      .clk     (clk),
-      .enable  (unit_enable & (load | ~rst_n)),
-      .scan_en (scan_en),
-      .gclk    (order_clk)
-    );
+      pmi_clock_gate u_cg (
+        .clk     (clk),
+        .enable  (unit_enable & (load | ~rst_n)),
+        .scan_en (scan_en),
+        .gclk    (field_clk)
+      );
 
-    always_ff @(posedge order_clk) begin
-      held <= {field, held[79:20]};
+      always_ff @(posedge field_clk) begin
+        held_n <= ~field;
+      end
+
+      assign fields_n[position][vec] = held_n;
     end
-
-    assign fields[position] = held;
   end
 
   // field (ra * 2 + pol) * 3 + kind, kinds full, half 0, half 1
-  logic [255:0] word;
+  logic [239:0] word;
 
   always_comb begin
-    word = '0;
     for (int vec = 0; vec < 4; vec++) begin
-      word[60*vec      +: 20] = fields[0][20*vec +: 20];
-      word[60*vec + 20 +: 20] = fields[2][20*vec +: 20];
-      word[60*vec + 40 +: 20] = fields[1][20*vec +: 20];
+      word[60*vec      +: 20] = ~fields_n[0][vec];
+      word[60*vec + 20 +: 20] = ~fields_n[2][vec];
+      word[60*vec + 40 +: 20] = ~fields_n[1][vec];
     end
   end
 
@@ -105,8 +108,8 @@ module pmi_fft_coef (
   // ----------------------------------------------------------------------
 
   // Each bank gets its own enable and address register, so that no select
-  // crosses to the far bank in the cycle of the write. The data is not
-  // gated, because the FFT is the only writer of both banks.
+  // crosses to the far bank in the cycle of the write. Both banks take the
+  // one word, ungated, because the FFT is the only writer of both.
   logic       last_field;
   logic [5:0] address;
 
@@ -127,9 +130,8 @@ module pmi_fft_coef (
     end
   end
 
-  assign coef0_we    = coef0_ce;
-  assign coef0_wdata = word;
-  assign coef1_we    = coef1_ce;
-  assign coef1_wdata = word;
+  assign coef0_we   = coef0_ce;
+  assign coef1_we   = coef1_ce;
+  assign coef_wdata = word;
 
 endmodule

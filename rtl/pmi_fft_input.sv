@@ -32,17 +32,20 @@ module pmi_fft_input (
   // Each bank's read data is taken in the cycle after its read, and word 0
   // of the vector is kept per bank, because a four-cycle slot still uses
   // it when the next vector, in the other bank, has delivered two words.
+  // Words 0 and 1 are copied inverted, because the kit's flip-flop has an
+  // inverted output alone, so a copy needs no inverter.
   logic [127:0] word_last  [2];
   logic [127:0] word_first [2];
   logic [127:0] word_mid;
   logic         load_first [2];
   logic         load_mid;
+  logic [127:0] mid_n;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic         last_clk;
     logic         first_clk;
     logic [127:0] last;
-    logic [127:0] first;
+    logic [127:0] first_n;
 
     assign load_first[bank] = hold_valid & (hold_word == 2'd0) & (hold_bank == bank);
 
@@ -65,11 +68,11 @@ module pmi_fft_input (
     end
 
     always_ff @(posedge first_clk) begin
-      first <= last;
+      first_n <= ~last;
     end
 
     assign word_last[bank]  = last;
-    assign word_first[bank] = first;
+    assign word_first[bank] = ~first_n;
   end
 
   logic mid_clk;
@@ -84,8 +87,10 @@ module pmi_fft_input (
   );
 
   always_ff @(posedge mid_clk) begin
-    word_mid <= word_last[hold_bank];
+    mid_n <= ~word_last[hold_bank];
   end
+
+  assign word_mid = ~mid_n;
 
   // ----------------------------------------------------------------------
   // Selects and vector view

@@ -60,14 +60,12 @@ module pmi_fft_tb;
   logic [4:0]     win_slot;
   logic [4:0]     win_partner_slot;
   logic           chbuf_ce    [2];
-  logic           chbuf_we    [2];
   logic [7:0]     chbuf_addr  [2];
-  logic [127:0]   chbuf_wdata [2];
   logic [127:0]   chbuf_rdata [2];
   logic           coef_ce     [2];
   logic           coef_we     [2];
   logic [5:0]     coef_addr   [2];
-  logic [255:0]   coef_wdata  [2];
+  logic [239:0]   coef_wdata;
   logic [2:0]     s_c;
   logic           beam_valid;
   logic [7:0]     beam_base;
@@ -93,23 +91,18 @@ module pmi_fft_tb;
     .win_slot         (win_slot),
     .win_partner_slot (win_partner_slot),
     .chbuf0_ce        (chbuf_ce[0]),
-    .chbuf0_we        (chbuf_we[0]),
     .chbuf0_addr      (chbuf_addr[0]),
-    .chbuf0_wdata     (chbuf_wdata[0]),
     .chbuf0_rdata     (chbuf_rdata[0]),
     .chbuf1_ce        (chbuf_ce[1]),
-    .chbuf1_we        (chbuf_we[1]),
     .chbuf1_addr      (chbuf_addr[1]),
-    .chbuf1_wdata     (chbuf_wdata[1]),
     .chbuf1_rdata     (chbuf_rdata[1]),
     .coef0_ce         (coef_ce[0]),
     .coef0_we         (coef_we[0]),
     .coef0_addr       (coef_addr[0]),
-    .coef0_wdata      (coef_wdata[0]),
     .coef1_ce         (coef_ce[1]),
     .coef1_we         (coef_we[1]),
     .coef1_addr       (coef_addr[1]),
-    .coef1_wdata      (coef_wdata[1]),
+    .coef_wdata       (coef_wdata),
     .s_c              (s_c),
     .beam_valid       (beam_valid),
     .beam_base        (beam_base),
@@ -128,7 +121,7 @@ module pmi_fft_tb;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_chbuf
     always_ff @(posedge clk) begin
-      if (chbuf_ce[bank] && !chbuf_we[bank]) begin
+      if (chbuf_ce[bank]) begin
         chbuf_rdata[bank] <= chbuf[bank][chbuf_addr[bank]];
       end else begin
         chbuf_rdata[bank] <= {$urandom, $urandom, $urandom, $urandom};
@@ -342,9 +335,6 @@ module pmi_fft_tb;
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (chbuf_we[bank] || chbuf_wdata[bank] != '0) begin
-        fail($sformatf("channel bank %0d driven for a write", bank));
-      end
       if (!chbuf_ce[bank] && chbuf_addr[bank] != '0) begin
         fail($sformatf("channel bank %0d address not zero while idle", bank));
       end
@@ -452,7 +442,7 @@ module pmi_fft_tb;
           fail($sformatf("coefficient write to bank %0d address %0d outside its period",
                          bank, coef_addr[bank]));
         end else begin
-          written[coef_addr[bank]] <= coef_wdata[bank];
+          written[coef_addr[bank]] <= {16'd0, coef_wdata};
           last_write_at <= cycle - period_t0;
           write_count[coef_addr[bank]] <= write_count[coef_addr[bank]] + 1;
         end
