@@ -326,7 +326,36 @@ Stage C has no work in periods 0 and 1. In period 0 it reads the seven
 restriction bits of each candidate from the bitmap (its own beam, the
 partners of i1,3 = 1 to 3 and the three beams of ṽ), one bit a cycle over 7K
 cycles, and holds them in registers until the next report, so the masks of
-section 2.3 never index the bitmap while hypotheses are evaluated.
+section 2.3 never index the bitmap while hypotheses are evaluated. In the
+same period it forms the noise terms of section 4.6 with a shift of one bit
+a cycle, and the logarithms L(n1) and L(n2).
+
+Stage C takes one candidate every 24 cycles, slot c starting at cycle 24c
+of the period. The work of a candidate has fixed places, counted in cycles
+from its start as listed below. A covariance word is in the unit's word
+register four cycles after its request. The last sum of slot K - 1 is
+written at cycle 24K + 46 of the period, so the stage ends within P for every
+K from 8.
+
+=========  ====================================================================
+Cycles     Work
+=========  ====================================================================
+0 to 4     requests of record words 0, 1, 1, 2 and 0 for the scaled matrices
+4          shifts e3 and e4 from the diagonal in word 0
+5 to 8     scaled entries of M3 and M4, four a cycle, taken by the adjugate
+           engine and the rank-3 and rank-4 forms at cycle 8
+6 to 19    requests of words 3, 4 and 5 and of the partner words (word 0 of
+           the partner slots of i1,3 = 1 to 3)
+6 to 29    rank-2 products, three a hypothesis
+7 to 38    rank-1 and rank-2 logarithms, capacities and best i2
+28 to 40   read-add-write of the sums of hypotheses 0 to 4
+59 to 70   read-add-write of the sums of hypotheses 5 to 12
+=========  ====================================================================
+
+Each capacity sum is read three cycles before it is written, and two sums
+of consecutive g (one in each map bank) share a read and a write. The
+places of the two windows repeat every 24 cycles without meeting on the
+map pins.
 
 5.3 Decision and Re-evaluation
 ------------------------------
@@ -335,9 +364,11 @@ The 13K sums are read from both map banks in parallel, and the winner is
 taken with the tie rules of section 2.4. The winner is then run again
 through stages A to C for all subbands, with a period of 96 cycles. Stage A
 computes the candidate and, at rank 2, its partner, and stage B computes the
-records of both, since a rank-2 winner needs its partner's own block. Stage C evaluates only
-the winner's i2 values in each subband, keeps the best, and adds its
-per-layer figures into four per-layer sums.
+records of both, since a rank-2 winner needs its partner's own block. Stage C
+runs the schedule of section 5.2 for the winner's slot alone, keeps the best
+i2 of the winner's hypothesis in each subband, and adds its per-layer figures
+into four per-layer sums. After the last subband the four means of section
+6.5 are formed on the rank-2 multiplier, one a cycle.
 
 6 Capacity Evaluation
 =====================
@@ -356,6 +387,13 @@ For x < 1, L(x) = 0. One layer's log2(1 + SINR) is clampQ(v) = min(max(v, 0),
 
 For i2 = n, the Gram term is A = E00 + E11 + 2 Re(phi_n E01), and the
 capacity is clampQ(L(n1 + A) - L(n1)).
+
+Ranks 1 and 2 share one logarithm unit, which takes one value a cycle and
+gives its logarithm three cycles later. A candidate needs 22 of them in its
+24 cycles: the four rank-1 values n1 + A, the terms a of i2 = 0 and 1, and
+b and det of each of the eight rank-2 evaluations. The four sums
+E00 + E11 + 2 Re(phi_n E01) are formed once from word 0, and the noise term
+is added on the way into the logarithm unit.
 
 6.3 Rank 2
 ----------
@@ -376,6 +414,26 @@ det          a b - (c.re^2 + c.im^2)
 The two layers give clampQ(L(det) - L(b) - L(n2)) and
 clampQ(L(det) - L(a) - L(n2)).
 
+The eight determinants of a candidate are formed exactly on one signed
+26 x 26 multiplier, three products each in the order -c.re^2, -c.im^2 and
+a b, so the multiplier is busy in every cycle of the candidate interval.
+The multiplier recodes its second operand in radix-4 Booth digits, reduces
+the 13 partial products to two carry-save rows and registers them, and an
+accumulator of 52 bits adds the rows. A negative product is taken by
+inverting the sign of every Booth digit. The operands are formed from the
+record words as they arrive, and each is held only until its last product.
+
+=============  ======================================================  ===========
+Operand        Source                                                  Width
+=============  ======================================================  ===========
+a, i2 = 0, 1   n2 + E00 + E11 + 2 E01.re, n2 + E00 + E11 - 2 E01.im   26 bits
+b, i2 = 0, 1   n2 + E'00 + E'11 - 2 E'01.re, n2 + E'00 + E'11          26 bits
+               + 2 E'01.im, from the partner's word 0
+c              c.re and c.im of section 6.3, from the two words that   18 bits
+               hold X of the partner slot; E00 - E11 and 2 E01 at
+               i1,3 = 0, where the signs do not matter
+=============  ======================================================  ===========
+
 6.4 Ranks 3 and 4
 -----------------
 
@@ -392,10 +450,12 @@ term is 1 + SINR_k = det(B) / (n3 det(B without k)). The numerator is the
 quadratic form a_3^H adj(M3) a_3 / 4 and the denominator follows from the
 2x2 minors of the rotated matrix.
 
-Each M is first scaled so that its largest diagonal fits 16 bits:
-e = max(0, bitlen(max diagonal) - 16), and every entry is rounded by
-RNE(., e). The adjugate and the determinant of the scaled matrix are exact
-integers, which makes them independent of the order of computation. The
+Each M is first scaled so that its largest diagonal fits 12 bits:
+e = max(0, bitlen(n + max Q_ii) - 12) with n the rank's noise term. Every
+entry of Q is rounded by RNE(., e), the noise term becomes max(RNE(n, e), 3),
+and the scaled diagonal is RNE(Q_ii, e) plus that term. The adjugate and the
+determinant of the scaled matrix are exact integers, which makes them
+independent of the order of computation. The
 adjugate is then rounded to 24-bit entries with one shift e_adj per matrix,
 e_adj = max(0, bitlen(largest component) - 23), before any quadratic form. The
 largest adjugate entry exceeds a form by at most the condition number of M
@@ -405,6 +465,17 @@ are formed from 16 M3', four guard bits that keep the theta_p rounding below
 the table error at the noise floor. The
 rotations by theta_p for odd p use the constant 46,341 (2^16 / sqrt 2) and
 RNE by 16.
+
+The scaling takes five cycles of the schedule in section 5.2. The shifts e3
+and e4 are found in the cycle in which word 0 arrives, as the bit length of
+the OR of the four sums n + Q_ii. Because n3 <= n4 <= 4 n3 / 3 + 1, e4 is e3
+or e3 + 1, so one arithmetic shift by e3 that keeps its round and sticky bits
+gives both roundings of an entry. Four such rounders take the twelve
+off-diagonal components and the four diagonals over four cycles, the
+diagonals last, and two more round the noise terms. The entries rounded
+first are held in registers, and the two matrices are loaded for the
+adjugate engine in one cycle, because the engine reads them for the whole
+candidate interval.
 
 The forms and capacities are listed below, with the sign pattern sigma_k of
 column k and the rotated off-diagonal terms P_rc of section 2.1.
@@ -435,7 +506,9 @@ is 0 for rank 1, 1 to 4 for rank 2, 5 to 8 for rank 3 and 9 to 12 for
 rank 4.
 
 The reported figure of layer k is the mean of its per-subband capacities in
-Q4.12, min(65535, (S_k R + 32768) >> 16) with R = round(65536 / N).
+Q4.12, min(65535, (S_k R + 32768) >> 16) with R = round(65536 / N). The
+products S_k R are taken on the rank-2 multiplier after the last subband of
+the re-evaluation, when it has no other work.
 
 7 Memories
 ==========
