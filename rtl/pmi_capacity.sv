@@ -79,16 +79,15 @@ module pmi_capacity #(
   // ==================================================================
   // Candidate schedule
   // ==================================================================
-  // In a period with work, candidate c starts at cycle 1 + 24c. Every
-  // operation of a candidate sits at a fixed offset tau from its start,
-  // written here as (a, b) with tau = 24a + b: it runs when step == b
-  // and belongs to candidate vslot - a. The last operation is the map
-  // write at tau 67. The re-evaluation runs the one candidate win_slot
-  // per period and needs the schedule only up to the engine start at
-  // tau 5; the engines run on their own counters and end by tau 65.
+  // Slot c starts at cycle 24c of a period with work, and every step of
+  // a candidate has a fixed place tau = 24a + step, where a is its age
+  // in slots. Tau 0 of slot 0 is the period_start cycle itself, so step
+  // and vslot hold the place of the following cycles. The last step is
+  // the map write of slot K - 1 at tau 69 (age 2, step 21); in the
+  // re-evaluation the winner's slot needs the schedule only for its
+  // reads, up to tau 19.
 
-  localparam int II     = 24;
-  localparam int LAST_A = 2;
+  localparam int II = 24;
 
   logic       run;
   logic       has_work;
@@ -105,12 +104,12 @@ module pmi_capacity #(
       vslot <= 6'd0;
     end else if (period_start) begin
       run   <= has_work;
-      step  <= 5'd0;
+      step  <= 5'd1;
       vslot <= 6'd0;
     end else if (run) begin
       step  <= (step == 5'(II - 1)) ? 5'd0 : step + 5'd1;
       vslot <= (step == 5'(II - 1)) ? vslot + 6'd1 : vslot;
-      if (reeval ? (step == 5'd0 && vslot == 6'd1) : (step == 5'd19 && vslot == 6'(K - 1 + LAST_A))) begin
+      if (reeval ? (vslot == 6'd0 && step == 5'd19) : (vslot == 6'(K + 1) && step == 5'd21)) begin
         run <= 1'b0;
       end
     end
@@ -129,10 +128,8 @@ module pmi_capacity #(
     end
   end
 
-  logic bank;
   logic first_sub;
 
-  assign bank      = bank_sub[0];
   assign first_sub = bank_sub == 5'd2;
 
   function automatic logic live(input logic r, input logic [5:0] vs, input logic re, input int a);
@@ -143,19 +140,21 @@ module pmi_capacity #(
     end
   endfunction
 
-  function automatic logic [4:0] slot_of(input logic [5:0] vs, input logic re, input logic [4:0] ws, input int a);
-    slot_of = re ? ws : 5'(vs - 6'(a));
-  endfunction
+  logic       live0;
+  logic       live1;
+  logic       live2;
+  logic [4:0] slot0;
+  logic [4:0] slot1;
+  logic [4:0] slot2;
+  logic       cand_go;
 
-  logic       ev_live [LAST_A+1];
-  logic [4:0] ev_slot [LAST_A+1];
-
-  always_comb begin
-    for (int a = 0; a <= LAST_A; a++) begin
-      ev_live[a] = live(run, vslot, reeval, a);
-      ev_slot[a] = slot_of(vslot, reeval, win_slot, a);
-    end
-  end
+  assign live0   = live(run, vslot, reeval, 0);
+  assign live1   = live(run, vslot, reeval, 1);
+  assign live2   = live(run, vslot, reeval, 2);
+  assign slot0   = reeval ? win_slot : (period_start ? 5'd0 : vslot[4:0]);
+  assign slot1   = reeval ? win_slot : 5'(vslot - 6'd1);
+  assign slot2   = reeval ? win_slot : 5'(vslot - 6'd2);
+  assign cand_go = (period_start & has_work) | (live0 & (step == 5'd0));
 
   // ==================================================================
   // Candidate tables
@@ -175,12 +174,6 @@ module pmi_capacity #(
     end
   endfunction
 
-  // ==================================================================
-  // Covariance reads
-  // ==================================================================
-  // Words 0..5 of the record at tau 1..6, word 0 of the partner slots
-  // of i13 = 1..3 at tau 7..9; each word is in word_q at tau + 2.
-
   function automatic logic [7:0] times6(input logic [4:0] c);
     times6 = (8'(c) << 2) + (8'(c) << 1);
   endfunction
@@ -189,22 +182,49 @@ module pmi_capacity #(
     times13 = (9'(c) << 3) + (9'(c) << 2) + 9'(c);
   endfunction
 
+  // ==================================================================
+  // Covariance reads
+  // ==================================================================
+  // Requests at tau 0..4 (words 0, 1, 1, 2, 0) feed the scaling, and
+  // those at tau 6, 12, 18 (words 3, 4, 5) and 7, 13, 19 (word 0 of the
+  // partner slots of i13 = 1..3) the ranks 1 and 2. A word is in word_q
+  // four cycles after its request.
+
   logic [14:0] rd_parts;
   logic        rd_go;
+  logic        rd_partner;
+  logic [4:0]  rd_part;
+  logic [2:0]  rd_word;
   logic [7:0]  rd_addr;
-  logic [4:0]  rd_slot;
+  logic        rd_bank;
 
-  assign rd_slot  = ev_slot[0];
-  assign rd_parts = parts_of(part_slot, rd_slot);
-  assign rd_go    = ev_live[0] & (step <= 5'd8);
+  assign rd_parts = parts_of(part_slot, slot0);
+  assign rd_bank  = period_start ? period_index[0] : bank_sub[0];
 
   always_comb begin
+    rd_go      = live0;
+    rd_partner = 1'b0;
+    rd_part    = rd_parts[4:0];
+    rd_word    = 3'd0;
     case (step)
-      5'd6    : rd_addr = times6(rd_parts[4:0]);
-      5'd7    : rd_addr = times6(rd_parts[9:5]);
-      5'd8    : rd_addr = times6(rd_parts[14:10]);
-      default : rd_addr = times6(rd_slot) + 8'(step);
+      5'd1    : rd_word = 3'd1;
+      5'd2    : rd_word = 3'd1;
+      5'd3    : rd_word = 3'd2;
+      5'd4    : rd_word = 3'd0;
+      5'd6    : rd_word = 3'd3;
+      5'd12   : rd_word = 3'd4;
+      5'd18   : rd_word = 3'd5;
+      5'd7    : rd_partner = 1'b1;
+      5'd13   : begin rd_partner = 1'b1; rd_part = rd_parts[9:5]; end
+      5'd19   : begin rd_partner = 1'b1; rd_part = rd_parts[14:10]; end
+      default : rd_go = 1'b0;
     endcase
+    if (cand_go) begin
+      rd_go      = 1'b1;
+      rd_partner = 1'b0;
+      rd_word    = 3'd0;
+    end
+    rd_addr = rd_partner ? times6(rd_part) : times6(slot0) + 8'(rd_word);
   end
 
   always_ff @(posedge gclk) begin
@@ -212,11 +232,11 @@ module pmi_capacity #(
       cov0_ce <= 1'b0;
       cov1_ce <= 1'b0;
     end else begin
-      cov0_ce <= rd_go & ~bank;
-      cov1_ce <= rd_go & bank;
+      cov0_ce <= rd_go & ~rd_bank;
+      cov1_ce <= rd_go & rd_bank;
     end
-    cov0_addr <= (rd_go & ~bank) ? rd_addr : 8'd0;
-    cov1_addr <= (rd_go & bank) ? rd_addr : 8'd0;
+    cov0_addr <= (rd_go & ~rd_bank) ? rd_addr : 8'd0;
+    cov1_addr <= (rd_go & rd_bank) ? rd_addr : 8'd0;
   end
 
   assign cov0_we    = 1'b0;
@@ -224,179 +244,248 @@ module pmi_capacity #(
   assign cov0_wdata = '0;
   assign cov1_wdata = '0;
 
-  // Read data goes straight into a register per bank
+  // Read data goes straight into a register per bank; the bank of each
+  // read follows it to the word register, so the wide select starts at
+  // a register of its own.
 
   logic [127:0] rd0_q;
   logic [127:0] rd1_q;
+  logic         rd_sel_1;
+  logic         rd_sel_2;
   logic [127:0] word_q;
 
   always_ff @(posedge gclk) begin
-    rd0_q <= cov0_rdata;
-    rd1_q <= cov1_rdata;
+    rd0_q    <= cov0_rdata;
+    rd1_q    <= cov1_rdata;
+    rd_sel_1 <= cov1_ce;
+    rd_sel_2 <= rd_sel_1;
+    word_q   <= rd_sel_2 ? rd1_q : rd0_q;
   end
-
-  assign word_q = bank ? rd1_q : rd0_q;
-
-  // ==================================================================
-  // Noise terms
-  // ==================================================================
-  // Once a report, in period 0: nb = RNE(noise_var, 2 s_c + 3) clamped
-  // to 4 .. 2^23 - 1, then n1 = n4 = nb, n2 = 2 nb, n3 = RNE(3 nb, 2)
-  // and the logs of n1 and n2 on the rank-1/2 narrow log unit.
-
-  logic [3:0]  noise_step;
-  logic [22:0] nb;
-  logic [23:0] n1;
-  logic [23:0] n2;
-  logic [23:0] n3;
-  logic [16:0] ln1;
-  logic [16:0] ln2;
-  logic        noise_req;
-  logic [23:0] noise_in;
-  logic [18:0] noise_log;
-
-  function automatic logic [31:0] rne_u(input logic [31:0] x, input logic [4:0] k);
-    logic [31:0] q;
-    logic [31:0] r;
-    logic [31:0] half;
-    q    = x >> k;
-    r    = x - (q << k);
-    half = (k == 5'd0) ? 32'd0 : (32'd1 << (k - 5'd1));
-    rne_u = (k != 5'd0 && (r > half || (r == half && q[0]))) ? q + 32'd1 : q;
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n_unit) begin
-      noise_step <= 4'd15;
-    end else if (period_start && ph_pipe && period_index == 5'd0) begin
-      noise_step <= 4'd0;
-    end else if (noise_step != 4'd15) begin
-      noise_step <= noise_step + 4'd1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    logic [31:0] r;
-    case (noise_step)
-      4'd0 : begin
-        r  = rne_u(cfg_noise_var, {1'b0, s_c, 1'b0} + 5'd3);
-        nb <= (r < 32'd4) ? 23'd4 : ((r > 32'h7F_FFFF) ? 23'h7F_FFFF : r[22:0]);
-      end
-      4'd1 : begin
-        n1 <= 24'(nb);
-        n2 <= {nb, 1'b0};
-        n3 <= 24'(rne_u((32'(nb) <<< 1) + 32'(nb), 5'd2));
-      end
-      4'd7 : ln1 <= 17'(noise_log);
-      4'd8 : ln2 <= 17'(noise_log);
-      default : ;
-    endcase
-  end
-
-  assign noise_req = (noise_step == 4'd4) | (noise_step == 4'd5);
-  assign noise_in  = (noise_step == 4'd4) ? n1 : n2;
-
-  // ==================================================================
-  // Scaled matrices
-  // ==================================================================
-  // tau 3: diagonal sums n_v + Q_ii; tau 4: shifts e_v to 12-bit
-  // diagonals and the first off-diagonal word; tau 5: every Q entry and
-  // the noise term rounded by e_v, the noise floored at 3. Entries are
-  // 14-bit signed, because a diagonal reaches 2^12 + 3 and an
-  // off-diagonal -2^12 .. 2^12. The engines start at tau 5 and read the
-  // matrices from tau 6 to tau 25.
-
-  logic signed [25:0] dsum [2][4];
-  logic [3:0]         e_v  [2];
-  logic signed [15:0] q_off_re [4];
-  logic signed [15:0] q_off_im [4];
-  logic signed [15:0] q_diag [4];
 
   function automatic logic signed [15:0] fld(input logic [127:0] w, input int f);
     fld = w[16*f +: 16];
   endfunction
 
-  function automatic logic [3:0] shift_of(input logic signed [25:0] a, input logic signed [25:0] b,
-                                          input logic signed [25:0] c, input logic signed [25:0] d);
-    logic signed [25:0] m;
-    m = a;
-    if (b > m) m = b;
-    if (c > m) m = c;
-    if (d > m) m = d;
-    shift_of = 4'd0;
-    for (int i = 12; i < 25; i++) begin
-      if (!m[25] && m[i]) shift_of = 4'(i - 11);
-    end
-  endfunction
+  // ==================================================================
+  // Noise terms
+  // ==================================================================
+  // Once a report, in period 0: nb = RNE(noise_var, 2 s_c + 3) limited
+  // to 4 .. 2^23 - 1, then n3 = RNE(3 nb, 2), both by shifting one bit a
+  // cycle, then the logs of n1 = nb and n2 = 2 nb on the rank-1/2 unit.
 
-  // Round half to even by k <= 13. The masks of the round bit and of
-  // the bits below it are decoded once for all entries of a matrix.
+  localparam logic [2:0] NZ_IDLE   = 3'd0;
+  localparam logic [2:0] NZ_SHIFT1 = 3'd1;
+  localparam logic [2:0] NZ_ROUND1 = 3'd2;
+  localparam logic [2:0] NZ_LOAD2  = 3'd3;
+  localparam logic [2:0] NZ_SHIFT2 = 3'd4;
+  localparam logic [2:0] NZ_ROUND2 = 3'd5;
 
-  function automatic logic signed [13:0] rne_m(input logic signed [23:0] x, input logic [3:0] k,
-                                              input logic [12:0] half, input logic [12:0] below);
-    logic signed [13:0] q;
-    logic               round_bit;
-    logic               sticky;
-    q         = 14'(x >>> k);
-    round_bit = |(x[12:0] & half);
-    sticky    = |(x[12:0] & below);
-    rne_m     = q + {13'd0, round_bit & (sticky | q[0])};
-  endfunction
+  logic [2:0]  nz_state;
+  logic [31:0] nz_shift;
+  logic [4:0]  nz_count;
+  logic        nz_round;
+  logic        nz_sticky;
+  logic [31:0] nz_rounded;
+  logic [22:0] nb;
+  logic [23:0] n3;
+  logic        noise_go;
 
-  logic prep_3;
-  logic prep_4;
-  logic prep_5;
-
-  assign prep_3 = ev_live[0] & (step == 5'd3);
-  assign prep_4 = ev_live[0] & (step == 5'd4);
-  assign prep_5 = ev_live[0] & (step == 5'd5);
+  assign nz_rounded = nz_shift + {31'd0, nz_round & (nz_sticky | nz_shift[0])};
 
   always_ff @(posedge gclk) begin
-    if (prep_3) begin
-      for (int i = 0; i < 4; i++) begin
-        dsum[0][i] <= 26'(n3) + 26'(fld(word_q, 4 + i));
-        dsum[1][i] <= 26'(n1) + 26'(fld(word_q, 4 + i));
-        q_diag[i]  <= fld(word_q, 4 + i);
-      end
-    end
-    if (prep_4) begin
-      for (int v = 0; v < 2; v++) begin
-        e_v[v] <= shift_of(dsum[v][0], dsum[v][1], dsum[v][2], dsum[v][3]);
-      end
-      for (int k = 0; k < 4; k++) begin
-        q_off_re[k] <= fld(word_q, 2*k);
-        q_off_im[k] <= fld(word_q, 2*k + 1);
-      end
+    if (!rst_n_unit) begin
+      nz_state <= NZ_IDLE;
+      noise_go <= 1'b0;
+    end else begin
+      noise_go <= 1'b0;
+      case (nz_state)
+        NZ_IDLE : begin
+          if (period_start && ph_pipe && period_index == 5'd0) begin
+            nz_state <= NZ_SHIFT1;
+          end
+        end
+        NZ_SHIFT1 : begin
+          if (nz_count == 5'd1) nz_state <= NZ_ROUND1;
+        end
+        NZ_ROUND1 : nz_state <= NZ_LOAD2;
+        NZ_LOAD2  : nz_state <= NZ_SHIFT2;
+        NZ_SHIFT2 : begin
+          if (nz_count == 5'd1) nz_state <= NZ_ROUND2;
+        end
+        default : begin
+          nz_state <= NZ_IDLE;
+          noise_go <= 1'b1;
+        end
+      endcase
     end
   end
 
-  logic [55:0]  m_diag [2];
-  logic [167:0] m_off  [2];
+  always_ff @(posedge gclk) begin
+    case (nz_state)
+      NZ_IDLE : begin
+        nz_shift  <= cfg_noise_var;
+        nz_count  <= {1'b0, s_c, 1'b0} + 5'd3;
+        nz_round  <= 1'b0;
+        nz_sticky <= 1'b0;
+      end
+      NZ_SHIFT1, NZ_SHIFT2 : begin
+        nz_shift  <= nz_shift >> 1;
+        nz_count  <= nz_count - 5'd1;
+        nz_round  <= nz_shift[0];
+        nz_sticky <= nz_sticky | nz_round;
+      end
+      NZ_ROUND1 : begin
+        if (nz_rounded < 32'd4) begin
+          nb <= 23'd4;
+        end else if (nz_rounded > 32'h7F_FFFF) begin
+          nb <= 23'h7F_FFFF;
+        end else begin
+          nb <= nz_rounded[22:0];
+        end
+      end
+      NZ_LOAD2 : begin
+        nz_shift  <= 32'(nb) + (32'(nb) << 1);
+        nz_count  <= 5'd2;
+        nz_round  <= 1'b0;
+        nz_sticky <= 1'b0;
+      end
+      default : n3 <= nz_rounded[23:0];
+    endcase
+  end
+
+  // ==================================================================
+  // Scaled matrices
+  // ==================================================================
+  // tau 4: the shifts e3 and e4 from the OR of n_v + Q_ii; e4 - e3 is 0
+  // or 1. tau 5..8: four entries a cycle rounded for both matrices (Q01
+  // Q02, Q03 Q12, Q13 Q23, then the diagonal with the noise term), the
+  // noise terms at tau 5. The off-diagonal entries wait in a shift
+  // register, and all are loaded at tau 8, when the engines start.
+  // Entries are 14-bit signed, because a diagonal reaches 2^12 + 3 and an
+  // off-diagonal -2^12 .. 2^12.
+
+  logic       sc_shift;
+  logic       sc_noise;
+  logic       sc_upper;
+  logic       sc_diag;
+  logic       eng_go;
+  logic [3:0] e3;
+  logic       e_step;
+
+  assign sc_shift = live0 & (step == 5'd4);
+  assign sc_noise = live0 & (step == 5'd5);
+  assign sc_upper = (step == 5'd6) | (step == 5'd8);
+  assign sc_diag  = live0 & (step == 5'd8);
+  assign eng_go   = sc_diag;
+
+  function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [127:0] w);
+    logic [24:0] any;
+    any = '0;
+    for (int i = 0; i < 4; i++) begin
+      any = any | (25'(n) + 25'(fld(w, 4 + i)));
+    end
+    shift_of = 4'd0;
+    for (int b = 12; b < 25; b++) begin
+      if (any[b]) shift_of = 4'(b - 11);
+    end
+  endfunction
+
+  logic [3:0] e3_new;
+  logic [3:0] e4_new;
+
+  assign e3_new = shift_of(n3, word_q);
+  assign e4_new = shift_of({1'b0, nb}, word_q);
+
+  always_ff @(posedge gclk) begin
+    if (sc_shift) begin
+      e3     <= e3_new;
+      e_step <= e4_new != e3_new;
+    end
+  end
+
+  // Round and sticky masks of a shift by e3, shared by the rounders
+
+  logic [3:0]  e4;
+  logic [12:0] half3;
+  logic [12:0] below3;
+  logic [12:0] half4;
+  logic [12:0] below4;
+
+  assign e4     = e3 + 4'(e_step);
+  assign half3  = 13'((14'd1 << e3) >> 1);
+  assign below3 = half3 - 13'd1;
+  assign half4  = 13'((14'd1 << e4) >> 1);
+  assign below4 = half4 - 13'd1;
+
+  // RNE of x by e3 and by e4, plus the noise terms on the diagonal
+
+  function automatic logic [27:0] round_pair(input logic signed [15:0] x, input logic [3:0] e,
+                                             input logic d, input logic [12:0] half,
+                                             input logic [12:0] below, input logic [12:0] add3,
+                                             input logic [12:0] add4);
+    logic signed [15:0] y;
+    logic signed [15:0] y4;
+    logic               r;
+    logic               s;
+    logic               inc3;
+    logic               inc4;
+    logic [13:0]        m3;
+    logic [13:0]        m4;
+    y          = x >>> e;
+    y4         = y >>> 1;
+    r          = |(x[12:0] & half);
+    s          = |(x[12:0] & below);
+    inc3       = r & (s | y[0]);
+    inc4       = y[0] & (r | s | y4[0]);
+    m3         = 14'(y) + 14'(add3) + 14'(inc3);
+    m4         = (d ? 14'(y4) : 14'(y)) + 14'(add4) + 14'(d ? inc4 : inc3);
+    round_pair = {m4, m3};
+  endfunction
+
+  function automatic logic [12:0] round_noise(input logic [23:0] n, input logic [3:0] e,
+                                              input logic [12:0] half, input logic [12:0] below);
+    logic [23:0] q;
+    logic [12:0] r;
+    q = n >> e;
+    r = q[12:0] + {12'd0, (|(n[12:0] & half)) & ((|(n[12:0] & below)) | q[0])};
+    round_noise = (r < 13'd3) ? 13'd3 : r;
+  endfunction
+
+  logic [12:0]  n_stage  [2];
+  logic [167:0] off_stage [2];
+  logic [55:0]  rounded  [2];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [27:0]        pair;
+      logic signed [15:0] x;
+      x    = fld(word_q, sc_upper ? 4 + j : j);
+      pair = round_pair(x, e3, e_step, half3, below3, sc_diag ? n_stage[0] : 13'd0,
+                        sc_diag ? n_stage[1] : 13'd0);
+      rounded[0][14*j +: 14] = pair[13:0];
+      rounded[1][14*j +: 14] = pair[27:14];
+    end
+  end
+
+  logic [55:0]  m_diag   [2];
+  logic [167:0] m_off    [2];
   logic [12:0]  n_scaled [2];
 
   always_ff @(posedge gclk) begin
-    if (prep_5) begin
+    if (sc_noise) begin
+      n_stage[0] <= round_noise(n3, e3, half3, below3);
+      n_stage[1] <= round_noise({1'b0, nb}, e4, half4, below4);
+    end
+    if (live0 && (step == 5'd5 || step == 5'd6 || step == 5'd7)) begin
       for (int v = 0; v < 2; v++) begin
-        logic [12:0]        half;
-        logic [12:0]        below;
-        logic signed [13:0] n_round;
-        logic [12:0]        n_floor;
-        half    = 13'((14'd1 << e_v[v]) >> 1);
-        below   = half - 13'd1;
-        n_round = rne_m((v == 0) ? n3 : n1, e_v[v], half, below);
-        n_floor = (n_round < 14'sd3) ? 13'd3 : 13'(n_round);
-        for (int i = 0; i < 4; i++) begin
-          m_diag[v][14*i +: 14] <= rne_m(24'(q_diag[i]), e_v[v], half, below) + 14'(n_floor);
-        end
-        n_scaled[v] <= n_floor;
-        for (int k = 0; k < 4; k++) begin
-          m_off[v][28*k +: 14]    <= rne_m(24'(q_off_re[k]), e_v[v], half, below);
-          m_off[v][28*k+14 +: 14] <= rne_m(24'(q_off_im[k]), e_v[v], half, below);
-        end
-        for (int k = 4; k < 6; k++) begin
-          m_off[v][28*k +: 14]    <= rne_m(24'(fld(word_q, 2*(k-4))), e_v[v], half, below);
-          m_off[v][28*k+14 +: 14] <= rne_m(24'(fld(word_q, 2*(k-4) + 1)), e_v[v], half, below);
-        end
+        off_stage[v] <= {rounded[v], off_stage[v][167:56]};
+      end
+    end
+    if (eng_go) begin
+      for (int v = 0; v < 2; v++) begin
+        m_diag[v]   <= rounded[v];
+        m_off[v]    <= off_stage[v];
+        n_scaled[v] <= n_stage[v];
       end
     end
   end
@@ -404,17 +493,13 @@ module pmi_capacity #(
   // ==================================================================
   // Adjugate engine and rank-3/4 forms
   // ==================================================================
-  // Both start at tau 5, when the scaled matrices are loaded; their
-  // cycle t is tau - 6.
+  // Both start with eng_go at tau 8; their cycle t is tau - 9.
 
-  logic               eng_go;
-  logic [16*25-1:0]   adj4;
-  logic [16*25-1:0]   adj3;
-  logic [4:0]         e_adj4;
-  logic [4:0]         e_adj3;
-  logic [51:0]        det4;
-
-  assign eng_go = prep_5;
+  logic [16*25-1:0] adj4;
+  logic [16*25-1:0] adj3;
+  logic [4:0]       e_adj4;
+  logic [4:0]       e_adj3;
+  logic [51:0]      det4;
 
   pmi_capacity_adj u_adj (
     .clk        (gclk),
@@ -430,10 +515,6 @@ module pmi_capacity #(
     .e_adj3     (e_adj3),
     .det4       (det4)
   );
-
-  // ==================================================================
-  // Win hypothesis
-  // ==================================================================
 
   logic [3:0] win_hyp;
 
@@ -476,32 +557,31 @@ module pmi_capacity #(
   // Ranks 1 and 2
   // ==================================================================
 
-  logic        r12_go;
-  logic [17:0] hyp12 [5];
   logic        r_done;
   logic [1:0]  r_i2;
   logic [15:0] r_cap [2];
-
-  assign r12_go = ev_live[0] & (step == 5'd0);
+  logic [17:0] hyp12 [5];
+  logic        aux_go;
+  logic [20:0] aux_a;
+  logic [37:0] aux_product;
 
   pmi_capacity_rank12 u_rank12 (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
-    .go         (r12_go),
-    .word       (word_q),
-    .n1         (n1),
-    .n2         (n2),
-    .ln1        (ln1),
-    .ln2        (ln2),
-    .reeval     (reeval),
-    .win_hyp    (win_hyp),
-    .noise_req  (noise_req),
-    .noise_in   (noise_in),
-    .noise_log  (noise_log),
-    .hyp_total  (hyp12),
-    .win_done   (r_done),
-    .win_i2     (r_i2),
-    .win_cap    (r_cap)
+    .clk         (gclk),
+    .rst_n_unit  (rst_n_unit),
+    .go          (cand_go),
+    .word        (word_q),
+    .nb          (nb),
+    .noise_go    (noise_go),
+    .reeval      (reeval),
+    .win_hyp     (win_hyp),
+    .aux_go      (aux_go),
+    .aux_a       (aux_a),
+    .aux_b       (pmi_pkg::recip_nsb(cfg_n_sb)),
+    .aux_product (aux_product),
+    .hyp_total   (hyp12),
+    .win_done    (r_done),
+    .win_i2      (r_i2),
+    .win_cap     (r_cap)
   );
 
   // ==================================================================
@@ -510,18 +590,18 @@ module pmi_capacity #(
   // The restriction bits of every slot are looked up once a report, in
   // period 0 of the pipeline, one bitmap bit a cycle: items 0..3 are
   // B[b] and B[b'] for i13 = 1..3, items 4..6 the three bits of vt_ok.
+  // They shift into restrict_bits, so bit 7c + j holds item j of slot c.
   // The mask of a hypothesis is stored in bit 31 of its first sum.
 
-  logic       look_run;
-  logic [4:0] look_slot;
-  logic [2:0] look_item;
-  logic [2:0] look_valid;
-  logic [4:0] look_slot_q [3];
-  logic [2:0] look_item_q [3];
-  logic [7:0] look_beam;
-  logic [7:0] look_index;
-  logic       look_bit;
-  logic [6:0] restrict_bits [K];
+  logic         look_run;
+  logic [4:0]   look_slot;
+  logic [2:0]   look_item;
+  logic [2:0]   look_valid;
+  logic [2:0]   look_item_q;
+  logic [7:0]   look_beam;
+  logic [7:0]   look_index;
+  logic         look_bit;
+  logic [7*K-1:0] restrict_bits;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -551,13 +631,12 @@ module pmi_capacity #(
     logic [4:0] l1;
     logic [2:0] m;
     logic [3:0] lt;
-    look_slot_q[0] <= look_slot;
-    look_item_q[0] <= look_item;
-    look_beam      <= beam_of(cand_beam, look_slot);
+    look_item_q <= look_item;
+    look_beam   <= beam_of(cand_beam, look_slot);
     l1 = look_beam[7:3];
     m  = look_beam[2:0];
     lt = l1[4:1];
-    case (look_item_q[0])
+    case (look_item_q)
       3'd0    : look_index <= look_beam;
       3'd1    : look_index <= {l1 + 5'd4, m};
       3'd2    : look_index <= {l1, m + 3'd4};
@@ -567,33 +646,23 @@ module pmi_capacity #(
       default : look_index <= {lt, 1'b1, m};
     endcase
     look_bit <= cfg_bitmap[look_index];
-    for (int d = 1; d < 3; d++) begin
-      look_slot_q[d] <= look_slot_q[d-1];
-      look_item_q[d] <= look_item_q[d-1];
+    if (look_valid[2]) begin
+      restrict_bits <= {look_bit, restrict_bits[7*K-1:1]};
     end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int c = 0; c < K; c++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (look_valid[2] && look_slot_q[2] == 5'(c) && look_item_q[2] == 3'(j)) begin
-          restrict_bits[c][j] <= look_bit;
-        end
-      end
-    end
-  end
-
-  function automatic logic [6:0] restrict_of(input logic [4:0] c);
+  function automatic logic [6:0] restrict_of(input logic [7*K-1:0] t, input logic [4:0] c);
     restrict_of = '0;
     for (int i = 0; i < K; i++) begin
-      if (c == 5'(i)) restrict_of = restrict_bits[i];
+      if (c == 5'(i)) restrict_of = t[7*i +: 7];
     end
   endfunction
 
-  function automatic logic [14:0] cut_parts(input logic [K*3-1:0] t, input logic [4:0] c);
+  function automatic logic [3:0] cut_parts(input logic [K*3-1:0] t, input logic [K-1:0] v,
+                                           input logic [4:0] c);
     cut_parts = '0;
     for (int i = 0; i < K; i++) begin
-      if (c == 5'(i)) cut_parts = 15'(t[3*i +: 3]);
+      if (c == 5'(i)) cut_parts = {v[i], t[3*i +: 3]};
     end
   endfunction
 
@@ -615,11 +684,13 @@ module pmi_capacity #(
   // ==================================================================
   // Capacity sums
   // ==================================================================
-  // Pairs of hypotheses with opposite bank parity: window A reads at
-  // tau 45, 47, 49 and writes at 48, 50, 52 (pairs 0-1, 2-3, 4); window
-  // B reads at 59..65 and writes at 62..68 (pairs 9-10, 11-12, 5-6,
-  // 7-8). The sums are added when the read data is in map_q. The two
-  // windows use different steps, so candidates never meet on the pins.
+  // Pairs of hypotheses with consecutive g, so one in each bank. Window
+  // A (age 1) reads 0-1, 2-3 and 4 at steps 4, 6, 12 and writes them at
+  // 7, 9, 15; window B (age 2) reads 9-10, 11-12, 5-6, 7-8 at steps 11,
+  // 13, 17, 18 and writes them at 14, 16, 20, 21. Each write comes three
+  // cycles after its read, when the old sum is in map_q, and at the first
+  // cycle in which its totals are valid. The two windows use different
+  // steps, so candidates never meet on the pins.
 
   logic [31:0] map0_q;
   logic [31:0] map1_q;
@@ -629,44 +700,45 @@ module pmi_capacity #(
     map1_q <= map1_rdata;
   end
 
-  logic       w_read;
-  logic       w_write;
-  logic       w_single;
-  logic [3:0] w_hyp;
-  logic [4:0] w_slot;
-  logic [1:0] w_a;
+  logic        w_read;
+  logic        w_write;
+  logic        w_single;
+  logic [3:0]  w_hyp;
+  logic [4:0]  w_slot;
+  logic [17:0] w_tot [2];
 
   // Decode one cycle ahead of the macro pins, because the pins are
-  // registered. Read requests at b - 1, write data at b - 1 (the add).
+  // registered.
 
   always_comb begin
+    logic a1;
+    logic a2;
+    a1       = live1 & ~reeval;
+    a2       = live2 & ~reeval;
     w_read   = 1'b0;
     w_write  = 1'b0;
     w_single = 1'b0;
     w_hyp    = 4'd0;
-    w_a      = 2'd1;
+    w_slot   = slot1;
+    w_tot[0] = hyp12[0];
+    w_tot[1] = hyp12[1];
     case (step)
-      5'd20 : begin w_read  = ev_live[1]; w_hyp = 4'd0;  w_a = 2'd1; end
-      5'd22 : begin w_read  = ev_live[1]; w_hyp = 4'd2;  w_a = 2'd1; end
-      5'd0  : begin w_read  = ev_live[2]; w_hyp = 4'd4;  w_a = 2'd2; w_single = 1'b1; end
-      5'd23 : begin w_write = ev_live[1]; w_hyp = 4'd0;  w_a = 2'd1; end
-      5'd1  : begin w_write = ev_live[2]; w_hyp = 4'd2;  w_a = 2'd2; end
-      5'd3  : begin w_write = ev_live[2]; w_hyp = 4'd4;  w_a = 2'd2; w_single = 1'b1; end
-      5'd10 : begin w_read  = ev_live[2]; w_hyp = 4'd9;  w_a = 2'd2; end
-      5'd12 : begin w_read  = ev_live[2]; w_hyp = 4'd11; w_a = 2'd2; end
-      5'd14 : begin w_read  = ev_live[2]; w_hyp = 4'd5;  w_a = 2'd2; end
-      5'd16 : begin w_read  = ev_live[2]; w_hyp = 4'd7;  w_a = 2'd2; end
-      5'd13 : begin w_write = ev_live[2]; w_hyp = 4'd9;  w_a = 2'd2; end
-      5'd15 : begin w_write = ev_live[2]; w_hyp = 4'd11; w_a = 2'd2; end
-      5'd17 : begin w_write = ev_live[2]; w_hyp = 4'd5;  w_a = 2'd2; end
-      5'd19 : begin w_write = ev_live[2]; w_hyp = 4'd7;  w_a = 2'd2; end
+      5'd4  : begin w_read  = a1; w_hyp = 4'd0; end
+      5'd6  : begin w_read  = a1; w_hyp = 4'd2; end
+      5'd12 : begin w_read  = a1; w_hyp = 4'd4; w_single = 1'b1; end
+      5'd7  : begin w_write = a1; w_hyp = 4'd0; end
+      5'd9  : begin w_write = a1; w_hyp = 4'd2; w_tot[0] = hyp12[2]; w_tot[1] = hyp12[3]; end
+      5'd15 : begin w_write = a1; w_hyp = 4'd4; w_single = 1'b1; w_tot[0] = hyp12[4]; end
+      5'd11 : begin w_read  = a2; w_hyp = 4'd9;  w_slot = slot2; end
+      5'd13 : begin w_read  = a2; w_hyp = 4'd11; w_slot = slot2; end
+      5'd17 : begin w_read  = a2; w_hyp = 4'd5;  w_slot = slot2; end
+      5'd18 : begin w_read  = a2; w_hyp = 4'd7;  w_slot = slot2; end
+      5'd14 : begin w_write = a2; w_hyp = 4'd9;  w_slot = slot2; w_tot[0] = hyp34[4]; w_tot[1] = hyp34[5]; end
+      5'd16 : begin w_write = a2; w_hyp = 4'd11; w_slot = slot2; w_tot[0] = hyp34[6]; w_tot[1] = hyp34[7]; end
+      5'd20 : begin w_write = a2; w_hyp = 4'd5;  w_slot = slot2; w_tot[0] = hyp34[0]; w_tot[1] = hyp34[1]; end
+      5'd21 : begin w_write = a2; w_hyp = 4'd7;  w_slot = slot2; w_tot[0] = hyp34[2]; w_tot[1] = hyp34[3]; end
       default : ;
     endcase
-    w_slot = ev_slot[w_a];
-    if (reeval) begin
-      w_read  = 1'b0;
-      w_write = 1'b0;
-    end
   end
 
   // g = 13c + h; the even g of the pair goes to bank 0
@@ -675,7 +747,6 @@ module pmi_capacity #(
   logic        w_odd;
   logic [7:0]  w_addr0;
   logic [7:0]  w_addr1;
-  logic [17:0] w_tot [2];
   logic        w_msk [2];
   logic [31:0] w_old [2];
   logic [31:0] w_new [2];
@@ -686,19 +757,12 @@ module pmi_capacity #(
   assign w_addr1 = 8'(w_g[8:1]);
 
   always_comb begin
-    logic [2:0] pres;
+    logic [3:0] pres;
     logic [6:0] bits;
-    pres = 3'(cut_parts(part_present, w_slot));
-    bits = restrict_of(w_slot);
+    pres = cut_parts(part_present, cand_valid, w_slot);
+    bits = restrict_of(restrict_bits, w_slot);
     for (int j = 0; j < 2; j++) begin
-      logic [3:0] h;
-      h = w_hyp + 4'(j);
-      if (h <= 4'd4) begin
-        w_tot[j] = hyp12[h];
-      end else begin
-        w_tot[j] = hyp34[h - 4'd5];
-      end
-      w_msk[j] = mask_of(h, bits[3:0], bits[6:4], pres, cfg_rank_mask, cand_valid[w_slot]);
+      w_msk[j] = mask_of(w_hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
     end
     // element j of the pair is the one with g parity j ^ w_odd
     w_old[0] = first_sub ? {w_msk[w_odd], 31'd0} : map0_q;
@@ -788,52 +852,49 @@ module pmi_capacity #(
         d_h[0] <= d_h[0] + 4'd2;
       end
     end
-    d_c[1] <= d_c[0];
-    d_h[1] <= d_h[0];
-    d_c[2] <= d_c[1];
-    d_h[2] <= d_h[1];
-    d_c[3] <= d_c[2];
-    d_h[3] <= d_h[2];
+    for (int i = 1; i < 4; i++) begin
+      d_c[i] <= d_c[i-1];
+      d_h[i] <= d_h[i-1];
+    end
   end
+
+  // A candidate compares as one number: the sum first, then the
+  // inverted rank, beam and i13, so that the larger key wins.
 
   typedef struct packed {
     logic        ok;
     logic [30:0] sum;
-    logic [2:0]  rank;
-    logic [7:0]  beam;
-    logic [1:0]  i13;
+    logic [2:0]  rank_n;
+    logic [7:0]  beam_n;
+    logic [1:0]  i13_n;
     logic [4:0]  slot;
   } cand_t;
 
   function automatic cand_t make(input logic [31:0] w, input logic [5:0] c, input logic [3:0] h,
                                  input logic [K*8-1:0] beams, input logic in_range);
-    cand_t x;
-    x.ok   = w[31] & in_range;
-    x.sum  = w[30:0];
-    x.slot = c[4:0];
-    x.beam = beam_of(beams, c[4:0]);
+    cand_t      x;
+    logic [2:0] rank;
+    logic [1:0] i13;
     if (h == 4'd0) begin
-      x.rank = 3'd1;  x.i13 = 2'd0;
+      rank = 3'd1;  i13 = 2'd0;
     end else if (h <= 4'd4) begin
-      x.rank = 3'd2;  x.i13 = 2'(h - 4'd1);
+      rank = 3'd2;  i13 = 2'(h - 4'd1);
     end else if (h <= 4'd8) begin
-      x.rank = 3'd3;  x.i13 = 2'(h - 4'd5);
+      rank = 3'd3;  i13 = 2'(h - 4'd5);
     end else begin
-      x.rank = 3'd4;  x.i13 = 2'(h - 4'd9);
+      rank = 3'd4;  i13 = 2'(h - 4'd9);
     end
-    make = x;
+    x.ok     = w[31] & in_range;
+    x.sum    = w[30:0];
+    x.rank_n = ~rank;
+    x.beam_n = ~beam_of(beams, c[4:0]);
+    x.i13_n  = ~i13;
+    x.slot   = c[4:0];
+    make     = x;
   endfunction
 
   function automatic logic better(input cand_t x, input cand_t y);
-    if (!x.ok) begin
-      better = 1'b0;
-    end else if (!y.ok) begin
-      better = 1'b1;
-    end else if (x.sum != y.sum) begin
-      better = x.sum > y.sum;
-    end else begin
-      better = {x.rank, x.beam, x.i13} < {y.rank, y.beam, y.i13};
-    end
+    better = x.ok & (~y.ok | ({x.sum, x.rank_n, x.beam_n, x.i13_n} > {y.sum, y.rank_n, y.beam_n, y.i13_n}));
   endfunction
 
   cand_t d_x0;
@@ -854,7 +915,7 @@ module pmi_capacity #(
   end
 
   always_ff @(posedge gclk) begin
-    d_pair   <= better(d_x1, d_x0) ? d_x1 : d_x0;
+    d_pair <= better(d_x1, d_x0) ? d_x1 : d_x0;
   end
 
   always_ff @(posedge gclk) begin
@@ -884,35 +945,38 @@ module pmi_capacity #(
     end else if (ph_decide) begin
       logic [14:0] parts;
       parts    = parts_of(part_slot, d_best.slot);
-      win_rank <= d_best.ok ? d_best.rank : 3'd0;
+      win_rank <= d_best.ok ? ~d_best.rank_n : 3'd0;
       no_pmi   <= ~d_best.ok;
       win_slot <= d_best.slot;
-      win_i13  <= d_best.i13;
-      win_beam <= d_best.beam;
-      if (d_best.rank == 3'd2 && d_best.i13 != 2'd0) begin
-        win_partner_slot <= parts[5*(d_best.i13 - 2'd1) +: 5];
-      end else begin
-        win_partner_slot <= d_best.slot;
-      end
+      win_i13  <= ~d_best.i13_n;
+      win_beam <= ~d_best.beam_n;
+      case ({d_best.rank_n == ~3'd2, ~d_best.i13_n})
+        3'b101  : win_partner_slot <= parts[4:0];
+        3'b110  : win_partner_slot <= parts[9:5];
+        3'b111  : win_partner_slot <= parts[14:10];
+        default : win_partner_slot <= d_best.slot;
+      endcase
     end
   end
 
   // ==================================================================
   // Re-evaluation
   // ==================================================================
-  // Per subband the winner's best i2 and its layer caps; the layer sums
-  // become the mean over subbands at the last one.
+  // Per subband the winner's best i2 and its layer capacities. The i2
+  // values shift into rep_i2, which is topped up with zeros after the
+  // last subband. The layer sums rotate through one adder for four
+  // cycles after each subband, and after the last one they rotate again
+  // through the rank-1/2 multiplier, whose products give the means.
 
-  logic [20:0] layer_sum [4];
-  logic        sinr_run;
-  logic [2:0]  sinr_k;
   logic        got;
   logic [1:0]  got_i2;
   logic [15:0] got_cap [4];
   logic [4:0]  got_sub;
+  logic        got_last;
+  logic        reeval_start;
 
   always_comb begin
-    got = (win_hyp <= 4'd4) ? r_done : f_done;
+    got = ph_reeval & ~no_pmi & ((win_hyp <= 4'd4) ? r_done : f_done);
     if (win_hyp <= 4'd4) begin
       got_i2     = r_i2;
       got_cap[0] = r_cap[0];
@@ -923,104 +987,91 @@ module pmi_capacity #(
       got_i2  = {1'b0, f_i2};
       got_cap = f_cap;
     end
-    if (no_pmi) begin
-      got = 1'b0;
-    end
   end
 
-  assign got_sub = bank_sub - 5'd2;
+  assign got_sub      = bank_sub - 5'd2;
+  assign got_last     = got & (got_sub == cfg_n_sb - 5'd1);
+  assign reeval_start = ph_reeval & period_start & (period_index == 5'd0);
+
+  logic [20:0] layer_sum [4];
+  logic [4:0]  i2_count;
+  logic        i2_fill;
+  logic [2:0]  add_count;
+  logic        fin;
+  logic [3:0]  fin_count;
+  logic [3:1]  aux_line;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      sinr_run <= 1'b0;
-      sinr_k   <= 3'd0;
-    end else if (ph_reeval && period_start && period_index == 5'd0) begin
-      sinr_run <= 1'b0;
-      sinr_k   <= 3'd0;
-    end else if (got && ph_reeval && got_sub == cfg_n_sb - 5'd1) begin
-      sinr_run <= 1'b1;
-      sinr_k   <= 3'd0;
-    end else if (sinr_run) begin
-      sinr_k   <= sinr_k + 3'd1;
-      sinr_run <= sinr_k != 3'd5;
+      add_count <= 3'd4;
+      fin       <= 1'b0;
+      fin_count <= 4'd0;
+      i2_fill   <= 1'b0;
+      aux_line  <= '0;
+    end else begin
+      if (got) begin
+        add_count <= 3'd0;
+      end else if (add_count != 3'd4) begin
+        add_count <= add_count + 3'd1;
+      end
+      if (got_last) begin
+        i2_fill <= 1'b1;
+      end else if (i2_count == 5'd18 || reeval_start) begin
+        i2_fill <= 1'b0;
+      end
+      if (got_last) begin
+        fin       <= 1'b1;
+        fin_count <= 4'd0;
+      end else if (fin) begin
+        fin_count <= fin_count + 4'd1;
+        fin       <= fin_count != 4'd15;
+      end
+      aux_line <= {aux_line[2:1], aux_go};
     end
   end
 
+  // The products issue at fin_count 12..15, after the last subband has
+  // been added and after the winner's own rank-2 products, which end at
+  // tau 29 of its period, while the last got comes at tau 20 or later.
+
+  assign aux_go = fin & (fin_count[3:2] == 2'b11);
+  assign aux_a  = layer_sum[0];
+
   always_ff @(posedge gclk) begin
-    if (ph_reeval && period_start && period_index == 5'd0) begin
-      rep_i2 <= '0;
+    if (reeval_start) begin
       for (int k = 0; k < 4; k++) begin
         layer_sum[k] <= '0;
       end
-    end else if (got && ph_reeval) begin
-      // Slices are selected by comparison, not by a computed base: the
-      // synthesis front end mis-maps a part-select whose base is a signal.
-      for (int j = 0; j < 18; j++) begin
-        if (got_sub == 5'(j)) begin
-          rep_i2[2*j +: 2] <= got_i2;
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        layer_sum[k] <= layer_sum[k] + 21'(got_cap[k]);
-      end
+    end else if (add_count != 3'd4 || aux_go) begin
+      layer_sum[0] <= layer_sum[1];
+      layer_sum[1] <= layer_sum[2];
+      layer_sum[2] <= layer_sum[3];
+      layer_sum[3] <= layer_sum[0] + ((add_count != 3'd4) ? 21'(got_cap[add_count[1:0]]) : 21'd0);
     end
   end
 
-  // mean = min(65535, (sum * round(65536 / n_sb) + 32768) >> 16), one
-  // layer a cycle through a three-stage multiply, the product held as
-  // two carry-save rows between the last two stages
-
-  logic [20:0] sinr_a;
-  logic [16:0] sinr_b;
-  logic [39:0] sinr_row_sum;
-  logic [39:0] sinr_row_carry;
-  logic [39:0] sinr_sum;
-  logic [39:0] sinr_carry;
-  logic [37:0] sinr_p;
-  logic [1:0]  sinr_k1;
-  logic [1:0]  sinr_k2;
-  logic [1:0]  sinr_k3;
-  logic        sinr_v1;
-  logic        sinr_v2;
-  logic        sinr_v3;
-  logic [22:0] mean;
-
-  pmi_capacity_product #(
-    .A_W (22),
-    .B_W (18),
-    .W   (40)
-  ) u_sinr_product (
-    .a         ({1'b0, sinr_a}),
-    .b         ({1'b0, sinr_b}),
-    .sum_row   (sinr_row_sum),
-    .carry_row (sinr_row_carry)
-  );
-
   always_ff @(posedge gclk) begin
-    sinr_a     <= layer_sum[sinr_k[1:0]];
-    sinr_b     <= pmi_pkg::recip_nsb(cfg_n_sb);
-    sinr_k1    <= sinr_k[1:0];
-    sinr_v1    <= sinr_run & (sinr_k <= 3'd3);
-    sinr_sum   <= sinr_row_sum;
-    sinr_carry <= sinr_row_carry;
-    sinr_k2    <= sinr_k1;
-    sinr_v2    <= sinr_v1;
-    sinr_p     <= 38'(sinr_sum + sinr_carry);
-    sinr_k3 <= sinr_k2;
-    sinr_v3 <= sinr_v2;
+    if (reeval_start) begin
+      rep_i2   <= '0;
+      i2_count <= 5'd0;
+    end else if (got || (i2_fill && i2_count != 5'd18)) begin
+      rep_i2   <= {got ? got_i2 : 2'd0, rep_i2[35:2]};
+      i2_count <= i2_count + 5'd1;
+    end
   end
 
-  assign mean = 23'((sinr_p + 38'd32768) >> 16);
+  // mean = min(65535, (sum * round(65536 / n_sb) + 32768) >> 16), three
+  // cycles after each product issues, layer 0 first
+
+  logic [22:0] mean;
+
+  assign mean = 23'(aux_product[37:16]) + 23'(aux_product[15]);
 
   always_ff @(posedge gclk) begin
-    if (ph_reeval && period_start && period_index == 5'd0) begin
+    if (reeval_start) begin
       rep_sinr <= '0;
-    end else if (sinr_v3) begin
-      for (int k = 0; k < 4; k++) begin
-        if (sinr_k3 == 2'(k)) begin
-          rep_sinr[16*k +: 16] <= (mean > 23'd65535) ? 16'hFFFF : mean[15:0];
-        end
-      end
+    end else if (aux_line[3]) begin
+      rep_sinr <= {(mean > 23'd65535) ? 16'hFFFF : mean[15:0], rep_sinr[63:16]};
     end
   end
 

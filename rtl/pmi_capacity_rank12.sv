@@ -7,266 +7,370 @@ module pmi_capacity_rank12 (
   input  logic               rst_n_unit,
   input  logic               go,
   input  logic [127:0]       word,
-  input  logic [23:0]        n1,
-  input  logic [23:0]        n2,
-  input  logic [16:0]        ln1,
-  input  logic [16:0]        ln2,
+  input  logic [22:0]        nb,
+  input  logic               noise_go,
   input  logic               reeval,
   input  logic [3:0]         win_hyp,
-  input  logic               noise_req,
-  input  logic [23:0]        noise_in,
-  output logic [18:0]        noise_log,
+  input  logic               aux_go,
+  input  logic [20:0]        aux_a,
+  input  logic [16:0]        aux_b,
+  output logic [37:0]        aux_product,
   output logic [17:0]        hyp_total [5],
   output logic               win_done,
   output logic [1:0]         win_i2,
   output logic [15:0]        win_cap [2]
 );
 
-  // Steps count from go, the cycle of the first record read; word w of
-  // the record (w = 0..5) is on word at step w + 2 and the partner
-  // words of i13 = 1..3 at steps 8, 9 and 10. Items j = 0..7 stand for
-  // (i13, i2) = (j / 2, j % 2) and issue two cycles apart from step 11. The narrow log unit also serves the per-report
-  // noise terms while no record is in flight.
+  // A candidate starts with go, and tau counts its cycles from there.
+  // Its words arrive on word at tau 4 (record word 0), 7 (word 2),
+  // 10 (word 3), 11 (partner of i13 = 1), 16 (word 4), 17 (partner 2),
+  // 22 (word 5) and 23 (partner 3). Item k = 2 i13 + i2 takes the
+  // multiplier at tau 6 + 3k .. 8 + 3k, and its capacities are formed at
+  // tau 14 + 3k from the log of det. The next candidate may start at
+  // tau 24.
 
   // ==================================================================
-  // Step counter
+  // Candidate windows
   // ==================================================================
+  // Window a of a candidate holds tau 24a + 1 .. 24a + 24, and ph is the
+  // place in the window.
 
-  logic [5:0] step;
+  logic [4:0] ph;
+  logic [1:0] live;
 
   always_ff @(posedge clk) begin
     if (!rst_n_unit) begin
-      step <= 6'd63;
-    end else begin
-      step <= go ? 6'd0 : (step == 6'd63 ? step : step + 6'd1);
+      ph   <= 5'd24;
+      live <= 2'b00;
+    end else if (go || (ph == 5'd24 && live != 2'b00)) begin
+      ph   <= 5'd1;
+      live <= {live[0], go};
+    end else if (live != 2'b00) begin
+      ph   <= ph + 5'd1;
+    end
+  end
+
+  function automatic logic at(input logic [1:0] lv, input logic [4:0] p, input int tau);
+    at = lv[(tau - 1) / 24] & (p == 5'((tau - 1) % 24 + 1));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n_unit && go) begin
+      assert (!live[0] || ph == 5'd24) else $error("rank12 go inside a candidate window");
     end
   end
 
   // ==================================================================
-  // Operand bank
+  // Noise terms
   // ==================================================================
+
+  logic [23:0] n1;
+  logic [23:0] n2;
+  logic [2:0]  nz;
+
+  assign n1 = {1'b0, nb};
+  assign n2 = {nb, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_unit) begin
+      nz <= 3'd7;
+    end else if (noise_go) begin
+      nz <= 3'd0;
+    end else if (nz != 3'd7) begin
+      nz <= nz + 3'd1;
+    end
+  end
+
+  // ==================================================================
+  // Own and partner sums
+  // ==================================================================
+  // E00 + E11 +/- 2 E01 in two steps. Word 0 gives the four rank-1 sums
+  // (ta0, ta1 also for a; tr2, tr3 also for b at i13 = 0), a partner
+  // word gives the two sums of b.
 
   function automatic logic signed [15:0] field(input logic [127:0] w, input int f);
     field = w[16*f +: 16];
   endfunction
 
-  // Each entry is formed when its words arrive, at steps 2 to 10. The
-  // items of the previous record have read every entry by then, and
-  // the cross terms c of i13 = 1..3 are completed from two words.
+  logic signed [16:0] ts;
+  logic signed [15:0] tf2;
+  logic signed [15:0] tf3;
+  logic signed [17:0] ta0;
+  logic signed [17:0] ta1;
+  logic signed [17:0] tr2;
+  logic signed [17:0] tr3;
+  logic signed [17:0] tb0;
+  logic signed [17:0] tb1;
+  logic signed [17:0] t_minus2;
+  logic signed [17:0] t_plus3;
 
-  logic signed [25:0] a_bank [2];
-  logic signed [25:0] b_bank [8];
-  logic signed [18:0] c_re   [8];
-  logic signed [18:0] c_im   [8];
-  logic signed [25:0] x_bank [4];
-
-  // a (own block) and b (partner block), phi = 1 and j
-  function automatic logic signed [25:0] own_sum(input logic [23:0] n, input logic [127:0] w,
-                                                 input int f, input logic neg);
-    logic signed [25:0] e;
-    e = 26'(field(w, f)) <<< 1;
-    own_sum = 26'(n) + 26'(field(w, 0)) + 26'(field(w, 1)) + (neg ? -e : e);
-  endfunction
+  assign t_minus2 = 18'(ts) - (18'(tf2) <<< 1);
+  assign t_plus3  = 18'(ts) + (18'(tf3) <<< 1);
 
   always_ff @(posedge clk) begin
-    case (step)
-      6'd2 : begin
-        logic signed [15:0] e00;
-        logic signed [15:0] e11;
-        logic signed [15:0] e01_re;
-        logic signed [15:0] e01_im;
-        e00    = field(word, 0);
-        e11    = field(word, 1);
-        e01_re = field(word, 2);
-        e01_im = field(word, 3);
-        a_bank[0] <= own_sum(n2, word, 2, 1'b0);
-        a_bank[1] <= own_sum(n2, word, 3, 1'b1);
-        b_bank[0] <= own_sum(n2, word, 2, 1'b1);
-        b_bank[1] <= own_sum(n2, word, 3, 1'b0);
-        x_bank[0] <= own_sum(n1, word, 2, 1'b0);
-        x_bank[1] <= own_sum(n1, word, 3, 1'b1);
-        x_bank[2] <= own_sum(n1, word, 2, 1'b1);
-        x_bank[3] <= own_sum(n1, word, 3, 1'b0);
-        c_re[0]   <= 19'(e00) - 19'(e11);
-        c_im[0]   <= -(19'(e01_im) <<< 1);
-        c_re[1]   <= 19'(e00) - 19'(e11);
-        c_im[1]   <= -(19'(e01_re) <<< 1);
-      end
-      6'd8 : begin
-        b_bank[2] <= own_sum(n2, word, 2, 1'b1);
-        b_bank[3] <= own_sum(n2, word, 3, 1'b0);
-      end
-      6'd9 : begin
-        b_bank[4] <= own_sum(n2, word, 2, 1'b1);
-        b_bank[5] <= own_sum(n2, word, 3, 1'b0);
-      end
-      6'd10 : begin
-        b_bank[6] <= own_sum(n2, word, 2, 1'b1);
-        b_bank[7] <= own_sum(n2, word, 3, 1'b0);
-      end
-      default : ;
-    endcase
-
-    // X00 and X01 of i13 = step - 3 in fields 4..7, X10 and X11 of
-    // i13 = step - 4 in fields 0..3
-    for (int i13 = 1; i13 <= 3; i13++) begin
-      if (step == 6'(i13 + 3)) begin
-        c_re[2*i13]     <= 19'(field(word, 4)) - 19'(field(word, 6));
-        c_im[2*i13]     <= 19'(field(word, 5)) - 19'(field(word, 7));
-        c_re[2*i13 + 1] <= 19'(field(word, 4)) + 19'(field(word, 7));
-        c_im[2*i13 + 1] <= 19'(field(word, 5)) - 19'(field(word, 6));
-      end
-      if (step == 6'(i13 + 4)) begin
-        c_re[2*i13]     <= c_re[2*i13] + 19'(field(word, 0)) - 19'(field(word, 2));
-        c_im[2*i13]     <= c_im[2*i13] + 19'(field(word, 1)) - 19'(field(word, 3));
-        c_re[2*i13 + 1] <= c_re[2*i13 + 1] + 19'(field(word, 1)) - 19'(field(word, 2));
-        c_im[2*i13 + 1] <= c_im[2*i13 + 1] - 19'(field(word, 0)) - 19'(field(word, 3));
-      end
+    if (at(live, ph, 4) || at(live, ph, 11) || at(live, ph, 17) || at(live, ph, 23)) begin
+      ts  <= 17'(field(word, 0)) + 17'(field(word, 1));
+      tf2 <= field(word, 2);
+      tf3 <= field(word, 3);
+    end
+    if (at(live, ph, 5)) begin
+      ta0 <= 18'(ts) + (18'(tf2) <<< 1);
+      ta1 <= 18'(ts) - (18'(tf3) <<< 1);
+      tr2 <= t_minus2;
+      tr3 <= t_plus3;
+    end
+    if (at(live, ph, 12) || at(live, ph, 18) || at(live, ph, 24)) begin
+      tb0 <= t_minus2;
+      tb1 <= t_plus3;
     end
   end
 
   // ==================================================================
-  // Item schedule
+  // Cross terms c
   // ==================================================================
-  // The item counter starts after the bank load and runs while the
-  // next record is being read, so everything after the issue follows
-  // item tags: tag_v[d] is high d + 1 cycles after an issue.
+  // Per partner slot, the first word gives p from X00 and X01 (fields
+  // 4..7), the next completes c with X10 and X11 (fields 0..3). At
+  // i13 = 0, c is (E00 - E11, 2 E01.im) and (E00 - E11, 2 E01.re); only
+  // squares of c are taken, so its signs are free.
 
-  logic [4:0]  istep;
-  logic        item_issue;
-  logic [2:0]  item;
-  logic [10:0] tag_v;
-  logic [2:0]  tag_j [11];
+  logic signed [16:0] p_term [4];
+  logic signed [17:0] cr0;
+  logic signed [17:0] ci0;
+  logic signed [17:0] cr1;
+  logic signed [17:0] ci1;
+
+  always_ff @(posedge clk) begin
+    if (at(live, ph, 7) || at(live, ph, 10) || at(live, ph, 16)) begin
+      p_term[0] <= 17'(field(word, 4)) - 17'(field(word, 6));
+      p_term[1] <= 17'(field(word, 5)) - 17'(field(word, 7));
+      p_term[2] <= 17'(field(word, 4)) + 17'(field(word, 7));
+      p_term[3] <= 17'(field(word, 5)) - 17'(field(word, 6));
+    end
+    if (at(live, ph, 4)) begin
+      cr0 <= 18'(field(word, 0)) - 18'(field(word, 1));
+      cr1 <= 18'(field(word, 0)) - 18'(field(word, 1));
+      ci0 <= 18'(field(word, 3)) <<< 1;
+      ci1 <= 18'(field(word, 2)) <<< 1;
+    end
+    if (at(live, ph, 10) || at(live, ph, 16) || at(live, ph, 22)) begin
+      cr0 <= 18'(p_term[0]) + 18'(field(word, 0)) - 18'(field(word, 2));
+      ci0 <= 18'(p_term[1]) + 18'(field(word, 1)) - 18'(field(word, 3));
+      cr1 <= 18'(p_term[2]) + 18'(field(word, 1)) - 18'(field(word, 2));
+      ci1 <= 18'(p_term[3]) - 18'(field(word, 0)) - 18'(field(word, 3));
+    end
+  end
+
+  // ==================================================================
+  // Product schedule
+  // ==================================================================
+  // Three products an item: -c.re^2, -c.im^2, then a b.
+
+  logic       op_run;
+  logic [1:0] op_o;
+  logic [2:0] op_k;
 
   always_ff @(posedge clk) begin
     if (!rst_n_unit) begin
-      istep <= 5'd31;
-      tag_v <= '0;
-    end else begin
-      istep <= (step == 6'd10) ? 5'd0 : (istep == 5'd31 ? istep : istep + 5'd1);
-      tag_v <= {tag_v[9:0], item_issue};
+      op_run <= 1'b0;
+      op_o   <= 2'd0;
+      op_k   <= 3'd0;
+    end else if (at(live, ph, 5)) begin
+      op_run <= 1'b1;
+      op_o   <= 2'd0;
+      op_k   <= 3'd0;
+    end else if (op_run) begin
+      op_o <= (op_o == 2'd2) ? 2'd0 : op_o + 2'd1;
+      if (op_o == 2'd2) begin
+        op_k   <= op_k + 3'd1;
+        op_run <= op_k != 3'd7;
+      end
     end
   end
-
-  assign item_issue = (istep <= 5'd14) & ~istep[0];
-  assign item       = istep[3:1];
 
   always_ff @(posedge clk) begin
-    tag_j[0] <= item;
-    for (int d = 1; d < 11; d++) begin
-      tag_j[d] <= tag_j[d-1];
+    if (rst_n_unit) begin
+      assert (!(aux_go && op_run)) else $error("rank12 aux product during a candidate");
     end
   end
 
+  logic op_ab;
+
+  assign op_ab = op_run & (op_o == 2'd2);
+
   // ==================================================================
-  // Rank-2 determinants
+  // Noise adder and operands
+  // ==================================================================
+  // One adder forms n + t for the logarithms (through x_q) and a for the
+  // products; another forms b.
+
+  logic [23:0]        x_n;
+  logic signed [17:0] x_t;
+  logic signed [25:0] x_sum;
+  logic signed [17:0] b_t;
+  logic signed [25:0] b_sum;
+  logic signed [17:0] c_sel;
+
+  always_comb begin
+    x_n = n1;
+    x_t = '0;
+    if (op_ab) begin
+      x_n = n2;
+      x_t = op_k[0] ? ta1 : ta0;
+    end else if (at(live, ph, 6)) begin
+      x_n = n2;
+      x_t = ta0;
+    end else if (at(live, ph, 9)) begin
+      x_n = n2;
+      x_t = ta1;
+    end else if (at(live, ph, 12)) begin
+      x_t = ta0;
+    end else if (at(live, ph, 15)) begin
+      x_t = ta1;
+    end else if (at(live, ph, 18)) begin
+      x_t = tr2;
+    end else if (at(live, ph, 21)) begin
+      x_t = tr3;
+    end else if (nz == 3'd1) begin
+      x_n = n2;
+    end
+  end
+
+  assign x_sum = 26'(x_n) + 26'(x_t);
+
+  always_comb begin
+    if (op_k[2:1] == 2'd0) begin
+      b_t = op_k[0] ? tr3 : tr2;
+    end else begin
+      b_t = op_k[0] ? tb1 : tb0;
+    end
+    if (op_o == 2'd0) begin
+      c_sel = op_k[0] ? cr1 : cr0;
+    end else begin
+      c_sel = op_k[0] ? ci1 : ci0;
+    end
+  end
+
+  assign b_sum = 26'(n2) + 26'(b_t);
+
+  logic signed [25:0] opd_a;
+  logic signed [25:0] opd_b;
+  logic               opd_negate;
+  logic signed [25:0] x_q;
+
+  always_ff @(posedge clk) begin
+    x_q <= x_sum;
+    if (aux_go) begin
+      opd_a <= 26'(aux_a);
+      opd_b <= 26'(aux_b);
+    end else if (op_ab) begin
+      opd_a <= x_sum;
+      opd_b <= b_sum;
+    end else begin
+      opd_a <= 26'(c_sel);
+      opd_b <= 26'(c_sel);
+    end
+    opd_negate <= op_run & ~op_ab;
+  end
+
+  // ==================================================================
+  // Multiplier and accumulator
   // ==================================================================
 
-  // a * b, 26x26, registered as two carry-save rows and added in the
-  // next stage
+  logic       first_1;
+  logic       first_2;
+  logic       valid_1;
+  logic       valid_2;
+  logic [8:1] ab_line;
 
-  logic signed [25:0] ab_a;
-  logic signed [25:0] ab_b;
-  logic [51:0]        ab_row_sum;
-  logic [51:0]        ab_row_carry;
-  logic [51:0]        ab_sum;
-  logic [51:0]        ab_carry;
-  logic signed [51:0] ab;
+  always_ff @(posedge clk) begin
+    if (!rst_n_unit) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      ab_line <= '0;
+    end else begin
+      valid_1 <= aux_go | op_run;
+      valid_2 <= valid_1;
+      ab_line <= {ab_line[7:1], op_ab & ~aux_go};
+    end
+    first_1 <= aux_go | (op_run & (op_o == 2'd0));
+    first_2 <= first_1;
+  end
 
-  pmi_capacity_product #(
+  always_ff @(posedge clk) begin
+    if (rst_n_unit && valid_1 && !opd_negate) begin
+      assert (!(opd_b[25] && !(opd_b[24] && opd_b[23]))) else $error("rank12 product operand out of range");
+    end
+  end
+
+  logic [51:0] row_sum;
+  logic [51:0] row_carry;
+  logic [51:0] prod_sum;
+  logic [51:0] prod_carry;
+  logic [51:0] acc;
+
+  pmi_capacity_booth #(
     .A_W (26),
     .B_W (26),
     .W   (52)
-  ) u_ab (
-    .a         (ab_a),
-    .b         (ab_b),
-    .sum_row   (ab_row_sum),
-    .carry_row (ab_row_carry)
+  ) u_booth (
+    .a         (opd_a),
+    .b         (opd_b),
+    .negate    (opd_negate),
+    .sum_row   (row_sum),
+    .carry_row (row_carry)
   );
 
   always_ff @(posedge clk) begin
-    ab_a     <= a_bank[item[0]];
-    ab_b     <= b_bank[item];
-    ab_sum   <= ab_row_sum;
-    ab_carry <= ab_row_carry;
-    ab       <= ab_sum + ab_carry;
+    prod_sum   <= row_sum;
+    prod_carry <= row_carry;
+    if (valid_2) begin
+      acc <= (first_2 ? 52'd0 : acc) + prod_sum + prod_carry;
+    end
   end
 
-  // |c|^2, one square a cycle: re at the issue, im one cycle later.
-  // With c = 2^10 h + l, the square is 2^20 h^2 + 2^11 h l + l^2; the
-  // three parts are added in the determinant stage.
-
-  logic signed [18:0] sq_in;
-  logic signed [18:0] sq_q;
-  logic signed [17:0] sq_hh;
-  logic signed [19:0] sq_hl;
-  logic signed [21:0] sq_ll;
-  logic signed [17:0] hold_hh;
-  logic signed [19:0] hold_hl;
-  logic signed [21:0] hold_ll;
-  logic signed [50:0] det;
-  logic signed [50:0] det_q;
-
-  assign sq_in = tag_v[0] ? c_im[tag_j[0]] : c_re[item];
-
-  always_ff @(posedge clk) begin
-    sq_q    <= sq_in;
-    sq_hh   <= $signed(sq_q[18:10]) * $signed(sq_q[18:10]);
-    sq_hl   <= $signed(sq_q[18:10]) * $signed({1'b0, sq_q[9:0]});
-    sq_ll   <= $signed({1'b0, sq_q[9:0]}) * $signed({1'b0, sq_q[9:0]});
-    hold_hh <= sq_hh;
-    hold_hl <= sq_hl;
-    hold_ll <= sq_ll;
-    det     <= 51'(ab - ((52'(hold_hh) + 52'(sq_hh)) <<< 20) - ((52'(hold_hl) + 52'(sq_hl)) <<< 11)
-                  - 52'(hold_ll) - 52'(sq_ll));
-    det_q   <= det;
-  end
+  assign aux_product = acc[37:0];
 
   // ==================================================================
-  // Logarithms
+  // Logarithm
   // ==================================================================
-  // Narrow unit: b_j five cycles after its issue (odd counts 5..19),
-  // a_0, a_1 and the rank-1 values at counts 0 to 10. Wide unit: det_j
-  // five cycles after its issue, so L(det_j) and L(b_j) arrive together.
+  // b is taken from the operand register one cycle after its product
+  // issues, det from the accumulator three cycles after, and n + t from
+  // x_q in the other cycles.
 
-  logic signed [25:0] narrow_in;
-  logic [18:0]        narrow_out;
-  logic [18:0]        wide_out;
+  logic signed [50:0] log_in;
+  logic [18:0]        log_out;
 
   always_comb begin
-    case (istep)
-      5'd0    : narrow_in = a_bank[0];
-      5'd2    : narrow_in = a_bank[1];
-      5'd4    : narrow_in = x_bank[0];
-      5'd6    : narrow_in = x_bank[1];
-      5'd8    : narrow_in = x_bank[2];
-      default : narrow_in = x_bank[3];
-    endcase
-    if (tag_v[4]) begin
-      narrow_in = b_bank[tag_j[4]];
-    end
-    if (noise_req) begin
-      narrow_in = 26'(noise_in);
+    if (ab_line[1]) begin
+      log_in = 51'(opd_b);
+    end else if (ab_line[3]) begin
+      log_in = acc[50:0];
+    end else begin
+      log_in = 51'(x_q);
     end
   end
-
-  pmi_log2 #(
-    .W (26)
-  ) u_log_narrow (
-    .clk (clk),
-    .x   (narrow_in),
-    .l   (narrow_out)
-  );
 
   pmi_log2 #(
     .W (51)
-  ) u_log_wide (
+  ) u_log (
     .clk (clk),
-    .x   (det_q),
-    .l   (wide_out)
+    .x   (log_in),
+    .l   (log_out)
   );
 
-  assign noise_log = narrow_out;
+  logic [16:0] ln1;
+  logic [16:0] ln2;
+  logic [18:0] la0;
+  logic [18:0] la1;
+  logic [18:0] lb;
+
+  always_ff @(posedge clk) begin
+    if (nz == 3'd4) ln1 <= 17'(log_out);
+    if (nz == 3'd5) ln2 <= 17'(log_out);
+    if (at(live, ph, 10)) la0 <= log_out;
+    if (at(live, ph, 13)) la1 <= log_out;
+    if (ab_line[4]) lb <= log_out;
+  end
 
   // ==================================================================
   // Capacities
@@ -276,73 +380,103 @@ module pmi_capacity_rank12 (
     clamp_q = v < 0 ? 16'd0 : (v > 21'sd65535 ? 16'hFFFF : v[15:0]);
   endfunction
 
-  logic [18:0]  la [2];
-  logic [15:0]  cap1;
-  logic [15:0]  cap2;
-  logic [17:0]  total2;
-  logic [17:0]  hold2;
-  logic [15:0]  hold_cap [2];
-  logic [15:0]  best1;
-  logic [1:0]   best1_i2;
-  logic [15:0]  cap_r1;
-  logic         pick_odd;
-  logic [3:0]   pick_hyp;
+  // Rank 2: item k at ab_line[6] (caps), [7] (total), [8] (best i2)
 
-  assign cap_r1   = clamp_q(21'(narrow_out) - 21'(ln1));
-  assign pick_odd = tag_v[9] & tag_j[9][0];
-  assign pick_hyp = 4'd1 + 4'(tag_j[9][2:1]);
+  logic [2:0]  cap_k;
+  logic [15:0] cap1;
+  logic [15:0] cap2;
+  logic [16:0] total2;
+  logic [16:0] hold2;
+  logic [15:0] hold_cap [2];
+  logic        pick2;
+  logic [2:0]  hyp2;
 
   always_ff @(posedge clk) begin
-    if (istep == 5'd3) la[0] <= narrow_out;
-    if (istep == 5'd5) la[1] <= narrow_out;
-    if (tag_v[7]) begin
-      cap1 <= clamp_q(21'(wide_out) - 21'(narrow_out) - 21'(ln2));
-      cap2 <= clamp_q(21'(wide_out) - 21'(la[tag_j[7][0]]) - 21'(ln2));
+    if (!rst_n_unit) begin
+      cap_k <= 3'd0;
+    end else if (ab_line[8]) begin
+      cap_k <= cap_k + 3'd1;
     end
-    if (tag_v[8]) begin
-      total2 <= 18'(cap1) + 18'(cap2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ab_line[6]) begin
+      cap1 <= clamp_q(21'(log_out) - 21'(lb) - 21'(ln2));
+      cap2 <= clamp_q(21'(log_out) - 21'(cap_k[0] ? la1 : la0) - 21'(ln2));
     end
-    if (tag_v[9] & ~tag_j[9][0]) begin
+    if (ab_line[7]) begin
+      total2 <= 17'(cap1) + 17'(cap2);
+    end
+    if (ab_line[8] && !cap_k[0]) begin
       hold2       <= total2;
       hold_cap[0] <= cap1;
       hold_cap[1] <= cap2;
     end
-    if (pick_odd) begin
-      hyp_total[pick_hyp] <= (total2 > hold2) ? total2 : hold2;
+  end
+
+  assign pick2 = total2 > hold2;
+  assign hyp2  = 3'd1 + 3'(cap_k[2:1]);
+
+  // Rank 1: L(n1 + A) at tau 16, 19, 22 and 25 for i2 = 0..3
+
+  logic [15:0] cap_r1;
+  logic [15:0] best1;
+  logic [1:0]  best1_i2;
+  logic        last1;
+  logic        pick1;
+
+  assign cap_r1 = clamp_q(21'(log_out) - 21'(ln1));
+  assign last1  = at(live, ph, 25);
+  assign pick1  = cap_r1 > best1;
+
+  always_ff @(posedge clk) begin
+    if (at(live, ph, 16)) begin
+      best1    <= cap_r1;
+      best1_i2 <= 2'd0;
     end
-    case (istep)
-      5'd7 : begin best1 <= cap_r1; best1_i2 <= 2'd0; end
-      5'd9, 5'd11 : begin
-        if (cap_r1 > best1) begin
-          best1    <= cap_r1;
-          best1_i2 <= istep[1] ? 2'd2 : 2'd1;
-        end
+    if ((at(live, ph, 19) || at(live, ph, 22)) && pick1) begin
+      best1    <= cap_r1;
+      best1_i2 <= at(live, ph, 19) ? 2'd1 : 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last1) begin
+      hyp_total[0] <= 18'(pick1 ? cap_r1 : best1);
+    end
+    for (int h = 1; h < 5; h++) begin
+      if (ab_line[8] && cap_k[0] && hyp2 == 3'(h)) begin
+        hyp_total[h] <= 18'(pick2 ? total2 : hold2);
       end
-      5'd13 : hyp_total[0] <= 18'((cap_r1 > best1) ? cap_r1 : best1);
-      default : ;
-    endcase
+    end
   end
 
   // Winner capture in the re-evaluation
+
+  logic win1;
+  logic win2;
+
+  assign win1 = reeval & last1 & (win_hyp == 4'd0);
+  assign win2 = reeval & ab_line[8] & cap_k[0] & (win_hyp == 4'(hyp2));
 
   always_ff @(posedge clk) begin
     if (!rst_n_unit) begin
       win_done <= 1'b0;
     end else begin
-      win_done <= reeval & (((istep == 5'd13) & (win_hyp == 4'd0)) | (pick_odd & (win_hyp == pick_hyp)));
+      win_done <= win1 | win2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (istep == 5'd13 && win_hyp == 4'd0) begin
-      win_i2     <= (cap_r1 > best1) ? 2'd3 : best1_i2;
-      win_cap[0] <= (cap_r1 > best1) ? cap_r1 : best1;
+    if (win1) begin
+      win_i2     <= pick1 ? 2'd3 : best1_i2;
+      win_cap[0] <= pick1 ? cap_r1 : best1;
       win_cap[1] <= 16'd0;
     end
-    if (pick_odd && win_hyp == pick_hyp) begin
-      win_i2     <= {1'b0, total2 > hold2};
-      win_cap[0] <= (total2 > hold2) ? cap1 : hold_cap[0];
-      win_cap[1] <= (total2 > hold2) ? cap2 : hold_cap[1];
+    if (win2) begin
+      win_i2     <= {1'b0, pick2};
+      win_cap[0] <= pick2 ? cap1 : hold_cap[0];
+      win_cap[1] <= pick2 ? cap2 : hold_cap[1];
     end
   end
 

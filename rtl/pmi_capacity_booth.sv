@@ -1,0 +1,131 @@
+// ======================================================================
+// pmi_capacity_booth.sv : radix-4 Booth product as two carry-save rows
+// ======================================================================
+
+module pmi_capacity_booth #(
+  parameter int A_W = 26,
+  parameter int B_W = 26,
+  parameter int W   = 52
+) (
+  input  logic signed [A_W-1:0] a,
+  input  logic signed [B_W-1:0] b,
+  input  logic                  negate,
+  output logic [W-1:0]          sum_row,
+  output logic [W-1:0]          carry_row
+);
+
+  // The top digit of b must not be negative after negate, which holds
+  // for b in -2^(B_W-3) .. 2^(B_W-1) - 1 without negate and for b in
+  // -2^(B_W-3) .. 2^(B_W-3) - 1 with it. Its correction bit has no free
+  // place in the rows, so it is left out.
+
+  localparam int N  = B_W / 2;
+  localparam int PW = A_W + 1;
+
+  // ==================================================================
+  // Digits and partial products
+  // ==================================================================
+  // Row i sits at bit 2i. Its sign is inverted and the sign extension
+  // becomes the constant prefix 1 (row 0: s s), and the +1 of a negative
+  // digit goes into the free bits below the next row.
+
+  logic [W-1:0] rows [N];
+  logic [N-1:0] sgn;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic          low;
+      logic          one;
+      logic          two;
+      logic [PW-1:0] mag;
+      logic [PW-1:0] pp;
+      logic [W-1:0]  row;
+      low    = (i == 0) ? 1'b0 : b[2*i-1];
+      one    = b[2*i] ^ low;
+      two    = (b[2*i+1] & ~b[2*i] & ~low) | (~b[2*i+1] & b[2*i] & low);
+      sgn[i] = (b[2*i+1] ^ negate) & (one | two);
+      if (one) begin
+        mag = {a[A_W-1], a};
+      end else if (two) begin
+        mag = {a, 1'b0};
+      end else begin
+        mag = '0;
+      end
+      pp  = mag ^ {PW{sgn[i]}};
+      row = '0;
+      row[A_W-1:0] = pp[A_W-1:0];
+      if (i == 0) begin
+        row[A_W]     = pp[A_W];
+        row[A_W + 1] = pp[A_W];
+        row[A_W + 2] = ~pp[A_W];
+      end else begin
+        row[A_W]     = ~pp[A_W];
+        row[A_W + 1] = 1'b1;
+      end
+      rows[i] = row << (2 * i);
+      if (i > 0) begin
+        rows[i][2*i-2] = sgn[i-1];
+      end
+    end
+  end
+
+  // ==================================================================
+  // Reduction to two rows
+  // ==================================================================
+
+  function automatic int after(input int n);
+    after = (n / 3) * 2 + n % 3;
+  endfunction
+
+  function automatic int count(input int n, input int l);
+    count = n;
+    for (int i = 0; i < l; i++) begin
+      count = after(count);
+    end
+  endfunction
+
+  function automatic int levels(input int n);
+    levels = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (count(n, i) > 2) levels = i + 1;
+    end
+  endfunction
+
+  localparam int L = levels(N);
+
+  logic [W-1:0] level [L+1][N] /* verilator split_var */;
+
+  for (genvar r = 0; r < N; r++) begin : g_in
+    assign level[0][r] = rows[r];
+  end
+
+  for (genvar l = 0; l < L; l++) begin : g_level
+    localparam int M = count(N, l);
+    localparam int G = M / 3;
+
+    for (genvar g = 0; g < G; g++) begin : g_csa
+      logic [W-1:0] x;
+      logic [W-1:0] y;
+      logic [W-1:0] z;
+
+      assign x = level[l][3*g];
+      assign y = level[l][3*g + 1];
+      assign z = level[l][3*g + 2];
+
+      assign level[l+1][2*g]     = x ^ y ^ z;
+      assign level[l+1][2*g + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+
+    for (genvar r = 3*G; r < M; r++) begin : g_pass
+      assign level[l+1][r - G] = level[l][r];
+    end
+
+    for (genvar r = M - G; r < N; r++) begin : g_idle
+      assign level[l+1][r] = '0;
+    end
+  end
+
+  assign sum_row   = level[L][0];
+  assign carry_row = level[L][1];
+
+endmodule
