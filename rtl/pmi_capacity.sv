@@ -76,6 +76,10 @@ module pmi_capacity #(
     .gclk    (gclk)
   );
 
+  // Register groups with a common load condition have gates of their
+  // own, on clk with unit_enable ANDed in, in place of a hold
+  // multiplexer in every bit.
+
   // ==================================================================
   // Candidate schedule
   // ==================================================================
@@ -252,14 +256,17 @@ module pmi_capacity #(
   logic [127:0] rd1_q;
   logic         rd_sel_1;
   logic         rd_sel_2;
+  logic [127:0] word_d;
   logic [127:0] word_q;
+
+  assign word_d = rd_sel_2 ? rd1_q : rd0_q;
 
   always_ff @(posedge gclk) begin
     rd0_q    <= cov0_rdata;
     rd1_q    <= cov1_rdata;
     rd_sel_1 <= cov1_ce;
     rd_sel_2 <= rd_sel_1;
-    word_q   <= rd_sel_2 ? rd1_q : rd0_q;
+    word_q   <= word_d;
   end
 
   function automatic logic signed [15:0] fld(input logic [127:0] w, input int f);
@@ -364,37 +371,54 @@ module pmi_capacity #(
   // Entries are 14-bit signed, because a diagonal reaches 2^12 + 3 and an
   // off-diagonal -2^12 .. 2^12.
 
+  logic       sc_max;
   logic       sc_shift;
   logic       sc_noise;
+  logic       sc_off;
   logic       sc_upper;
   logic       sc_diag;
   logic       eng_go;
   logic [3:0] e3;
   logic       e_step;
 
+  assign sc_max   = live0 & (step == 5'd3);
   assign sc_shift = live0 & (step == 5'd4);
   assign sc_noise = live0 & (step == 5'd5);
+  assign sc_off   = live0 & ((step == 5'd5) | (step == 5'd6) | (step == 5'd7));
   assign sc_upper = (step == 5'd6) | (step == 5'd8);
   assign sc_diag  = live0 & (step == 5'd8);
   assign eng_go   = sc_diag;
 
-  function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [127:0] w);
-    logic [24:0] any;
-    any = '0;
-    for (int i = 0; i < 4; i++) begin
-      any = any | (25'(n) + 25'(fld(w, 4 + i)));
+  // The largest diagonal is taken from the read register at tau 3, a
+  // cycle before word 0 reaches word_q. Diagonal entries are sums of
+  // squares, so their bit 15 is clear.
+
+  function automatic logic [14:0] max2(input logic [14:0] a, input logic [14:0] b);
+    max2 = (a > b) ? a : b;
+  endfunction
+
+  logic [14:0] diag_max;
+
+  always_ff @(posedge gclk) begin
+    if (sc_max) begin
+      diag_max <= max2(max2(word_d[78:64], word_d[94:80]), max2(word_d[110:96], word_d[126:112]));
     end
+  end
+
+  function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [14:0] q);
+    logic [24:0] sum;
+    sum = 25'(n) + 25'(q);
     shift_of = 4'd0;
     for (int b = 12; b < 25; b++) begin
-      if (any[b]) shift_of = 4'(b - 11);
+      if (sum[b]) shift_of = 4'(b - 11);
     end
   endfunction
 
   logic [3:0] e3_new;
   logic [3:0] e4_new;
 
-  assign e3_new = shift_of(n3, word_q);
-  assign e4_new = shift_of({1'b0, nb}, word_q);
+  assign e3_new = shift_of(n3, diag_max);
+  assign e4_new = shift_of({1'b0, nb}, diag_max);
 
   always_ff @(posedge gclk) begin
     if (sc_shift) begin
@@ -451,9 +475,33 @@ module pmi_capacity #(
     round_noise = (r < 13'd3) ? 13'd3 : r;
   endfunction
 
-  logic [12:0]  n_stage  [2];
+  logic [12:0]  n_stage   [2];
   logic [167:0] off_stage [2];
-  logic [55:0]  rounded  [2];
+  logic [55:0]  rounded   [2];
+  logic         noise_clk;
+  logic         stage_clk;
+  logic         matrix_clk;
+
+  pmi_clock_gate u_cg_noise (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_noise | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  pmi_clock_gate u_cg_stage (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_off | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  pmi_clock_gate u_cg_matrix (
+    .clk     (clk),
+    .enable  (unit_enable & (eng_go | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (matrix_clk)
+  );
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -471,23 +519,23 @@ module pmi_capacity #(
   logic [167:0] m_off    [2];
   logic [12:0]  n_scaled [2];
 
-  always_ff @(posedge gclk) begin
-    if (sc_noise) begin
-      n_stage[0] <= round_noise(n3, e3, half3, below3);
-      n_stage[1] <= round_noise({1'b0, nb}, e4, half4, below4);
-    end
-    if (live0 && (step == 5'd5 || step == 5'd6 || step == 5'd7)) begin
-      for (int v = 0; v < 2; v++) begin
-        off_stage[v] <= {rounded[v], off_stage[v][167:56]};
-      end
-    end
-    if (eng_go) begin
-      for (int v = 0; v < 2; v++) begin
-        m_diag[v]   <= rounded[v];
-        m_off[v]    <= off_stage[v];
-        n_scaled[v] <= n_stage[v];
-      end
-    end
+  always_ff @(posedge noise_clk) begin
+    n_stage[0] <= round_noise(n3, e3, half3, below3);
+    n_stage[1] <= round_noise({1'b0, nb}, e4, half4, below4);
+  end
+
+  always_ff @(posedge stage_clk) begin
+    off_stage[0] <= {rounded[0], off_stage[0][167:56]};
+    off_stage[1] <= {rounded[1], off_stage[1][167:56]};
+  end
+
+  always_ff @(posedge matrix_clk) begin
+    m_diag[0]   <= rounded[0];
+    m_diag[1]   <= rounded[1];
+    m_off[0]    <= off_stage[0];
+    m_off[1]    <= off_stage[1];
+    n_scaled[0] <= n_stage[0];
+    n_scaled[1] <= n_stage[1];
   end
 
   // ==================================================================
@@ -566,7 +614,10 @@ module pmi_capacity #(
   logic [37:0] aux_product;
 
   pmi_capacity_rank12 u_rank12 (
-    .clk         (gclk),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
     .rst_n_unit  (rst_n_unit),
     .go          (cand_go),
     .word        (word_q),
@@ -646,9 +697,19 @@ module pmi_capacity #(
       default : look_index <= {lt, 1'b1, m};
     endcase
     look_bit <= cfg_bitmap[look_index];
-    if (look_valid[2]) begin
-      restrict_bits <= {look_bit, restrict_bits[7*K-1:1]};
-    end
+  end
+
+  logic restrict_clk;
+
+  pmi_clock_gate u_cg_restrict (
+    .clk     (clk),
+    .enable  (unit_enable & (look_valid[2] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (restrict_clk)
+  );
+
+  always_ff @(posedge restrict_clk) begin
+    restrict_bits <= {look_bit, restrict_bits[7*K-1:1]};
   end
 
   function automatic logic [6:0] restrict_of(input logic [7*K-1:0] t, input logic [4:0] c);
@@ -690,7 +751,9 @@ module pmi_capacity #(
   // 13, 17, 18 and writes them at 14, 16, 20, 21. Each write comes three
   // cycles after its read, when the old sum is in map_q, and at the first
   // cycle in which its totals are valid. The two windows use different
-  // steps, so candidates never meet on the pins.
+  // steps, so candidates never meet on the pins. A sum stays below 2^23
+  // (18 subbands of at most four 16-bit layers), so bits 30..23 of a word
+  // are always zero and bit 31 holds the mask.
 
   logic [31:0] map0_q;
   logic [31:0] map1_q;
@@ -748,8 +811,8 @@ module pmi_capacity #(
   logic [7:0]  w_addr0;
   logic [7:0]  w_addr1;
   logic        w_msk [2];
-  logic [31:0] w_old [2];
-  logic [31:0] w_new [2];
+  logic [23:0] w_old [2];
+  logic [23:0] w_new [2];
 
   assign w_g     = times13(6'(w_slot)) + 9'(w_hyp);
   assign w_odd   = w_g[0];
@@ -765,28 +828,22 @@ module pmi_capacity #(
       w_msk[j] = mask_of(w_hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
     end
     // element j of the pair is the one with g parity j ^ w_odd
-    w_old[0] = first_sub ? {w_msk[w_odd], 31'd0} : map0_q;
-    w_old[1] = first_sub ? {w_msk[~w_odd], 31'd0} : map1_q;
-    w_new[0] = w_old[0] + 32'(w_tot[w_odd]);
-    w_new[1] = w_old[1] + 32'(w_tot[~w_odd]);
+    w_old[0] = first_sub ? {w_msk[w_odd], 23'd0} : {map0_q[31], map0_q[22:0]};
+    w_old[1] = first_sub ? {w_msk[~w_odd], 23'd0} : {map1_q[31], map1_q[22:0]};
+    w_new[0] = {w_old[0][23], w_old[0][22:0] + 23'(w_tot[w_odd])};
+    w_new[1] = {w_old[1][23], w_old[1][22:0] + 23'(w_tot[~w_odd])};
   end
 
-  // Pins of the map banks, also driven by the decision reads
+  // Pins of the map banks
 
-  logic       d_read;
-  logic [7:0] d_addr;
-
-  logic       m_ce   [2];
-  logic       m_we   [2];
-  logic [7:0] m_addr [2];
+  logic m_ce [2];
+  logic m_we [2];
 
   always_comb begin
-    m_we[0]   = w_write & ~(w_single & w_odd);
-    m_we[1]   = w_write & ~(w_single & ~w_odd);
-    m_ce[0]   = (w_read & ~(w_single & w_odd)) | m_we[0] | d_read;
-    m_ce[1]   = (w_read & ~(w_single & ~w_odd)) | m_we[1] | d_read;
-    m_addr[0] = d_read ? d_addr : w_addr0;
-    m_addr[1] = d_read ? d_addr : w_addr1;
+    m_we[0] = w_write & ~(w_single & w_odd);
+    m_we[1] = w_write & ~(w_single & ~w_odd);
+    m_ce[0] = (w_read & ~(w_single & w_odd)) | m_we[0];
+    m_ce[1] = (w_read & ~(w_single & ~w_odd)) | m_we[1];
   end
 
   always_ff @(posedge gclk) begin
@@ -801,77 +858,56 @@ module pmi_capacity #(
       map0_we <= m_we[0];
       map1_we <= m_we[1];
     end
-    map0_addr  <= m_ce[0] ? m_addr[0] : 8'd0;
-    map1_addr  <= m_ce[1] ? m_addr[1] : 8'd0;
-    map0_wdata <= m_we[0] ? w_new[0] : 32'd0;
-    map1_wdata <= m_we[1] ? w_new[1] : 32'd0;
+    map0_addr  <= m_ce[0] ? w_addr0 : 8'd0;
+    map1_addr  <= m_ce[1] ? w_addr1 : 8'd0;
+    map0_wdata <= m_we[0] ? {w_new[0][23], 8'd0, w_new[0][22:0]} : 32'd0;
+    map1_wdata <= m_we[1] ? {w_new[1][23], 8'd0, w_new[1][22:0]} : 32'd0;
   end
 
   // ==================================================================
   // Decision
   // ==================================================================
-  // Both banks are read at address a = 0, 1, ...; word pair (2a, 2a + 1)
-  // is in map_q three cycles after the request, because the pins are
-  // registered. A pair is reduced first, then merged with the best so
-  // far. Order: larger sum, then lower rank, beam, i13.
+  // The winner is taken while the sums of the last subband are written.
+  // A written pair is in the data pins one cycle after its decode; it is
+  // reduced first, hypothesis h winning ties over h + 1 of the same slot,
+  // then merged with the best so far. The order of the merge is that of
+  // the writes, and the key is total: larger sum, then lower rank, beam
+  // and i13.
 
-  localparam int NG    = 13 * K;
-  localparam int NREAD = (NG + 1) / 2;
+  logic       last_sub;
+  logic       dq_v;
+  logic       dq_single;
+  logic       dq_odd;
+  logic [3:0] dq_hyp;
+  logic [4:0] dq_slot;
+  logic [7:0] dq_beam;
 
-  logic [7:0] d_count;
-  logic [5:0] d_c [4];
-  logic [3:0] d_h [4];
-  logic [2:0] d_v;
+  assign last_sub = bank_sub == cfg_n_sb + 5'd1;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      d_count <= 8'd255;
-      d_v     <= 3'b000;
+      dq_v <= 1'b0;
     end else begin
-      if (decide_start) begin
-        d_count <= 8'd0;
-      end else if (d_count != 8'd255) begin
-        d_count <= (d_count == 8'(NREAD - 1)) ? 8'd255 : d_count + 8'd1;
-      end
-      d_v <= {d_v[1:0], d_read};
+      dq_v <= w_write & last_sub;
     end
+    dq_single <= w_single;
+    dq_odd    <= w_odd;
+    dq_hyp    <= w_hyp;
+    dq_slot   <= w_slot;
+    dq_beam   <= beam_of(cand_beam, w_slot);
   end
-
-  assign d_read = (d_count != 8'd255);
-  assign d_addr = d_count;
-
-  always_ff @(posedge gclk) begin
-    if (decide_start) begin
-      d_c[0] <= 6'd0;
-      d_h[0] <= 4'd0;
-    end else if (d_read) begin
-      if (d_h[0] >= 4'd11) begin
-        d_c[0] <= d_c[0] + 6'd1;
-        d_h[0] <= d_h[0] - 4'd11;
-      end else begin
-        d_h[0] <= d_h[0] + 4'd2;
-      end
-    end
-    for (int i = 1; i < 4; i++) begin
-      d_c[i] <= d_c[i-1];
-      d_h[i] <= d_h[i-1];
-    end
-  end
-
-  // A candidate compares as one number: the sum first, then the
-  // inverted rank, beam and i13, so that the larger key wins.
 
   typedef struct packed {
     logic        ok;
-    logic [30:0] sum;
+    logic [22:0] sum;
     logic [2:0]  rank_n;
     logic [7:0]  beam_n;
     logic [1:0]  i13_n;
     logic [4:0]  slot;
   } cand_t;
 
-  function automatic cand_t make(input logic [31:0] w, input logic [5:0] c, input logic [3:0] h,
-                                 input logic [K*8-1:0] beams, input logic in_range);
+  function automatic cand_t make(input logic [31:0] w, input logic [3:0] h, input logic [7:0] beam,
+                                 input logic [4:0] c);
     cand_t      x;
     logic [2:0] rank;
     logic [1:0] i13;
@@ -884,17 +920,13 @@ module pmi_capacity #(
     end else begin
       rank = 3'd4;  i13 = 2'(h - 4'd9);
     end
-    x.ok     = w[31] & in_range;
-    x.sum    = w[30:0];
+    x.ok     = w[31];
+    x.sum    = w[22:0];
     x.rank_n = ~rank;
-    x.beam_n = ~beam_of(beams, c[4:0]);
+    x.beam_n = ~beam;
     x.i13_n  = ~i13;
-    x.slot   = c[4:0];
+    x.slot   = c;
     make     = x;
-  endfunction
-
-  function automatic logic better(input cand_t x, input cand_t y);
-    better = x.ok & (~y.ok | ({x.sum, x.rank_n, x.beam_n, x.i13_n} > {y.sum, y.rank_n, y.beam_n, y.i13_n}));
   endfunction
 
   cand_t d_x0;
@@ -902,39 +934,66 @@ module pmi_capacity #(
   cand_t d_pair;
   cand_t d_best;
   logic  d_pair_v;
+  logic  d_take;
 
   always_comb begin
-    logic [5:0] c1;
-    logic [3:0] h1;
-    logic [8:0] g0;
-    g0 = times13(d_c[3]) + 9'(d_h[3]);
-    c1 = (d_h[3] == 4'd12) ? d_c[3] + 6'd1 : d_c[3];
-    h1 = (d_h[3] == 4'd12) ? 4'd0 : d_h[3] + 4'd1;
-    d_x0 = make(map0_q, d_c[3], d_h[3], cand_beam, g0 < 9'(NG));
-    d_x1 = make(map1_q, c1, h1, cand_beam, g0 + 9'd1 < 9'(NG));
+    d_x0 = make(dq_odd ? map1_wdata : map0_wdata, dq_hyp, dq_beam, dq_slot);
+    d_x1 = make(dq_odd ? map0_wdata : map1_wdata, dq_hyp + 4'd1, dq_beam, dq_slot);
   end
 
   always_ff @(posedge gclk) begin
-    d_pair <= better(d_x1, d_x0) ? d_x1 : d_x0;
+    if (!dq_single && d_x1.ok && (!d_x0.ok || d_x1.sum > d_x0.sum)) begin
+      d_pair <= d_x1;
+    end else begin
+      d_pair <= d_x0;
+    end
   end
+
+  assign d_take = d_pair_v & d_pair.ok & (~d_best.ok | ({d_pair.sum, d_pair.rank_n, d_pair.beam_n, d_pair.i13_n}
+                                                      > {d_best.sum, d_best.rank_n, d_best.beam_n, d_best.i13_n}));
+
+  logic best_clk;
+
+  pmi_clock_gate u_cg_best (
+    .clk     (clk),
+    .enable  (unit_enable & (d_take | period_start | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       d_pair_v <= 1'b0;
-      d_best   <= '0;
     end else begin
-      d_pair_v <= d_v[2];
-      if (decide_start) begin
-        d_best <= '0;
-      end else if (d_pair_v && better(d_pair, d_best)) begin
-        d_best <= d_pair;
-      end
+      d_pair_v <= dq_v;
     end
   end
 
-  // Results, held from the end of DECIDE
+  // Cleared at every period start, so only the last subband counts
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge best_clk) begin
+    if (!rst_n_unit || period_start) begin
+      d_best <= '0;
+    end else begin
+      d_best <= d_pair;
+    end
+  end
+
+  // Results, taken at the start of DECIDE and held
+
+  logic [14:0] win_parts;
+  logic        win_clk;
+
+  assign win_parts = parts_of(part_slot, d_best.slot);
+
+  pmi_clock_gate u_cg_win (
+    .clk     (clk),
+    .enable  (unit_enable & (decide_start | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (win_clk)
+  );
+
+  always_ff @(posedge win_clk) begin
     if (!rst_n_unit) begin
       win_rank <= 3'd0;
       no_pmi   <= 1'b1;
@@ -942,18 +1001,16 @@ module pmi_capacity #(
       win_i13  <= 2'd0;
       win_beam <= 8'd0;
       win_partner_slot <= 5'd0;
-    end else if (ph_decide) begin
-      logic [14:0] parts;
-      parts    = parts_of(part_slot, d_best.slot);
+    end else begin
       win_rank <= d_best.ok ? ~d_best.rank_n : 3'd0;
       no_pmi   <= ~d_best.ok;
       win_slot <= d_best.slot;
       win_i13  <= ~d_best.i13_n;
       win_beam <= ~d_best.beam_n;
       case ({d_best.rank_n == ~3'd2, ~d_best.i13_n})
-        3'b101  : win_partner_slot <= parts[4:0];
-        3'b110  : win_partner_slot <= parts[9:5];
-        3'b111  : win_partner_slot <= parts[14:10];
+        3'b101  : win_partner_slot <= win_parts[4:0];
+        3'b110  : win_partner_slot <= win_parts[9:5];
+        3'b111  : win_partner_slot <= win_parts[14:10];
         default : win_partner_slot <= d_best.slot;
       endcase
     end
@@ -996,7 +1053,9 @@ module pmi_capacity #(
   logic [20:0] layer_sum [4];
   logic [4:0]  i2_count;
   logic        i2_fill;
+  logic        i2_shift;
   logic [2:0]  add_count;
+  logic        adding;
   logic        fin;
   logic [3:0]  fin_count;
   logic [3:1]  aux_line;
@@ -1011,7 +1070,7 @@ module pmi_capacity #(
     end else begin
       if (got) begin
         add_count <= 3'd0;
-      end else if (add_count != 3'd4) begin
+      end else if (adding) begin
         add_count <= add_count + 3'd1;
       end
       if (got_last) begin
@@ -1034,27 +1093,54 @@ module pmi_capacity #(
   // been added and after the winner's own rank-2 products, which end at
   // tau 29 of its period, while the last got comes at tau 20 or later.
 
-  assign aux_go = fin & (fin_count[3:2] == 2'b11);
-  assign aux_a  = layer_sum[0];
+  assign adding   = add_count != 3'd4;
+  assign aux_go   = fin & (fin_count[3:2] == 2'b11);
+  assign aux_a    = layer_sum[0];
+  assign i2_shift = got | (i2_fill & (i2_count != 5'd18));
 
-  always_ff @(posedge gclk) begin
+  logic sums_clk;
+  logic i2_clk;
+  logic sinr_clk;
+
+  pmi_clock_gate u_cg_sums (
+    .clk     (clk),
+    .enable  (unit_enable & (reeval_start | adding | aux_go | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (sums_clk)
+  );
+
+  pmi_clock_gate u_cg_i2 (
+    .clk     (clk),
+    .enable  (unit_enable & (reeval_start | i2_shift | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (i2_clk)
+  );
+
+  pmi_clock_gate u_cg_sinr (
+    .clk     (clk),
+    .enable  (unit_enable & (reeval_start | aux_line[3] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (sinr_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     if (reeval_start) begin
       for (int k = 0; k < 4; k++) begin
         layer_sum[k] <= '0;
       end
-    end else if (add_count != 3'd4 || aux_go) begin
+    end else begin
       layer_sum[0] <= layer_sum[1];
       layer_sum[1] <= layer_sum[2];
       layer_sum[2] <= layer_sum[3];
-      layer_sum[3] <= layer_sum[0] + ((add_count != 3'd4) ? 21'(got_cap[add_count[1:0]]) : 21'd0);
+      layer_sum[3] <= layer_sum[0] + (adding ? 21'(got_cap[add_count[1:0]]) : 21'd0);
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge i2_clk) begin
     if (reeval_start) begin
       rep_i2   <= '0;
       i2_count <= 5'd0;
-    end else if (got || (i2_fill && i2_count != 5'd18)) begin
+    end else begin
       rep_i2   <= {got ? got_i2 : 2'd0, rep_i2[35:2]};
       i2_count <= i2_count + 5'd1;
     end
@@ -1067,10 +1153,10 @@ module pmi_capacity #(
 
   assign mean = 23'(aux_product[37:16]) + 23'(aux_product[15]);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge sinr_clk) begin
     if (reeval_start) begin
       rep_sinr <= '0;
-    end else if (aux_line[3]) begin
+    end else begin
       rep_sinr <= {(mean > 23'd65535) ? 16'hFFFF : mean[15:0], rep_sinr[63:16]};
     end
   end

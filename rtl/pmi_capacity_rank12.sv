@@ -4,6 +4,9 @@
 
 module pmi_capacity_rank12 (
   input  logic               clk,
+  input  logic               gclk,
+  input  logic               unit_enable,
+  input  logic               scan_en,
   input  logic               rst_n_unit,
   input  logic               go,
   input  logic [127:0]       word,
@@ -29,6 +32,9 @@ module pmi_capacity_rank12 (
   // tau 14 + 3k from the log of det. The next candidate may start at
   // tau 24.
 
+  // Registers with a load condition sit behind group gates on clk, with
+  // the enable of the unit gate ANDed in; the others run on gclk.
+
   // ==================================================================
   // Candidate windows
   // ==================================================================
@@ -38,7 +44,7 @@ module pmi_capacity_rank12 (
   logic [4:0] ph;
   logic [1:0] live;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       ph   <= 5'd24;
       live <= 2'b00;
@@ -54,7 +60,7 @@ module pmi_capacity_rank12 (
     at = lv[(tau - 1) / 24] & (p == 5'((tau - 1) % 24 + 1));
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_n_unit && go) begin
       assert (!live[0] || ph == 5'd24) else $error("rank12 go inside a candidate window");
     end
@@ -71,7 +77,7 @@ module pmi_capacity_rank12 (
   assign n1 = {1'b0, nb};
   assign n2 = {nb, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       nz <= 3'd7;
     end else if (noise_go) begin
@@ -107,22 +113,47 @@ module pmi_capacity_rank12 (
   assign t_minus2 = 18'(ts) - (18'(tf2) <<< 1);
   assign t_plus3  = 18'(ts) + (18'(tf3) <<< 1);
 
-  always_ff @(posedge clk) begin
-    if (at(live, ph, 4) || at(live, ph, 11) || at(live, ph, 17) || at(live, ph, 23)) begin
-      ts  <= 17'(field(word, 0)) + 17'(field(word, 1));
-      tf2 <= field(word, 2);
-      tf3 <= field(word, 3);
-    end
-    if (at(live, ph, 5)) begin
-      ta0 <= 18'(ts) + (18'(tf2) <<< 1);
-      ta1 <= 18'(ts) - (18'(tf3) <<< 1);
-      tr2 <= t_minus2;
-      tr3 <= t_plus3;
-    end
-    if (at(live, ph, 12) || at(live, ph, 18) || at(live, ph, 24)) begin
-      tb0 <= t_minus2;
-      tb1 <= t_plus3;
-    end
+  logic t_clk;
+  logic own_clk;
+  logic tb_clk;
+
+  pmi_clock_gate u_cg_t (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 4) | at(live, ph, 11) | at(live, ph, 17) | at(live, ph, 23) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (t_clk)
+  );
+
+  pmi_clock_gate u_cg_own (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 5) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (own_clk)
+  );
+
+  pmi_clock_gate u_cg_tb (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 12) | at(live, ph, 18) | at(live, ph, 24) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (tb_clk)
+  );
+
+  always_ff @(posedge t_clk) begin
+    ts  <= 17'(field(word, 0)) + 17'(field(word, 1));
+    tf2 <= field(word, 2);
+    tf3 <= field(word, 3);
+  end
+
+  always_ff @(posedge own_clk) begin
+    ta0 <= 18'(ts) + (18'(tf2) <<< 1);
+    ta1 <= 18'(ts) - (18'(tf3) <<< 1);
+    tr2 <= t_minus2;
+    tr3 <= t_plus3;
+  end
+
+  always_ff @(posedge tb_clk) begin
+    tb0 <= t_minus2;
+    tb1 <= t_plus3;
   end
 
   // ==================================================================
@@ -139,20 +170,40 @@ module pmi_capacity_rank12 (
   logic signed [17:0] cr1;
   logic signed [17:0] ci1;
 
-  always_ff @(posedge clk) begin
-    if (at(live, ph, 7) || at(live, ph, 10) || at(live, ph, 16)) begin
-      p_term[0] <= 17'(field(word, 4)) - 17'(field(word, 6));
-      p_term[1] <= 17'(field(word, 5)) - 17'(field(word, 7));
-      p_term[2] <= 17'(field(word, 4)) + 17'(field(word, 7));
-      p_term[3] <= 17'(field(word, 5)) - 17'(field(word, 6));
-    end
-    if (at(live, ph, 4)) begin
+  logic p_clk;
+  logic c_clk;
+  logic c_own;
+
+  assign c_own = at(live, ph, 4);
+
+  pmi_clock_gate u_cg_p (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 7) | at(live, ph, 10) | at(live, ph, 16) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (p_clk)
+  );
+
+  pmi_clock_gate u_cg_c (
+    .clk     (clk),
+    .enable  (unit_enable & (c_own | at(live, ph, 10) | at(live, ph, 16) | at(live, ph, 22) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (c_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_term[0] <= 17'(field(word, 4)) - 17'(field(word, 6));
+    p_term[1] <= 17'(field(word, 5)) - 17'(field(word, 7));
+    p_term[2] <= 17'(field(word, 4)) + 17'(field(word, 7));
+    p_term[3] <= 17'(field(word, 5)) - 17'(field(word, 6));
+  end
+
+  always_ff @(posedge c_clk) begin
+    if (c_own) begin
       cr0 <= 18'(field(word, 0)) - 18'(field(word, 1));
       cr1 <= 18'(field(word, 0)) - 18'(field(word, 1));
       ci0 <= 18'(field(word, 3)) <<< 1;
       ci1 <= 18'(field(word, 2)) <<< 1;
-    end
-    if (at(live, ph, 10) || at(live, ph, 16) || at(live, ph, 22)) begin
+    end else begin
       cr0 <= 18'(p_term[0]) + 18'(field(word, 0)) - 18'(field(word, 2));
       ci0 <= 18'(p_term[1]) + 18'(field(word, 1)) - 18'(field(word, 3));
       cr1 <= 18'(p_term[2]) + 18'(field(word, 1)) - 18'(field(word, 2));
@@ -169,7 +220,7 @@ module pmi_capacity_rank12 (
   logic [1:0] op_o;
   logic [2:0] op_k;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       op_run <= 1'b0;
       op_o   <= 2'd0;
@@ -187,7 +238,7 @@ module pmi_capacity_rank12 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_n_unit) begin
       assert (!(aux_go && op_run)) else $error("rank12 aux product during a candidate");
     end
@@ -257,7 +308,7 @@ module pmi_capacity_rank12 (
   logic               opd_negate;
   logic signed [25:0] x_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     x_q <= x_sum;
     if (aux_go) begin
       opd_a <= 26'(aux_a);
@@ -282,7 +333,7 @@ module pmi_capacity_rank12 (
   logic       valid_2;
   logic [8:1] ab_line;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -296,22 +347,32 @@ module pmi_capacity_rank12 (
     first_2 <= first_1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_n_unit && valid_1 && !opd_negate) begin
       assert (!(opd_b[25] && !(opd_b[24] && opd_b[23]))) else $error("rank12 product operand out of range");
     end
   end
 
-  logic [51:0] row_sum;
-  logic [51:0] row_carry;
-  logic [51:0] prod_sum;
-  logic [51:0] prod_carry;
-  logic [51:0] acc;
+  // det < 2^50 and the squares < 2^36, so 51 bits hold every sum
+
+  logic [50:0] row_sum;
+  logic [50:0] row_carry;
+  logic [50:0] prod_sum;
+  logic [50:0] prod_carry;
+  logic [50:0] acc;
+  logic        acc_clk;
+
+  pmi_clock_gate u_cg_acc (
+    .clk     (clk),
+    .enable  (unit_enable & (valid_2 | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
 
   pmi_capacity_booth #(
     .A_W (26),
     .B_W (26),
-    .W   (52)
+    .W   (51)
   ) u_booth (
     .a         (opd_a),
     .b         (opd_b),
@@ -320,12 +381,13 @@ module pmi_capacity_rank12 (
     .carry_row (row_carry)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     prod_sum   <= row_sum;
     prod_carry <= row_carry;
-    if (valid_2) begin
-      acc <= (first_2 ? 52'd0 : acc) + prod_sum + prod_carry;
-    end
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc <= (first_2 ? 51'd0 : acc) + prod_sum + prod_carry;
   end
 
   assign aux_product = acc[37:0];
@@ -344,7 +406,7 @@ module pmi_capacity_rank12 (
     if (ab_line[1]) begin
       log_in = 51'(opd_b);
     end else if (ab_line[3]) begin
-      log_in = acc[50:0];
+      log_in = acc;
     end else begin
       log_in = 51'(x_q);
     end
@@ -353,23 +415,81 @@ module pmi_capacity_rank12 (
   pmi_log2 #(
     .W (51)
   ) u_log (
-    .clk (clk),
+    .clk (gclk),
     .x   (log_in),
     .l   (log_out)
   );
 
+  // L(a) and L(b) are kept with L(n2) added, so that each rank-2 layer
+  // takes one subtraction.
+
   logic [16:0] ln1;
   logic [16:0] ln2;
-  logic [18:0] la0;
-  logic [18:0] la1;
-  logic [18:0] lb;
+  logic [19:0] log_n2;
+  logic [19:0] la0;
+  logic [19:0] la1;
+  logic [19:0] lb;
+  logic        ln1_clk;
+  logic        ln2_clk;
+  logic        la0_clk;
+  logic        la1_clk;
+  logic        lb_clk;
 
-  always_ff @(posedge clk) begin
-    if (nz == 3'd4) ln1 <= 17'(log_out);
-    if (nz == 3'd5) ln2 <= 17'(log_out);
-    if (at(live, ph, 10)) la0 <= log_out;
-    if (at(live, ph, 13)) la1 <= log_out;
-    if (ab_line[4]) lb <= log_out;
+  assign log_n2 = 20'(log_out) + 20'(ln2);
+
+  pmi_clock_gate u_cg_ln1 (
+    .clk     (clk),
+    .enable  (unit_enable & ((nz == 3'd4) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (ln1_clk)
+  );
+
+  pmi_clock_gate u_cg_ln2 (
+    .clk     (clk),
+    .enable  (unit_enable & ((nz == 3'd5) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (ln2_clk)
+  );
+
+  pmi_clock_gate u_cg_la0 (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 10) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (la0_clk)
+  );
+
+  pmi_clock_gate u_cg_la1 (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 13) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (la1_clk)
+  );
+
+  pmi_clock_gate u_cg_lb (
+    .clk     (clk),
+    .enable  (unit_enable & (ab_line[4] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (lb_clk)
+  );
+
+  always_ff @(posedge ln1_clk) begin
+    ln1 <= 17'(log_out);
+  end
+
+  always_ff @(posedge ln2_clk) begin
+    ln2 <= 17'(log_out);
+  end
+
+  always_ff @(posedge la0_clk) begin
+    la0 <= log_n2;
+  end
+
+  always_ff @(posedge la1_clk) begin
+    la1 <= log_n2;
+  end
+
+  always_ff @(posedge lb_clk) begin
+    lb <= log_n2;
   end
 
   // ==================================================================
@@ -387,11 +507,13 @@ module pmi_capacity_rank12 (
   logic [15:0] cap2;
   logic [16:0] total2;
   logic [16:0] hold2;
-  logic [15:0] hold_cap [2];
   logic        pick2;
   logic [2:0]  hyp2;
+  logic        cap_clk;
+  logic        total_clk;
+  logic        hold_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       cap_k <= 3'd0;
     end else if (ab_line[8]) begin
@@ -399,19 +521,38 @@ module pmi_capacity_rank12 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ab_line[6]) begin
-      cap1 <= clamp_q(21'(log_out) - 21'(lb) - 21'(ln2));
-      cap2 <= clamp_q(21'(log_out) - 21'(cap_k[0] ? la1 : la0) - 21'(ln2));
-    end
-    if (ab_line[7]) begin
-      total2 <= 17'(cap1) + 17'(cap2);
-    end
-    if (ab_line[8] && !cap_k[0]) begin
-      hold2       <= total2;
-      hold_cap[0] <= cap1;
-      hold_cap[1] <= cap2;
-    end
+  pmi_clock_gate u_cg_cap (
+    .clk     (clk),
+    .enable  (unit_enable & (ab_line[6] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (cap_clk)
+  );
+
+  pmi_clock_gate u_cg_total (
+    .clk     (clk),
+    .enable  (unit_enable & (ab_line[7] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  pmi_clock_gate u_cg_hold (
+    .clk     (clk),
+    .enable  (unit_enable & ((ab_line[8] & ~cap_k[0]) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge cap_clk) begin
+    cap1 <= clamp_q(21'(log_out) - 21'(lb));
+    cap2 <= clamp_q(21'(log_out) - 21'(cap_k[0] ? la1 : la0));
+  end
+
+  always_ff @(posedge total_clk) begin
+    total2 <= 17'(cap1) + 17'(cap2);
+  end
+
+  always_ff @(posedge hold_clk) begin
+    hold2 <= total2;
   end
 
   assign pick2 = total2 > hold2;
@@ -422,44 +563,82 @@ module pmi_capacity_rank12 (
   logic [15:0] cap_r1;
   logic [15:0] best1;
   logic [1:0]  best1_i2;
+  logic        first1;
+  logic        next1;
   logic        last1;
   logic        pick1;
+  logic        best_clk;
 
   assign cap_r1 = clamp_q(21'(log_out) - 21'(ln1));
+  assign first1 = at(live, ph, 16);
+  assign next1  = at(live, ph, 19) | at(live, ph, 22);
   assign last1  = at(live, ph, 25);
   assign pick1  = cap_r1 > best1;
 
-  always_ff @(posedge clk) begin
-    if (at(live, ph, 16)) begin
-      best1    <= cap_r1;
+  pmi_clock_gate u_cg_best (
+    .clk     (clk),
+    .enable  (unit_enable & (first1 | (next1 & pick1) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best1 <= cap_r1;
+    if (first1) begin
       best1_i2 <= 2'd0;
-    end
-    if ((at(live, ph, 19) || at(live, ph, 22)) && pick1) begin
-      best1    <= cap_r1;
+    end else begin
       best1_i2 <= at(live, ph, 19) ? 2'd1 : 2'd2;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last1) begin
-      hyp_total[0] <= 18'(pick1 ? cap_r1 : best1);
-    end
+  // Totals, one gate each, held until the sums window takes them
+
+  logic [4:0] hyp_load;
+
+  always_comb begin
+    hyp_load[0] = last1;
     for (int h = 1; h < 5; h++) begin
-      if (ab_line[8] && cap_k[0] && hyp2 == 3'(h)) begin
-        hyp_total[h] <= 18'(pick2 ? total2 : hold2);
-      end
+      hyp_load[h] = ab_line[8] & cap_k[0] & (hyp2 == 3'(h));
     end
   end
 
-  // Winner capture in the re-evaluation
+  for (genvar h = 0; h < 5; h++) begin : g_hyp
+    logic        hyp_clk;
+    logic [17:0] total;
+
+    pmi_clock_gate u_cg_hyp (
+      .clk     (clk),
+      .enable  (unit_enable & (hyp_load[h] | ~rst_n_unit)),
+      .scan_en (scan_en),
+      .gclk    (hyp_clk)
+    );
+
+    if (h == 0) begin : g_rank1
+      always_ff @(posedge hyp_clk) begin
+        total <= 18'(pick1 ? cap_r1 : best1);
+      end
+    end else begin : g_rank2
+      always_ff @(posedge hyp_clk) begin
+        total <= 18'(pick2 ? total2 : hold2);
+      end
+    end
+
+    assign hyp_total[h] = total;
+  end
+
+  // Winner capture in the re-evaluation. At rank 2 the caps of i2 = 0
+  // are taken first and replaced when i2 = 1 wins.
 
   logic win1;
   logic win2;
+  logic win2_even;
+  logic win_clk;
 
-  assign win1 = reeval & last1 & (win_hyp == 4'd0);
-  assign win2 = reeval & ab_line[8] & cap_k[0] & (win_hyp == 4'(hyp2));
+  assign win1      = reeval & last1 & (win_hyp == 4'd0);
+  assign win2      = reeval & ab_line[8] & cap_k[0] & (win_hyp == 4'(hyp2));
+  assign win2_even = reeval & ab_line[8] & ~cap_k[0] & (win_hyp == 4'(hyp2));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       win_done <= 1'b0;
     end else begin
@@ -467,16 +646,22 @@ module pmi_capacity_rank12 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pmi_clock_gate u_cg_win (
+    .clk     (clk),
+    .enable  (unit_enable & (win1 | win2_even | (win2 & pick2) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (win_clk)
+  );
+
+  always_ff @(posedge win_clk) begin
     if (win1) begin
       win_i2     <= pick1 ? 2'd3 : best1_i2;
       win_cap[0] <= pick1 ? cap_r1 : best1;
       win_cap[1] <= 16'd0;
-    end
-    if (win2) begin
-      win_i2     <= {1'b0, pick2};
-      win_cap[0] <= pick2 ? cap1 : hold_cap[0];
-      win_cap[1] <= pick2 ? cap2 : hold_cap[1];
+    end else begin
+      win_i2     <= {1'b0, win2};
+      win_cap[0] <= cap1;
+      win_cap[1] <= cap2;
     end
   end
 

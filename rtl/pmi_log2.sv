@@ -84,14 +84,29 @@ module pmi_log2 #(
   // ------------------------------------------------------------------
 
   // The sign bit sits at the top of the normalized word, so a value of
-  // 1 has W-1 leading zeros and exponent 0.
+  // 1 has W-1 leading zeros and exponent 0. The table is kept as its
+  // distance from 16 i, which fits nine bits, and 16 i is added back.
 
-  logic [6:0] exponent;
+  typedef logic [8:0] residual_t [256];
+
+  function automatic residual_t residuals();
+    for (int i = 0; i < 256; i++) begin
+      residuals[i] = 9'(pmi_pkg::log_mant(8'(i)) - 12'(16 * i));
+    end
+  endfunction
+
+  localparam residual_t RESIDUAL = residuals();
+
+  logic [6:0]  exponent;
+  logic [8:0]  residual;
+  logic [11:0] mantissa;
 
   assign exponent = 7'(W - 1) - zeros_2;
+  assign residual = RESIDUAL[index_2];
+  assign mantissa = {index_2 + 8'(residual[8:4]), residual[3:0]};
 
   always_ff @(posedge clk) begin
-    l <= positive_2 ? {exponent, pmi_pkg::log_mant(index_2)} : 19'd0;
+    l <= positive_2 ? {exponent, mantissa} : 19'd0;
   end
 
 endmodule
