@@ -86,10 +86,11 @@ module pmi_capacity #(
   // Slot c starts at cycle 24c of a period with work, and every step of
   // a candidate has a fixed place tau = 24a + step, where a is its age
   // in slots. Tau 0 of slot 0 is the period_start cycle itself, so step
-  // and vslot hold the place of the following cycles. The last step is
-  // the map write of slot K - 1 at tau 69 (age 2, step 21); in the
-  // re-evaluation the winner's slot needs the schedule only for its
-  // reads, up to tau 19.
+  // and vslot hold the place of the following cycles. The schedule ends
+  // with the last sums of ranks 1 and 2 of slot K - 1 (age 1, step 15);
+  // the sums of ranks 3 and 4 follow the engine start (window B below).
+  // In the re-evaluation the winner's slot needs the schedule only for
+  // its reads and scaling, up to tau 19.
 
   localparam int II = 24;
 
@@ -113,7 +114,7 @@ module pmi_capacity #(
     end else if (run) begin
       step  <= (step == 5'(II - 1)) ? 5'd0 : step + 5'd1;
       vslot <= (step == 5'(II - 1)) ? vslot + 6'd1 : vslot;
-      if (reeval ? (vslot == 6'd0 && step == 5'd19) : (vslot == 6'(K + 1) && step == 5'd21)) begin
+      if (reeval ? (vslot == 6'd0 && step == 5'd19) : (vslot == 6'(K) && step == 5'd15)) begin
         run <= 1'b0;
       end
     end
@@ -125,16 +126,13 @@ module pmi_capacity #(
     end
   end
 
-  // Every job of a period ends before the next period starts.
+  // Every read and every rank-1/2 sum of a period ends before the next
+  // period starts.
   always_ff @(posedge gclk) begin
     if (rst_n_unit && period_start) begin
       assert (!run) else $error("capacity work of the previous period still running");
     end
   end
-
-  logic first_sub;
-
-  assign first_sub = bank_sub == 5'd2;
 
   function automatic logic live(input logic r, input logic [5:0] vs, input logic re, input int a);
     if (re) begin
@@ -146,19 +144,19 @@ module pmi_capacity #(
 
   logic       live0;
   logic       live1;
-  logic       live2;
   logic [4:0] slot0;
   logic [4:0] slot1;
-  logic [4:0] slot2;
   logic       cand_go;
+  logic       first_sub;
+  logic       last_sub;
 
-  assign live0   = live(run, vslot, reeval, 0);
-  assign live1   = live(run, vslot, reeval, 1);
-  assign live2   = live(run, vslot, reeval, 2);
-  assign slot0   = reeval ? win_slot : (period_start ? 5'd0 : vslot[4:0]);
-  assign slot1   = reeval ? win_slot : 5'(vslot - 6'd1);
-  assign slot2   = reeval ? win_slot : 5'(vslot - 6'd2);
-  assign cand_go = (period_start & has_work) | (live0 & (step == 5'd0));
+  assign live0     = live(run, vslot, reeval, 0);
+  assign live1     = live(run, vslot, reeval, 1);
+  assign slot0     = reeval ? win_slot : (period_start ? 5'd0 : vslot[4:0]);
+  assign slot1     = 5'(vslot - 6'd1);
+  assign cand_go   = (period_start & has_work) | (live0 & (step == 5'd0));
+  assign first_sub = bank_sub == 5'd2;
+  assign last_sub  = bank_sub == cfg_n_sb + 5'd1;
 
   // ==================================================================
   // Candidate tables
@@ -182,19 +180,27 @@ module pmi_capacity #(
     times6 = (8'(c) << 2) + (8'(c) << 1);
   endfunction
 
-  function automatic logic [8:0] times13(input logic [5:0] c);
+  function automatic logic [8:0] times13(input logic [4:0] c);
     times13 = (9'(c) << 3) + (9'(c) << 2) + 9'(c);
   endfunction
+
+  // One partner table lookup serves the reads and, in DECIDE, the
+  // winner's partner.
+
+  logic [4:0]  d_best_slot;
+  logic [14:0] rd_parts;
+
+  assign rd_parts = parts_of(part_slot, ph_decide ? d_best_slot : slot0);
 
   // ==================================================================
   // Covariance reads
   // ==================================================================
-  // Requests at tau 0..4 (words 0, 1, 1, 2, 0) feed the scaling, and
-  // those at tau 6, 12, 18 (words 3, 4, 5) and 7, 13, 19 (word 0 of the
-  // partner slots of i13 = 1..3) the ranks 1 and 2. A word is in word_q
-  // four cycles after its request.
+  // Record words 0, 2, 3, 4, 5 and the partner words (word 0 of the
+  // partner slots of i13 = 1..3) for ranks 1 and 2 at tau 0, 3, 6, 12,
+  // 18 and 7, 13, 19; words 1, 2 and 0 again for the scaling at tau 2,
+  // 4, 5, 8 (word 1), 9 (word 2) and 10, 11 (word 0). A word is in
+  // word_q four cycles after its request.
 
-  logic [14:0] rd_parts;
   logic        rd_go;
   logic        rd_partner;
   logic [4:0]  rd_part;
@@ -202,8 +208,7 @@ module pmi_capacity #(
   logic [7:0]  rd_addr;
   logic        rd_bank;
 
-  assign rd_parts = parts_of(part_slot, slot0);
-  assign rd_bank  = period_start ? period_index[0] : bank_sub[0];
+  assign rd_bank = period_start ? period_index[0] : bank_sub[0];
 
   always_comb begin
     rd_go      = live0;
@@ -211,11 +216,15 @@ module pmi_capacity #(
     rd_part    = rd_parts[4:0];
     rd_word    = 3'd0;
     case (step)
-      5'd1    : rd_word = 3'd1;
       5'd2    : rd_word = 3'd1;
       5'd3    : rd_word = 3'd2;
-      5'd4    : rd_word = 3'd0;
+      5'd4    : rd_word = 3'd1;
+      5'd5    : rd_word = 3'd1;
       5'd6    : rd_word = 3'd3;
+      5'd8    : rd_word = 3'd1;
+      5'd9    : rd_word = 3'd2;
+      5'd10   : rd_word = 3'd0;
+      5'd11   : rd_word = 3'd0;
       5'd12   : rd_word = 3'd4;
       5'd18   : rd_word = 3'd5;
       5'd7    : rd_partner = 1'b1;
@@ -256,17 +265,14 @@ module pmi_capacity #(
   logic [127:0] rd1_q;
   logic         rd_sel_1;
   logic         rd_sel_2;
-  logic [127:0] word_d;
   logic [127:0] word_q;
-
-  assign word_d = rd_sel_2 ? rd1_q : rd0_q;
 
   always_ff @(posedge gclk) begin
     rd0_q    <= cov0_rdata;
     rd1_q    <= cov1_rdata;
     rd_sel_1 <= cov1_ce;
     rd_sel_2 <= rd_sel_1;
-    word_q   <= word_d;
+    word_q   <= rd_sel_2 ? rd1_q : rd0_q;
   end
 
   function automatic logic signed [15:0] fld(input logic [127:0] w, input int f);
@@ -276,28 +282,42 @@ module pmi_capacity #(
   // ==================================================================
   // Noise terms
   // ==================================================================
-  // Once a report, in period 0: nb = RNE(noise_var, 2 s_c + 3) limited
-  // to 4 .. 2^23 - 1, then n3 = RNE(3 nb, 2), both by shifting one bit a
-  // cycle, then the logs of n1 = nb and n2 = 2 nb on the rank-1/2 unit.
+  // Once a report, in period 0, by shifting one bit a cycle: nb =
+  // RNE(noise_var, 2 s_c + 3) limited to 4 .. 2^23 - 1, n3 = RNE(3 nb, 2),
+  // and for n3 and n4 = nb the bits from the leading one down (12 at
+  // most) with the round and sticky bits of the rest. Then the logs of
+  // n1 = nb and n2 = 2 nb on the rank-1/2 unit.
 
-  localparam logic [2:0] NZ_IDLE   = 3'd0;
-  localparam logic [2:0] NZ_SHIFT1 = 3'd1;
-  localparam logic [2:0] NZ_ROUND1 = 3'd2;
-  localparam logic [2:0] NZ_LOAD2  = 3'd3;
-  localparam logic [2:0] NZ_SHIFT2 = 3'd4;
-  localparam logic [2:0] NZ_ROUND2 = 3'd5;
+  localparam logic [3:0] NZ_IDLE   = 4'd0;
+  localparam logic [3:0] NZ_SHIFT1 = 4'd1;
+  localparam logic [3:0] NZ_ROUND1 = 4'd2;
+  localparam logic [3:0] NZ_CLAMP1 = 4'd3;
+  localparam logic [3:0] NZ_LOAD2  = 4'd4;
+  localparam logic [3:0] NZ_SHIFT2 = 4'd5;
+  localparam logic [3:0] NZ_ROUND2 = 4'd6;
+  localparam logic [3:0] NZ_NORM3  = 4'd7;
+  localparam logic [3:0] NZ_NORM4  = 4'd8;
+  localparam logic [3:0] NZ_DONE   = 4'd9;
 
-  logic [2:0]  nz_state;
+  logic [3:0]  nz_state;
   logic [31:0] nz_shift;
   logic [4:0]  nz_count;
   logic        nz_round;
   logic        nz_sticky;
+  logic        nz_wide;
   logic [31:0] nz_rounded;
   logic [22:0] nb;
   logic [23:0] n3;
   logic        noise_go;
 
+  // Normalized noise terms: top bits, round, sticky, shift
+  logic [11:0] nn  [2];
+  logic        nr  [2];
+  logic        ns  [2];
+  logic [3:0]  nem [2];
+
   assign nz_rounded = nz_shift + {31'd0, nz_round & (nz_sticky | nz_shift[0])};
+  assign nz_wide    = nz_shift[31:12] != 20'd0;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -314,10 +334,18 @@ module pmi_capacity #(
         NZ_SHIFT1 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND1;
         end
-        NZ_ROUND1 : nz_state <= NZ_LOAD2;
+        NZ_ROUND1 : nz_state <= NZ_CLAMP1;
+        NZ_CLAMP1 : nz_state <= NZ_LOAD2;
         NZ_LOAD2  : nz_state <= NZ_SHIFT2;
         NZ_SHIFT2 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND2;
+        end
+        NZ_ROUND2 : nz_state <= NZ_NORM3;
+        NZ_NORM3  : begin
+          if (!nz_wide) nz_state <= NZ_NORM4;
+        end
+        NZ_NORM4  : begin
+          if (!nz_wide) nz_state <= NZ_DONE;
         end
         default : begin
           nz_state <= NZ_IDLE;
@@ -327,7 +355,16 @@ module pmi_capacity #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  logic noise_clk;
+
+  pmi_clock_gate u_cg_noise (
+    .clk     (clk),
+    .enable  (unit_enable & ((nz_state != NZ_IDLE) | period_start | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
     case (nz_state)
       NZ_IDLE : begin
         nz_shift  <= cfg_noise_var;
@@ -341,13 +378,14 @@ module pmi_capacity #(
         nz_round  <= nz_shift[0];
         nz_sticky <= nz_sticky | nz_round;
       end
-      NZ_ROUND1 : begin
-        if (nz_rounded < 32'd4) begin
+      NZ_ROUND1 : nz_shift <= nz_rounded;
+      NZ_CLAMP1 : begin
+        if (nz_shift < 32'd4) begin
           nb <= 23'd4;
-        end else if (nz_rounded > 32'h7F_FFFF) begin
+        end else if (nz_shift > 32'h7F_FFFF) begin
           nb <= 23'h7F_FFFF;
         end else begin
-          nb <= nz_rounded[22:0];
+          nb <= nz_shift[22:0];
         end
       end
       NZ_LOAD2 : begin
@@ -356,53 +394,98 @@ module pmi_capacity #(
         nz_round  <= 1'b0;
         nz_sticky <= 1'b0;
       end
-      default : n3 <= nz_rounded[23:0];
+      NZ_ROUND2 : begin
+        n3        <= nz_rounded[23:0];
+        nz_shift  <= nz_rounded;
+        nz_count  <= 5'd0;
+        nz_round  <= 1'b0;
+        nz_sticky <= 1'b0;
+      end
+      NZ_NORM3, NZ_NORM4 : begin
+        if (nz_wide) begin
+          nz_shift  <= nz_shift >> 1;
+          nz_count  <= nz_count + 5'd1;
+          nz_round  <= nz_shift[0];
+          nz_sticky <= nz_sticky | nz_round;
+        end else begin
+          nn[nz_state == NZ_NORM4]  <= nz_shift[11:0];
+          nr[nz_state == NZ_NORM4]  <= nz_round;
+          ns[nz_state == NZ_NORM4]  <= nz_sticky;
+          nem[nz_state == NZ_NORM4] <= nz_count[3:0];
+          nz_shift  <= 32'(nb);
+          nz_count  <= 5'd0;
+          nz_round  <= 1'b0;
+          nz_sticky <= 1'b0;
+        end
+      end
+      default : ;
     endcase
   end
 
   // ==================================================================
   // Scaled matrices
   // ==================================================================
-  // tau 4: the shifts e3 and e4 from the OR of n_v + Q_ii; e4 - e3 is 0
-  // or 1. tau 5..8: four entries a cycle rounded for both matrices (Q01
-  // Q02, Q03 Q12, Q13 Q23, then the diagonal with the noise term), the
-  // noise terms at tau 5. The off-diagonal entries wait in a shift
-  // register, and all are loaded at tau 8, when the engines start.
-  // Entries are 14-bit signed, because a diagonal reaches 2^12 + 3 and an
+  // tau 4: the largest diagonal of word 0; tau 5: the shifts e3 and e4
+  // (e4 - e3 is 0 or 1); tau 6: the noise terms; tau 6..15: two entries
+  // a cycle rounded for both matrices, in the order Q01, Q13, Q02, Q03,
+  // Q12, Q23, Q00 Q11, Q22 Q33 (word 1, 2, 1, 1, 1, 2, 0, 0 in word_q at
+  // tau 6, 7, 8, 9, 12, 13, 14, 15). The entries wait in a shift register
+  // and all are loaded at tau 15, when the engines start. Entries are
+  // 14-bit signed, because a diagonal reaches 2^12 + 3 and an
   // off-diagonal -2^12 .. 2^12.
+
+  // Controls of the next cycle, registered
 
   logic       sc_max;
   logic       sc_shift;
   logic       sc_noise;
-  logic       sc_off;
-  logic       sc_upper;
+  logic       sc_stage;
   logic       sc_diag;
   logic       eng_go;
-  logic [3:0] e3;
-  logic       e_step;
+  logic [1:0] sc_pair;
 
-  assign sc_max   = live0 & (step == 5'd3);
-  assign sc_shift = live0 & (step == 5'd4);
-  assign sc_noise = live0 & (step == 5'd5);
-  assign sc_off   = live0 & ((step == 5'd5) | (step == 5'd6) | (step == 5'd7));
-  assign sc_upper = (step == 5'd6) | (step == 5'd8);
-  assign sc_diag  = live0 & (step == 5'd8);
-  assign eng_go   = sc_diag;
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      sc_max   <= 1'b0;
+      sc_shift <= 1'b0;
+      sc_noise <= 1'b0;
+      sc_stage <= 1'b0;
+      sc_diag  <= 1'b0;
+      eng_go   <= 1'b0;
+    end else begin
+      sc_max   <= live0 & (step == 5'd3);
+      sc_shift <= live0 & (step == 5'd4);
+      sc_noise <= live0 & (step == 5'd5);
+      sc_stage <= live0 & ((step >= 5'd5 && step <= 5'd8) || (step >= 5'd11 && step <= 5'd13));
+      sc_diag  <= live0 & (step >= 5'd13 && step <= 5'd14);
+      eng_go   <= live0 & (step == 5'd14);
+    end
+    case (step)
+      5'd7, 5'd12 : sc_pair <= 2'd1;
+      5'd8, 5'd13 : sc_pair <= 2'd2;
+      5'd11, 5'd14 : sc_pair <= 2'd3;
+      default : sc_pair <= 2'd0;
+    endcase
+  end
 
-  // The largest diagonal is taken from the read register at tau 3, a
-  // cycle before word 0 reaches word_q. Diagonal entries are sums of
-  // squares, so their bit 15 is clear.
+  // Diagonal entries are sums of squares, so their bit 15 is clear.
 
   function automatic logic [14:0] max2(input logic [14:0] a, input logic [14:0] b);
     max2 = (a > b) ? a : b;
   endfunction
 
   logic [14:0] diag_max;
+  logic        max_clk;
 
-  always_ff @(posedge gclk) begin
-    if (sc_max) begin
-      diag_max <= max2(max2(word_d[78:64], word_d[94:80]), max2(word_d[110:96], word_d[126:112]));
-    end
+  pmi_clock_gate u_cg_max (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_max | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (max_clk)
+  );
+
+  always_ff @(posedge max_clk) begin
+    diag_max <= max2(max2(word_q[78:64], word_q[94:80]), max2(word_q[110:96], word_q[126:112]));
   end
 
   function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [14:0] q);
@@ -414,6 +497,8 @@ module pmi_capacity #(
     end
   endfunction
 
+  logic [3:0] e3;
+  logic       e_step;
   logic [3:0] e3_new;
   logic [3:0] e4_new;
 
@@ -429,17 +514,11 @@ module pmi_capacity #(
 
   // Round and sticky masks of a shift by e3, shared by the rounders
 
-  logic [3:0]  e4;
   logic [12:0] half3;
   logic [12:0] below3;
-  logic [12:0] half4;
-  logic [12:0] below4;
 
-  assign e4     = e3 + 4'(e_step);
   assign half3  = 13'((14'd1 << e3) >> 1);
   assign below3 = half3 - 13'd1;
-  assign half4  = 13'((14'd1 << e4) >> 1);
-  assign below4 = half4 - 13'd1;
 
   // RNE of x by e3 and by e4, plus the noise terms on the diagonal
 
@@ -466,32 +545,43 @@ module pmi_capacity #(
     round_pair = {m4, m3};
   endfunction
 
-  function automatic logic [12:0] round_noise(input logic [23:0] n, input logic [3:0] e,
-                                              input logic [12:0] half, input logic [12:0] below);
-    logic [23:0] q;
-    logic [12:0] r;
-    q = n >> e;
-    r = q[12:0] + {12'd0, (|(n[12:0] & half)) & ((|(n[12:0] & below)) | q[0])};
-    round_noise = (r < 13'd3) ? 13'd3 : r;
+  // RNE of a noise term by e_v, from its top bits: the shift left to do
+  // is e_v minus the shift already done, 0 to 4.
+
+  function automatic logic [12:0] round_noise(input logic [11:0] n, input logic r0, input logic s0,
+                                              input logic [3:0] e, input logic [3:0] em);
+    logic [2:0]  d;
+    logic [11:0] q;
+    logic [11:0] below;
+    logic        r;
+    logic        s;
+    logic [12:0] v;
+    d     = 3'(e - em);
+    q     = n >> d;
+    below = (d == 3'd0) ? 12'd0 : (12'd1 << (d - 3'd1)) - 12'd1;
+    r     = (d == 3'd0) ? r0 : n[4'(d) - 4'd1];
+    s     = (d == 3'd0) ? s0 : (|(n & below)) | r0 | s0;
+    v     = {1'b0, q} + {12'd0, r & (s | q[0])};
+    round_noise = (v < 13'd3) ? 13'd3 : v;
   endfunction
 
   logic [12:0]  n_stage   [2];
-  logic [167:0] off_stage [2];
-  logic [55:0]  rounded   [2];
-  logic         noise_clk;
+  logic [195:0] off_stage [2];
+  logic [27:0]  rounded   [2];
   logic         stage_clk;
   logic         matrix_clk;
+  logic         nstage_clk;
 
-  pmi_clock_gate u_cg_noise (
+  pmi_clock_gate u_cg_nstage (
     .clk     (clk),
     .enable  (unit_enable & (sc_noise | ~rst_n_unit)),
     .scan_en (scan_en),
-    .gclk    (noise_clk)
+    .gclk    (nstage_clk)
   );
 
   pmi_clock_gate u_cg_stage (
     .clk     (clk),
-    .enable  (unit_enable & (sc_off | ~rst_n_unit)),
+    .enable  (unit_enable & (sc_stage | ~rst_n_unit)),
     .scan_en (scan_en),
     .gclk    (stage_clk)
   );
@@ -504,44 +594,46 @@ module pmi_capacity #(
   );
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic [27:0]        pair;
-      logic signed [15:0] x;
-      x    = fld(word_q, sc_upper ? 4 + j : j);
-      pair = round_pair(x, e3, e_step, half3, below3, sc_diag ? n_stage[0] : 13'd0,
-                        sc_diag ? n_stage[1] : 13'd0);
+    for (int j = 0; j < 2; j++) begin
+      logic [27:0] pair;
+      pair = round_pair(fld(word_q, 2 * sc_pair + j), e3, e_step, half3, below3,
+                        sc_diag ? n_stage[0] : 13'd0, sc_diag ? n_stage[1] : 13'd0);
       rounded[0][14*j +: 14] = pair[13:0];
       rounded[1][14*j +: 14] = pair[27:14];
     end
   end
 
+  always_ff @(posedge nstage_clk) begin
+    n_stage[0] <= round_noise(nn[0], nr[0], ns[0], e3, nem[0]);
+    n_stage[1] <= round_noise(nn[1], nr[1], ns[1], e3 + 4'(e_step), nem[1]);
+  end
+
+  always_ff @(posedge stage_clk) begin
+    off_stage[0] <= {rounded[0], off_stage[0][195:28]};
+    off_stage[1] <= {rounded[1], off_stage[1][195:28]};
+  end
+
+  // The stage holds Q01, Q13, Q02, Q03, Q12, Q23 and Q00 Q11 from the
+  // bottom; the engines take the off-diagonal entries as Q01, Q02, Q03,
+  // Q12, Q13, Q23.
+
   logic [55:0]  m_diag   [2];
   logic [167:0] m_off    [2];
   logic [12:0]  n_scaled [2];
 
-  always_ff @(posedge noise_clk) begin
-    n_stage[0] <= round_noise(n3, e3, half3, below3);
-    n_stage[1] <= round_noise({1'b0, nb}, e4, half4, below4);
-  end
-
-  always_ff @(posedge stage_clk) begin
-    off_stage[0] <= {rounded[0], off_stage[0][167:56]};
-    off_stage[1] <= {rounded[1], off_stage[1][167:56]};
-  end
-
   always_ff @(posedge matrix_clk) begin
-    m_diag[0]   <= rounded[0];
-    m_diag[1]   <= rounded[1];
-    m_off[0]    <= off_stage[0];
-    m_off[1]    <= off_stage[1];
-    n_scaled[0] <= n_stage[0];
-    n_scaled[1] <= n_stage[1];
+    for (int v = 0; v < 2; v++) begin
+      m_diag[v]   <= {rounded[v], off_stage[v][195:168]};
+      m_off[v]    <= {off_stage[v][167:140], off_stage[v][55:28], off_stage[v][139:112],
+                      off_stage[v][111:84], off_stage[v][83:56], off_stage[v][27:0]};
+      n_scaled[v] <= n_stage[v];
+    end
   end
 
   // ==================================================================
   // Adjugate engine and rank-3/4 forms
   // ==================================================================
-  // Both start with eng_go at tau 8; their cycle t is tau - 9.
+  // Both start with eng_go at tau 15; their cycle t is tau - 16.
 
   logic [16*25-1:0] adj4;
   logic [16*25-1:0] adj3;
@@ -609,6 +701,7 @@ module pmi_capacity #(
   logic [1:0]  r_i2;
   logic [15:0] r_cap [2];
   logic [17:0] hyp12 [5];
+  logic        r_busy;
   logic        aux_go;
   logic [20:0] aux_a;
   logic [37:0] aux_product;
@@ -629,6 +722,7 @@ module pmi_capacity #(
     .aux_a       (aux_a),
     .aux_b       (pmi_pkg::recip_nsb(cfg_n_sb)),
     .aux_product (aux_product),
+    .busy        (r_busy),
     .hyp_total   (hyp12),
     .win_done    (r_done),
     .win_i2      (r_i2),
@@ -644,15 +738,17 @@ module pmi_capacity #(
   // They shift into restrict_bits, so bit 7c + j holds item j of slot c.
   // The mask of a hypothesis is stored in bit 31 of its first sum.
 
-  logic         look_run;
-  logic [4:0]   look_slot;
-  logic [2:0]   look_item;
-  logic [2:0]   look_valid;
-  logic [2:0]   look_item_q;
-  logic [7:0]   look_beam;
-  logic [7:0]   look_index;
-  logic         look_bit;
+  logic           look_run;
+  logic [4:0]     look_slot;
+  logic [2:0]     look_item;
+  logic [2:0]     look_valid;
+  logic [2:0]     look_item_q;
+  logic [7:0]     look_beam;
+  logic [7:0]     look_index;
+  logic           look_bit;
   logic [7*K-1:0] restrict_bits;
+  logic [4:0]     beam_slot;
+  logic [7:0]     beam_sel;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -676,6 +772,11 @@ module pmi_capacity #(
     end
   end
 
+  // One beam lookup serves the restriction bits in period 0 and the
+  // decision in the last subband.
+
+  assign beam_sel = beam_of(cand_beam, beam_slot);
+
   // Beam, then bitmap index, then bitmap bit, a register each
 
   always_ff @(posedge gclk) begin
@@ -683,7 +784,7 @@ module pmi_capacity #(
     logic [2:0] m;
     logic [3:0] lt;
     look_item_q <= look_item;
-    look_beam   <= beam_of(cand_beam, look_slot);
+    look_beam   <= beam_sel;
     l1 = look_beam[7:3];
     m  = look_beam[2:0];
     lt = l1[4:1];
@@ -743,64 +844,132 @@ module pmi_capacity #(
   endfunction
 
   // ==================================================================
+  // Window B
+  // ==================================================================
+  // The sums of ranks 3 and 4 follow the engine start: their cycle t
+  // counts from eng_go as in the engines, and a candidate keeps its slot
+  // and subband flags for three windows of 24. The last candidates of a
+  // period finish them in the first cycles of the next one, before any
+  // sum of that period is touched.
+
+  logic [4:0] b_ep;
+  logic [2:0] b_live;
+  logic [4:0] b_slot  [3];
+  logic [2:0] b_first;
+  logic [2:0] b_last;
+  logic       b_pipe;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      b_ep   <= 5'd0;
+      b_live <= 3'b000;
+    end else if (eng_go || (b_ep == 5'd23 && b_live != 3'b000)) begin
+      b_ep   <= 5'd0;
+      b_live <= {b_live[1:0], eng_go};
+    end else if (b_live != 3'b000) begin
+      b_ep   <= b_ep + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (eng_go || (b_ep == 5'd23 && b_live != 3'b000)) begin
+      b_slot[0] <= slot0;
+      b_slot[1] <= b_slot[0];
+      b_slot[2] <= b_slot[1];
+      b_first   <= {b_first[1:0], first_sub};
+      b_last    <= {b_last[1:0], last_sub};
+    end
+  end
+
+  assign b_pipe = b_live[2] & ~reeval;
+
+  // ==================================================================
   // Capacity sums
   // ==================================================================
   // Pairs of hypotheses with consecutive g, so one in each bank. Window
-  // A (age 1) reads 0-1, 2-3 and 4 at steps 4, 6, 12 and writes them at
-  // 7, 9, 15; window B (age 2) reads 9-10, 11-12, 5-6, 7-8 at steps 11,
-  // 13, 17, 18 and writes them at 14, 16, 20, 21. Each write comes three
-  // cycles after its read, when the old sum is in map_q, and at the first
-  // cycle in which its totals are valid. The two windows use different
-  // steps, so candidates never meet on the pins. A sum stays below 2^23
-  // (18 subbands of at most four 16-bit layers), so bits 30..23 of a word
-  // are always zero and bit 31 holds the mask.
+  // A (age 1 of the schedule) reads 0-1, 2-3 and 4 at steps 5, 7, 12 and
+  // writes them at 8, 10, 15. Window B (t = 48 + b_ep) reads 9-10, 11-12,
+  // 5-6, 7-8 at b_ep 2, 4, 8, 9 and writes them at 5, 7, 11, 12, the
+  // first cycles in which the totals of the engines are valid. Each write
+  // comes three cycles after its read, when the old sum is in map_q. The
+  // two windows fall on different cycles modulo 24, so candidates never
+  // meet on the pins. An access is decoded one cycle ahead into the
+  // registers below. A sum stays below 2^23 (18 subbands of at most four
+  // 16-bit layers), so bits 30..23 of a word are always zero and bit 31
+  // holds the mask.
 
-  logic [31:0] map0_q;
-  logic [31:0] map1_q;
+  logic       w_read;
+  logic       w_write;
+  logic       w_single;
+  logic [3:0] w_hyp;
+  logic [4:0] w_slot;
+  logic [2:0] w_tsel;
+  logic       w_first;
+  logic       w_last;
 
   always_ff @(posedge gclk) begin
-    map0_q <= map0_rdata;
-    map1_q <= map1_rdata;
+    logic       a1;
+    logic       rd;
+    logic       wr;
+    logic       single;
+    logic [3:0] hyp;
+    logic [2:0] tsel;
+    logic       in_b;
+    a1     = live1 & ~reeval;
+    rd     = 1'b0;
+    wr     = 1'b0;
+    single = 1'b0;
+    hyp    = 4'd0;
+    tsel   = 3'd0;
+    in_b   = 1'b0;
+    case (step)
+      5'd4  : begin rd = a1; hyp = 4'd0; end
+      5'd6  : begin rd = a1; hyp = 4'd2; end
+      5'd11 : begin rd = a1; hyp = 4'd4; single = 1'b1; end
+      5'd7  : begin wr = a1; hyp = 4'd0; tsel = 3'd0; end
+      5'd9  : begin wr = a1; hyp = 4'd2; tsel = 3'd1; end
+      5'd14 : begin wr = a1; hyp = 4'd4; tsel = 3'd2; single = 1'b1; end
+      default : ;
+    endcase
+    case (b_ep)
+      5'd1  : begin rd = b_pipe; hyp = 4'd9;  in_b = b_pipe; end
+      5'd3  : begin rd = b_pipe; hyp = 4'd11; in_b = b_pipe; end
+      5'd7  : begin rd = b_pipe; hyp = 4'd5;  in_b = b_pipe; end
+      5'd8  : begin rd = b_pipe; hyp = 4'd7;  in_b = b_pipe; end
+      5'd4  : begin wr = b_pipe; hyp = 4'd9;  tsel = 3'd3; in_b = b_pipe; end
+      5'd6  : begin wr = b_pipe; hyp = 4'd11; tsel = 3'd4; in_b = b_pipe; end
+      5'd10 : begin wr = b_pipe; hyp = 4'd5;  tsel = 3'd5; in_b = b_pipe; end
+      5'd11 : begin wr = b_pipe; hyp = 4'd7;  tsel = 3'd6; in_b = b_pipe; end
+      default : ;
+    endcase
+    if (!rst_n_unit) begin
+      w_read  <= 1'b0;
+      w_write <= 1'b0;
+    end else begin
+      w_read  <= rd;
+      w_write <= wr;
+    end
+    w_single <= single;
+    w_hyp    <= hyp;
+    w_tsel   <= tsel;
+    w_slot   <= in_b ? b_slot[2] : slot1;
+    w_first  <= in_b ? b_first[2] : first_sub;
+    w_last   <= in_b ? b_last[2] : last_sub;
   end
 
-  logic        w_read;
-  logic        w_write;
-  logic        w_single;
-  logic [3:0]  w_hyp;
-  logic [4:0]  w_slot;
+  // The two totals of the pair and where they go
+
   logic [17:0] w_tot [2];
 
-  // Decode one cycle ahead of the macro pins, because the pins are
-  // registered.
-
   always_comb begin
-    logic a1;
-    logic a2;
-    a1       = live1 & ~reeval;
-    a2       = live2 & ~reeval;
-    w_read   = 1'b0;
-    w_write  = 1'b0;
-    w_single = 1'b0;
-    w_hyp    = 4'd0;
-    w_slot   = slot1;
-    w_tot[0] = hyp12[0];
-    w_tot[1] = hyp12[1];
-    case (step)
-      5'd4  : begin w_read  = a1; w_hyp = 4'd0; end
-      5'd6  : begin w_read  = a1; w_hyp = 4'd2; end
-      5'd12 : begin w_read  = a1; w_hyp = 4'd4; w_single = 1'b1; end
-      5'd7  : begin w_write = a1; w_hyp = 4'd0; end
-      5'd9  : begin w_write = a1; w_hyp = 4'd2; w_tot[0] = hyp12[2]; w_tot[1] = hyp12[3]; end
-      5'd15 : begin w_write = a1; w_hyp = 4'd4; w_single = 1'b1; w_tot[0] = hyp12[4]; end
-      5'd11 : begin w_read  = a2; w_hyp = 4'd9;  w_slot = slot2; end
-      5'd13 : begin w_read  = a2; w_hyp = 4'd11; w_slot = slot2; end
-      5'd17 : begin w_read  = a2; w_hyp = 4'd5;  w_slot = slot2; end
-      5'd18 : begin w_read  = a2; w_hyp = 4'd7;  w_slot = slot2; end
-      5'd14 : begin w_write = a2; w_hyp = 4'd9;  w_slot = slot2; w_tot[0] = hyp34[4]; w_tot[1] = hyp34[5]; end
-      5'd16 : begin w_write = a2; w_hyp = 4'd11; w_slot = slot2; w_tot[0] = hyp34[6]; w_tot[1] = hyp34[7]; end
-      5'd20 : begin w_write = a2; w_hyp = 4'd5;  w_slot = slot2; w_tot[0] = hyp34[0]; w_tot[1] = hyp34[1]; end
-      5'd21 : begin w_write = a2; w_hyp = 4'd7;  w_slot = slot2; w_tot[0] = hyp34[2]; w_tot[1] = hyp34[3]; end
-      default : ;
+    case (w_tsel)
+      3'd0    : begin w_tot[0] = hyp12[0]; w_tot[1] = hyp12[1]; end
+      3'd1    : begin w_tot[0] = hyp12[2]; w_tot[1] = hyp12[3]; end
+      3'd2    : begin w_tot[0] = hyp12[4]; w_tot[1] = 18'd0;    end
+      3'd3    : begin w_tot[0] = hyp34[4]; w_tot[1] = hyp34[5]; end
+      3'd4    : begin w_tot[0] = hyp34[6]; w_tot[1] = hyp34[7]; end
+      3'd5    : begin w_tot[0] = hyp34[0]; w_tot[1] = hyp34[1]; end
+      default : begin w_tot[0] = hyp34[2]; w_tot[1] = hyp34[3]; end
     endcase
   end
 
@@ -814,10 +983,18 @@ module pmi_capacity #(
   logic [23:0] w_old [2];
   logic [23:0] w_new [2];
 
-  assign w_g     = times13(6'(w_slot)) + 9'(w_hyp);
+  assign w_g     = times13(w_slot) + 9'(w_hyp);
   assign w_odd   = w_g[0];
   assign w_addr0 = w_odd ? 8'(w_g[8:1]) + 8'd1 : 8'(w_g[8:1]);
   assign w_addr1 = 8'(w_g[8:1]);
+
+  logic [31:0] map0_q;
+  logic [31:0] map1_q;
+
+  always_ff @(posedge gclk) begin
+    map0_q <= map0_rdata;
+    map1_q <= map1_rdata;
+  end
 
   always_comb begin
     logic [3:0] pres;
@@ -828,8 +1005,8 @@ module pmi_capacity #(
       w_msk[j] = mask_of(w_hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
     end
     // element j of the pair is the one with g parity j ^ w_odd
-    w_old[0] = first_sub ? {w_msk[w_odd], 23'd0} : {map0_q[31], map0_q[22:0]};
-    w_old[1] = first_sub ? {w_msk[~w_odd], 23'd0} : {map1_q[31], map1_q[22:0]};
+    w_old[0] = w_first ? {w_msk[w_odd], 23'd0} : {map0_q[31], map0_q[22:0]};
+    w_old[1] = w_first ? {w_msk[~w_odd], 23'd0} : {map1_q[31], map1_q[22:0]};
     w_new[0] = {w_old[0][23], w_old[0][22:0] + 23'(w_tot[w_odd])};
     w_new[1] = {w_old[1][23], w_old[1][22:0] + 23'(w_tot[~w_odd])};
   end
@@ -870,11 +1047,11 @@ module pmi_capacity #(
   // The winner is taken while the sums of the last subband are written.
   // A written pair is in the data pins one cycle after its decode; it is
   // reduced first, hypothesis h winning ties over h + 1 of the same slot,
-  // then merged with the best so far. The order of the merge is that of
-  // the writes, and the key is total: larger sum, then lower rank, beam
-  // and i13.
+  // then merged with the best so far. The key is total, so the order of
+  // the writes does not matter: larger sum, then lower rank, beam and
+  // i13. The last pairs are merged a few cycles into DECIDE, and the
+  // result registers follow d_best until DECIDE ends.
 
-  logic       last_sub;
   logic       dq_v;
   logic       dq_single;
   logic       dq_odd;
@@ -882,19 +1059,19 @@ module pmi_capacity #(
   logic [4:0] dq_slot;
   logic [7:0] dq_beam;
 
-  assign last_sub = bank_sub == cfg_n_sb + 5'd1;
+  assign beam_slot = look_run ? look_slot : w_slot;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       dq_v <= 1'b0;
     end else begin
-      dq_v <= w_write & last_sub;
+      dq_v <= w_write & w_last;
     end
     dq_single <= w_single;
     dq_odd    <= w_odd;
     dq_hyp    <= w_hyp;
     dq_slot   <= w_slot;
-    dq_beam   <= beam_of(cand_beam, w_slot);
+    dq_beam   <= beam_sel;
   end
 
   typedef struct packed {
@@ -969,7 +1146,7 @@ module pmi_capacity #(
     end
   end
 
-  // Cleared at every period start, so only the last subband counts
+  // Cleared at every period start; only the last subband's pairs merge.
 
   always_ff @(posedge best_clk) begin
     if (!rst_n_unit || period_start) begin
@@ -979,16 +1156,15 @@ module pmi_capacity #(
     end
   end
 
-  // Results, taken at the start of DECIDE and held
+  assign d_best_slot = d_best.slot;
 
-  logic [14:0] win_parts;
-  logic        win_clk;
+  // Results, following d_best through DECIDE and held after it
 
-  assign win_parts = parts_of(part_slot, d_best.slot);
+  logic win_clk;
 
   pmi_clock_gate u_cg_win (
     .clk     (clk),
-    .enable  (unit_enable & (decide_start | ~rst_n_unit)),
+    .enable  (unit_enable & (ph_decide | ~rst_n_unit)),
     .scan_en (scan_en),
     .gclk    (win_clk)
   );
@@ -1008,9 +1184,9 @@ module pmi_capacity #(
       win_i13  <= ~d_best.i13_n;
       win_beam <= ~d_best.beam_n;
       case ({d_best.rank_n == ~3'd2, ~d_best.i13_n})
-        3'b101  : win_partner_slot <= win_parts[4:0];
-        3'b110  : win_partner_slot <= win_parts[9:5];
-        3'b111  : win_partner_slot <= win_parts[14:10];
+        3'b101  : win_partner_slot <= rd_parts[4:0];
+        3'b110  : win_partner_slot <= rd_parts[9:5];
+        3'b111  : win_partner_slot <= rd_parts[14:10];
         default : win_partner_slot <= d_best.slot;
       endcase
     end
@@ -1019,11 +1195,10 @@ module pmi_capacity #(
   // ==================================================================
   // Re-evaluation
   // ==================================================================
-  // Per subband the winner's best i2 and its layer capacities. The i2
-  // values shift into rep_i2, which is topped up with zeros after the
-  // last subband. The layer sums rotate through one adder for four
-  // cycles after each subband, and after the last one they rotate again
-  // through the rank-1/2 multiplier, whose products give the means.
+  // Per subband the winner's best i2 and its layer capacities. The layer
+  // sums rotate through one adder for four cycles after each subband;
+  // after the last one, and once the rank-1/2 multiplier is idle, they
+  // rotate again through that multiplier, whose products give the means.
 
   logic        got;
   logic [1:0]  got_i2;
@@ -1051,21 +1226,18 @@ module pmi_capacity #(
   assign reeval_start = ph_reeval & period_start & (period_index == 5'd0);
 
   logic [20:0] layer_sum [4];
-  logic [4:0]  i2_count;
-  logic        i2_fill;
-  logic        i2_shift;
+  logic [15:0] add_cap;
   logic [2:0]  add_count;
   logic        adding;
-  logic        fin;
-  logic [3:0]  fin_count;
+  logic        fin_wait;
+  logic [2:0]  aux_count;
   logic [3:1]  aux_line;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       add_count <= 3'd4;
-      fin       <= 1'b0;
-      fin_count <= 4'd0;
-      i2_fill   <= 1'b0;
+      fin_wait  <= 1'b0;
+      aux_count <= 3'd4;
       aux_line  <= '0;
     end else begin
       if (got) begin
@@ -1074,29 +1246,22 @@ module pmi_capacity #(
         add_count <= add_count + 3'd1;
       end
       if (got_last) begin
-        i2_fill <= 1'b1;
-      end else if (i2_count == 5'd18 || reeval_start) begin
-        i2_fill <= 1'b0;
+        fin_wait <= 1'b1;
+      end else if (fin_wait && !adding && !r_busy) begin
+        fin_wait  <= 1'b0;
+        aux_count <= 3'd0;
       end
-      if (got_last) begin
-        fin       <= 1'b1;
-        fin_count <= 4'd0;
-      end else if (fin) begin
-        fin_count <= fin_count + 4'd1;
-        fin       <= fin_count != 4'd15;
+      if (aux_go) begin
+        aux_count <= aux_count + 3'd1;
       end
       aux_line <= {aux_line[2:1], aux_go};
     end
+    add_cap <= got_cap[got ? 2'd0 : 2'(add_count + 3'd1)];
   end
 
-  // The products issue at fin_count 12..15, after the last subband has
-  // been added and after the winner's own rank-2 products, which end at
-  // tau 29 of its period, while the last got comes at tau 20 or later.
-
-  assign adding   = add_count != 3'd4;
-  assign aux_go   = fin & (fin_count[3:2] == 2'b11);
-  assign aux_a    = layer_sum[0];
-  assign i2_shift = got | (i2_fill & (i2_count != 5'd18));
+  assign adding = add_count != 3'd4;
+  assign aux_go = aux_count != 3'd4;
+  assign aux_a  = layer_sum[0];
 
   logic sums_clk;
   logic i2_clk;
@@ -1111,7 +1276,7 @@ module pmi_capacity #(
 
   pmi_clock_gate u_cg_i2 (
     .clk     (clk),
-    .enable  (unit_enable & (reeval_start | i2_shift | ~rst_n_unit)),
+    .enable  (unit_enable & (reeval_start | got | ~rst_n_unit)),
     .scan_en (scan_en),
     .gclk    (i2_clk)
   );
@@ -1132,17 +1297,22 @@ module pmi_capacity #(
       layer_sum[0] <= layer_sum[1];
       layer_sum[1] <= layer_sum[2];
       layer_sum[2] <= layer_sum[3];
-      layer_sum[3] <= layer_sum[0] + (adding ? 21'(got_cap[add_count[1:0]]) : 21'd0);
+      layer_sum[3] <= layer_sum[0] + (adding ? 21'(add_cap) : 21'd0);
     end
   end
 
+  // Slices are selected by comparison, not by a computed base: the
+  // synthesis front end mis-maps a part-select whose base is a signal.
+
   always_ff @(posedge i2_clk) begin
     if (reeval_start) begin
-      rep_i2   <= '0;
-      i2_count <= 5'd0;
+      rep_i2 <= '0;
     end else begin
-      rep_i2   <= {got ? got_i2 : 2'd0, rep_i2[35:2]};
-      i2_count <= i2_count + 5'd1;
+      for (int j = 0; j < 18; j++) begin
+        if (got_sub == 5'(j)) begin
+          rep_i2[2*j +: 2] <= got_i2;
+        end
+      end
     end
   end
 

@@ -18,6 +18,7 @@ module pmi_capacity_rank12 (
   input  logic [20:0]        aux_a,
   input  logic [16:0]        aux_b,
   output logic [37:0]        aux_product,
+  output logic               busy,
   output logic [17:0]        hyp_total [5],
   output logic               win_done,
   output logic [1:0]         win_i2,
@@ -174,7 +175,9 @@ module pmi_capacity_rank12 (
   logic c_clk;
   logic c_own;
 
-  assign c_own = at(live, ph, 4);
+  always_ff @(posedge gclk) begin
+    c_own <= at(live, ph, 3);
+  end
 
   pmi_clock_gate u_cg_p (
     .clk     (clk),
@@ -251,44 +254,57 @@ module pmi_capacity_rank12 (
   // ==================================================================
   // Noise adder and operands
   // ==================================================================
-  // One adder forms n + t for the logarithms (through x_q) and a for the
-  // products; another forms b.
+  // One adder forms n + t for the logarithms, through x_q: a0 and a1 at
+  // tau 6 and 9, which are also kept for the products, the rank-1 values
+  // at tau 12, 15, 18, 21, and the noise terms. Its operands are chosen
+  // a cycle ahead. b = n2 + t is formed the cycle before its product.
+
+  logic [1:0] x_nsel;
+  logic [2:0] x_tsel;
+
+  always_ff @(posedge gclk) begin
+    x_nsel <= 2'd0;
+    x_tsel <= 3'd0;
+    if (at(live, ph, 5)) begin
+      x_nsel <= 2'd2;
+      x_tsel <= 3'd1;
+    end
+    if (at(live, ph, 8)) begin
+      x_nsel <= 2'd2;
+      x_tsel <= 3'd2;
+    end
+    if (at(live, ph, 11)) x_tsel <= 3'd1;
+    if (at(live, ph, 14)) x_tsel <= 3'd2;
+    if (at(live, ph, 17)) x_tsel <= 3'd3;
+    if (at(live, ph, 20)) x_tsel <= 3'd4;
+    if (noise_go) x_nsel <= 2'd1;
+    if (nz == 3'd0) x_nsel <= 2'd2;
+  end
 
   logic [23:0]        x_n;
   logic signed [17:0] x_t;
-  logic signed [25:0] x_sum;
+  logic signed [25:0] x_q;
+  logic signed [25:0] a0;
+  logic signed [25:0] a1;
   logic signed [17:0] b_t;
-  logic signed [25:0] b_sum;
+  logic signed [25:0] b_pre;
   logic signed [17:0] c_sel;
+  logic               a0_clk;
+  logic               a1_clk;
 
   always_comb begin
-    x_n = n1;
-    x_t = '0;
-    if (op_ab) begin
-      x_n = n2;
-      x_t = op_k[0] ? ta1 : ta0;
-    end else if (at(live, ph, 6)) begin
-      x_n = n2;
-      x_t = ta0;
-    end else if (at(live, ph, 9)) begin
-      x_n = n2;
-      x_t = ta1;
-    end else if (at(live, ph, 12)) begin
-      x_t = ta0;
-    end else if (at(live, ph, 15)) begin
-      x_t = ta1;
-    end else if (at(live, ph, 18)) begin
-      x_t = tr2;
-    end else if (at(live, ph, 21)) begin
-      x_t = tr3;
-    end else if (nz == 3'd1) begin
-      x_n = n2;
-    end
-  end
-
-  assign x_sum = 26'(x_n) + 26'(x_t);
-
-  always_comb begin
+    case (x_nsel)
+      2'd1    : x_n = n1;
+      2'd2    : x_n = n2;
+      default : x_n = n1;
+    endcase
+    case (x_tsel)
+      3'd1    : x_t = ta0;
+      3'd2    : x_t = ta1;
+      3'd3    : x_t = tr2;
+      3'd4    : x_t = tr3;
+      default : x_t = '0;
+    endcase
     if (op_k[2:1] == 2'd0) begin
       b_t = op_k[0] ? tr3 : tr2;
     end else begin
@@ -301,21 +317,41 @@ module pmi_capacity_rank12 (
     end
   end
 
-  assign b_sum = 26'(n2) + 26'(b_t);
+  pmi_clock_gate u_cg_a0 (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 7) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (a0_clk)
+  );
+
+  pmi_clock_gate u_cg_a1 (
+    .clk     (clk),
+    .enable  (unit_enable & (at(live, ph, 10) | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (a1_clk)
+  );
+
+  always_ff @(posedge a0_clk) begin
+    a0 <= x_q;
+  end
+
+  always_ff @(posedge a1_clk) begin
+    a1 <= x_q;
+  end
 
   logic signed [25:0] opd_a;
   logic signed [25:0] opd_b;
   logic               opd_negate;
-  logic signed [25:0] x_q;
 
   always_ff @(posedge gclk) begin
-    x_q <= x_sum;
+    x_q   <= 26'(x_n) + 26'(x_t);
+    b_pre <= 26'(n2) + 26'(b_t);
     if (aux_go) begin
       opd_a <= 26'(aux_a);
       opd_b <= 26'(aux_b);
     end else if (op_ab) begin
-      opd_a <= x_sum;
-      opd_b <= b_sum;
+      opd_a <= op_k[0] ? a1 : a0;
+      opd_b <= b_pre;
     end else begin
       opd_a <= 26'(c_sel);
       opd_b <= 26'(c_sel);
@@ -391,6 +427,7 @@ module pmi_capacity_rank12 (
   end
 
   assign aux_product = acc[37:0];
+  assign busy        = op_run | valid_1 | valid_2;
 
   // ==================================================================
   // Logarithm
@@ -558,7 +595,8 @@ module pmi_capacity_rank12 (
   assign pick2 = total2 > hold2;
   assign hyp2  = 3'd1 + 3'(cap_k[2:1]);
 
-  // Rank 1: L(n1 + A) at tau 16, 19, 22 and 25 for i2 = 0..3
+  // Rank 1: L(n1 + A) at tau 16, 19, 22 and 25 for i2 = 0..3, its
+  // capacity registered, then the best of the four
 
   logic [15:0] cap_r1;
   logic [15:0] best1;
@@ -569,10 +607,13 @@ module pmi_capacity_rank12 (
   logic        pick1;
   logic        best_clk;
 
-  assign cap_r1 = clamp_q(21'(log_out) - 21'(ln1));
-  assign first1 = at(live, ph, 16);
-  assign next1  = at(live, ph, 19) | at(live, ph, 22);
-  assign last1  = at(live, ph, 25);
+  always_ff @(posedge gclk) begin
+    cap_r1 <= clamp_q(21'(log_out) - 21'(ln1));
+  end
+
+  assign first1 = at(live, ph, 17);
+  assign next1  = at(live, ph, 20) | at(live, ph, 23);
+  assign last1  = at(live, ph, 26);
   assign pick1  = cap_r1 > best1;
 
   pmi_clock_gate u_cg_best (
@@ -587,7 +628,7 @@ module pmi_capacity_rank12 (
     if (first1) begin
       best1_i2 <= 2'd0;
     end else begin
-      best1_i2 <= at(live, ph, 19) ? 2'd1 : 2'd2;
+      best1_i2 <= at(live, ph, 20) ? 2'd1 : 2'd2;
     end
   end
 

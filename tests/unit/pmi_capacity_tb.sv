@@ -245,7 +245,10 @@ module pmi_capacity_tb;
     rst_n_q = 1'b1;
     tick(4);
 
-    // Subband pipeline
+    // Subband pipeline. The rank-3/4 sums of the last slots are written
+    // in the first cycles of the next period, so the sums of a subband
+    // are checked 24 cycles into the next period (before its own first
+    // sum access), and those of the last subband 24 cycles into DECIDE.
     for (int j = 0; j < n_sb + 2; j++) begin
       if (j >= 2) begin
         load_subband(j - 2, j % 2);
@@ -255,10 +258,11 @@ module pmi_capacity_tb;
       period_index = 5'(j);
       tick(1);
       period_start = 1'b0;
-      tick(P - 1);
-      if (j >= 2) begin
-        check_sums(j - 2);
+      tick(23);
+      if (j >= 3) begin
+        check_sums(j - 3);
       end
+      tick(P - 24);
     end
     ph_pipe = 1'b0;
 
@@ -267,7 +271,9 @@ module pmi_capacity_tb;
     decide_start = 1'b1;
     tick(1);
     decide_start = 1'b0;
-    tick(pmi_pkg::DECIDE_LEN - 1);
+    tick(23);
+    check_sums(n_sb - 1);
+    tick(pmi_pkg::DECIDE_LEN - 24);
     ph_decide = 1'b0;
 
     exp_rank = vec[WIN][2:0];
