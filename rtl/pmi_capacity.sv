@@ -305,7 +305,7 @@ module pmi_capacity #(
   logic        nz_round;
   logic        nz_sticky;
   logic        nz_wide;
-  logic [31:0] nz_rounded;
+  logic [23:0] nz_rounded;
   logic [22:0] nb;
   logic [23:0] n3;
   logic        noise_go;
@@ -316,7 +316,10 @@ module pmi_capacity #(
   logic        ns  [2];
   logic [3:0]  nem [2];
 
-  assign nz_rounded = nz_shift + {31'd0, nz_round & (nz_sticky | nz_shift[0])};
+  // Only 23 bits are incremented: a value of 2^23 or more saturates nb
+  // either way, and 3 nb / 4 stays below 2^23.
+
+  assign nz_rounded = 24'(nz_shift[22:0]) + {23'd0, nz_round & (nz_sticky | nz_shift[0])};
   assign nz_wide    = nz_shift[31:12] != 20'd0;
 
   always_ff @(posedge gclk) begin
@@ -378,7 +381,7 @@ module pmi_capacity #(
         nz_round  <= nz_shift[0];
         nz_sticky <= nz_sticky | nz_round;
       end
-      NZ_ROUND1 : nz_shift <= nz_rounded;
+      NZ_ROUND1 : nz_shift <= {nz_shift[31:24], nz_shift[23] | nz_rounded[23], nz_rounded[22:0]};
       NZ_CLAMP1 : begin
         if (nz_shift < 32'd4) begin
           nb <= 23'd4;
@@ -395,8 +398,8 @@ module pmi_capacity #(
         nz_sticky <= 1'b0;
       end
       NZ_ROUND2 : begin
-        n3        <= nz_rounded[23:0];
-        nz_shift  <= nz_rounded;
+        n3        <= nz_rounded;
+        nz_shift  <= 32'(nz_rounded);
         nz_count  <= 5'd0;
         nz_round  <= 1'b0;
         nz_sticky <= 1'b0;
@@ -425,20 +428,22 @@ module pmi_capacity #(
   // ==================================================================
   // Scaled matrices
   // ==================================================================
-  // tau 4: the largest diagonal of word 0; tau 5: the shifts e3 and e4
-  // (e4 - e3 is 0 or 1); tau 6: the noise terms; tau 6..15: two entries
-  // a cycle rounded for both matrices, in the order Q01, Q13, Q02, Q03,
-  // Q12, Q23, Q00 Q11, Q22 Q33 (word 1, 2, 1, 1, 1, 2, 0, 0 in word_q at
-  // tau 6, 7, 8, 9, 12, 13, 14, 15). The entries wait in a shift register
-  // and all are loaded at tau 15, when the engines start. Entries are
-  // 14-bit signed, because a diagonal reaches 2^12 + 3 and an
-  // off-diagonal -2^12 .. 2^12.
+  // tau 3..4: the largest diagonal of word 0, from the read registers;
+  // tau 5: the shifts e3 and e4 (e4 - e3 is 0 or 1). Two rounders, each a
+  // shift stage and an add stage, take two entries a cycle for both
+  // matrices: Q01, Q13, Q02, Q03, the noise terms, Q12, Q23, Q00 Q11 and
+  // Q22 Q33 enter at tau 6, 7, 8, 9, 10, 12, 13, 14, 15 (word 1, 2, 1, 1,
+  // -, 1, 2, 0, 0 in word_q). The entries wait in a shift register, and
+  // all are loaded at tau 16, when the engines start. Entries are 14-bit
+  // signed, because a diagonal reaches 2^12 + 3 and an off-diagonal
+  // -2^12 .. 2^12.
 
   // Controls of the next cycle, registered
 
   logic       sc_max;
   logic       sc_shift;
   logic       sc_noise;
+  logic       sc_noise_q;
   logic       sc_stage;
   logic       sc_diag;
   logic       eng_go;
@@ -446,19 +451,21 @@ module pmi_capacity #(
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      sc_max   <= 1'b0;
-      sc_shift <= 1'b0;
-      sc_noise <= 1'b0;
-      sc_stage <= 1'b0;
-      sc_diag  <= 1'b0;
-      eng_go   <= 1'b0;
+      sc_max     <= 1'b0;
+      sc_shift   <= 1'b0;
+      sc_noise   <= 1'b0;
+      sc_noise_q <= 1'b0;
+      sc_stage   <= 1'b0;
+      sc_diag    <= 1'b0;
+      eng_go     <= 1'b0;
     end else begin
-      sc_max   <= live0 & (step == 5'd3);
-      sc_shift <= live0 & (step == 5'd4);
-      sc_noise <= live0 & (step == 5'd5);
-      sc_stage <= live0 & ((step >= 5'd5 && step <= 5'd8) || (step >= 5'd11 && step <= 5'd13));
-      sc_diag  <= live0 & (step >= 5'd13 && step <= 5'd14);
-      eng_go   <= live0 & (step == 5'd14);
+      sc_max     <= live0 & (step == 5'd2);
+      sc_shift   <= live0 & (step == 5'd4);
+      sc_noise   <= live0 & (step == 5'd9);
+      sc_noise_q <= sc_noise;
+      sc_stage   <= live0 & ((step >= 5'd6 && step <= 5'd9) || (step >= 5'd12 && step <= 5'd14));
+      sc_diag    <= live0 & (step >= 5'd14 && step <= 5'd15);
+      eng_go     <= live0 & (step == 5'd15);
     end
     case (step)
       5'd7, 5'd12 : sc_pair <= 2'd1;
@@ -468,24 +475,37 @@ module pmi_capacity #(
     endcase
   end
 
-  // Diagonal entries are sums of squares, so their bit 15 is clear.
+  // Diagonal entries are sums of squares, so their bit 15 is clear. The
+  // pairs are compared in the cycle before word 0 reaches word_q.
 
   function automatic logic [14:0] max2(input logic [14:0] a, input logic [14:0] b);
     max2 = (a > b) ? a : b;
   endfunction
 
-  logic [14:0] diag_max;
-  logic        max_clk;
+  logic [127:0] word_d;
+  logic [14:0]  diag_max01;
+  logic [14:0]  diag_max23;
+  logic [14:0]  diag_max;
+  logic         max_clk;
+  logic         sc_max_q;
+
+  assign word_d = rd_sel_2 ? rd1_q : rd0_q;
 
   pmi_clock_gate u_cg_max (
     .clk     (clk),
-    .enable  (unit_enable & (sc_max | ~rst_n_unit)),
+    .enable  (unit_enable & (sc_max | sc_max_q | ~rst_n_unit)),
     .scan_en (scan_en),
     .gclk    (max_clk)
   );
 
+  always_ff @(posedge gclk) begin
+    sc_max_q <= sc_max;
+  end
+
   always_ff @(posedge max_clk) begin
-    diag_max <= max2(max2(word_q[78:64], word_q[94:80]), max2(word_q[110:96], word_q[126:112]));
+    diag_max01 <= max2(word_d[78:64], word_d[94:80]);
+    diag_max23 <= max2(word_d[110:96], word_d[126:112]);
+    diag_max   <= max2(diag_max01, diag_max23);
   end
 
   function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [14:0] q);
@@ -512,58 +532,48 @@ module pmi_capacity #(
     end
   end
 
-  // Round and sticky masks of a shift by e3, shared by the rounders
+  // Shift stage. An entry x is shifted by e3, with the increments of RNE
+  // by e3 and by e3 + 1. A noise term goes in as its top bits with the
+  // round and sticky bits below them, {n', r, s}, and is shifted by
+  // e_v - e_min_v + 2, which rounds it as RNE(n_v, e_v).
 
-  logic [12:0] half3;
-  logic [12:0] below3;
+  logic signed [15:0] sh_x     [2];
+  logic [3:0]         sh_e     [2];
+  logic signed [15:0] sh_y     [2];
+  logic               sh_inc3  [2];
+  logic               sh_inc4  [2];
 
-  assign half3  = 13'((14'd1 << e3) >> 1);
-  assign below3 = half3 - 13'd1;
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      if (sc_noise) begin
+        sh_x[j] = 16'({nn[j], nr[j], ns[j]});
+        sh_e[j] = ((j == 0) ? e3 : e3 + 4'(e_step)) - nem[j] + 4'd2;
+      end else begin
+        sh_x[j] = fld(word_q, 2 * sc_pair + j);
+        sh_e[j] = e3;
+      end
+    end
+  end
 
-  // RNE of x by e3 and by e4, plus the noise terms on the diagonal
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 2; j++) begin
+      logic [12:0]        half;
+      logic [12:0]        below;
+      logic signed [15:0] y;
+      logic               r;
+      logic               s;
+      half  = 13'((14'd1 << sh_e[j]) >> 1);
+      below = half - 13'd1;
+      y     = sh_x[j] >>> sh_e[j];
+      r     = |(sh_x[j][12:0] & half);
+      s     = |(sh_x[j][12:0] & below);
+      sh_y[j]    <= y;
+      sh_inc3[j] <= r & (s | y[0]);
+      sh_inc4[j] <= y[0] & (r | s | y[1]);
+    end
+  end
 
-  function automatic logic [27:0] round_pair(input logic signed [15:0] x, input logic [3:0] e,
-                                             input logic d, input logic [12:0] half,
-                                             input logic [12:0] below, input logic [12:0] add3,
-                                             input logic [12:0] add4);
-    logic signed [15:0] y;
-    logic signed [15:0] y4;
-    logic               r;
-    logic               s;
-    logic               inc3;
-    logic               inc4;
-    logic [13:0]        m3;
-    logic [13:0]        m4;
-    y          = x >>> e;
-    y4         = y >>> 1;
-    r          = |(x[12:0] & half);
-    s          = |(x[12:0] & below);
-    inc3       = r & (s | y[0]);
-    inc4       = y[0] & (r | s | y4[0]);
-    m3         = 14'(y) + 14'(add3) + 14'(inc3);
-    m4         = (d ? 14'(y4) : 14'(y)) + 14'(add4) + 14'(d ? inc4 : inc3);
-    round_pair = {m4, m3};
-  endfunction
-
-  // RNE of a noise term by e_v, from its top bits: the shift left to do
-  // is e_v minus the shift already done, 0 to 4.
-
-  function automatic logic [12:0] round_noise(input logic [11:0] n, input logic r0, input logic s0,
-                                              input logic [3:0] e, input logic [3:0] em);
-    logic [2:0]  d;
-    logic [11:0] q;
-    logic [11:0] below;
-    logic        r;
-    logic        s;
-    logic [12:0] v;
-    d     = 3'(e - em);
-    q     = n >> d;
-    below = (d == 3'd0) ? 12'd0 : (12'd1 << (d - 3'd1)) - 12'd1;
-    r     = (d == 3'd0) ? r0 : n[4'(d) - 4'd1];
-    s     = (d == 3'd0) ? s0 : (|(n & below)) | r0 | s0;
-    v     = {1'b0, q} + {12'd0, r & (s | q[0])};
-    round_noise = (v < 13'd3) ? 13'd3 : v;
-  endfunction
+  // Add stage: y + add + inc as one adder with a carry in
 
   logic [12:0]  n_stage   [2];
   logic [195:0] off_stage [2];
@@ -572,9 +582,26 @@ module pmi_capacity #(
   logic         matrix_clk;
   logic         nstage_clk;
 
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [13:0] y4;
+      logic [14:0] m3;
+      logic [14:0] m4;
+      logic [13:0] add3;
+      logic [13:0] add4;
+      y4   = 14'(sh_y[j] >>> 1);
+      add3 = sc_diag ? 14'(n_stage[0]) : 14'd0;
+      add4 = sc_diag ? 14'(n_stage[1]) : 14'd0;
+      m3   = {14'(sh_y[j]), 1'b1} + {add3, sh_inc3[j]};
+      m4   = {e_step ? y4 : 14'(sh_y[j]), 1'b1} + {add4, e_step ? sh_inc4[j] : sh_inc3[j]};
+      rounded[0][14*j +: 14] = m3[14:1];
+      rounded[1][14*j +: 14] = m4[14:1];
+    end
+  end
+
   pmi_clock_gate u_cg_nstage (
     .clk     (clk),
-    .enable  (unit_enable & (sc_noise | ~rst_n_unit)),
+    .enable  (unit_enable & (sc_noise_q | ~rst_n_unit)),
     .scan_en (scan_en),
     .gclk    (nstage_clk)
   );
@@ -593,19 +620,15 @@ module pmi_capacity #(
     .gclk    (matrix_clk)
   );
 
-  always_comb begin
-    for (int j = 0; j < 2; j++) begin
-      logic [27:0] pair;
-      pair = round_pair(fld(word_q, 2 * sc_pair + j), e3, e_step, half3, below3,
-                        sc_diag ? n_stage[0] : 13'd0, sc_diag ? n_stage[1] : 13'd0);
-      rounded[0][14*j +: 14] = pair[13:0];
-      rounded[1][14*j +: 14] = pair[27:14];
-    end
-  end
+  // The noise terms leave the rounders as M3 values of the two lanes,
+  // floored at 3.
 
   always_ff @(posedge nstage_clk) begin
-    n_stage[0] <= round_noise(nn[0], nr[0], ns[0], e3, nem[0]);
-    n_stage[1] <= round_noise(nn[1], nr[1], ns[1], e3 + 4'(e_step), nem[1]);
+    for (int j = 0; j < 2; j++) begin
+      logic [12:0] v;
+      v = rounded[0][14*j +: 13];
+      n_stage[j] <= (v < 13'd3) ? 13'd3 : v;
+    end
   end
 
   always_ff @(posedge stage_clk) begin
@@ -633,7 +656,7 @@ module pmi_capacity #(
   // ==================================================================
   // Adjugate engine and rank-3/4 forms
   // ==================================================================
-  // Both start with eng_go at tau 15; their cycle t is tau - 16.
+  // Both start with eng_go at tau 16; their cycle t is tau - 17.
 
   logic [16*25-1:0] adj4;
   logic [16*25-1:0] adj3;
@@ -887,8 +910,8 @@ module pmi_capacity #(
   // Capacity sums
   // ==================================================================
   // Pairs of hypotheses with consecutive g, so one in each bank. Window
-  // A (age 1 of the schedule) reads 0-1, 2-3 and 4 at steps 5, 7, 12 and
-  // writes them at 8, 10, 15. Window B (t = 48 + b_ep) reads 9-10, 11-12,
+  // A (age 1 of the schedule) reads 0-1, 2-3 and 4 at steps 6, 8, 13 and
+  // writes them at 9, 11, 16. Window B (t = 48 + b_ep) reads 9-10, 11-12,
   // 5-6, 7-8 at b_ep 2, 4, 8, 9 and writes them at 5, 7, 11, 12, the
   // first cycles in which the totals of the engines are valid. Each write
   // comes three cycles after its read, when the old sum is in map_q. The
@@ -903,7 +926,7 @@ module pmi_capacity #(
   logic       w_single;
   logic [3:0] w_hyp;
   logic [4:0] w_slot;
-  logic [2:0] w_tsel;
+  logic [6:0] w_tsel;
   logic       w_first;
   logic       w_last;
 
@@ -923,12 +946,12 @@ module pmi_capacity #(
     tsel   = 3'd0;
     in_b   = 1'b0;
     case (step)
-      5'd4  : begin rd = a1; hyp = 4'd0; end
-      5'd6  : begin rd = a1; hyp = 4'd2; end
-      5'd11 : begin rd = a1; hyp = 4'd4; single = 1'b1; end
-      5'd7  : begin wr = a1; hyp = 4'd0; tsel = 3'd0; end
-      5'd9  : begin wr = a1; hyp = 4'd2; tsel = 3'd1; end
-      5'd14 : begin wr = a1; hyp = 4'd4; tsel = 3'd2; single = 1'b1; end
+      5'd5  : begin rd = a1; hyp = 4'd0; end
+      5'd7  : begin rd = a1; hyp = 4'd2; end
+      5'd12 : begin rd = a1; hyp = 4'd4; single = 1'b1; end
+      5'd8  : begin wr = a1; hyp = 4'd0; tsel = 3'd0; end
+      5'd10 : begin wr = a1; hyp = 4'd2; tsel = 3'd1; end
+      5'd15 : begin wr = a1; hyp = 4'd4; tsel = 3'd2; single = 1'b1; end
       default : ;
     endcase
     case (b_ep)
@@ -951,7 +974,7 @@ module pmi_capacity #(
     end
     w_single <= single;
     w_hyp    <= hyp;
-    w_tsel   <= tsel;
+    w_tsel   <= 7'(wr) << tsel;
     w_slot   <= in_b ? b_slot[2] : slot1;
     w_first  <= in_b ? b_first[2] : first_sub;
     w_last   <= in_b ? b_last[2] : last_sub;
@@ -961,16 +984,15 @@ module pmi_capacity #(
 
   logic [17:0] w_tot [2];
 
+  // w_tsel is one-hot, so the totals are an AND-OR of their sources
+
   always_comb begin
-    case (w_tsel)
-      3'd0    : begin w_tot[0] = hyp12[0]; w_tot[1] = hyp12[1]; end
-      3'd1    : begin w_tot[0] = hyp12[2]; w_tot[1] = hyp12[3]; end
-      3'd2    : begin w_tot[0] = hyp12[4]; w_tot[1] = 18'd0;    end
-      3'd3    : begin w_tot[0] = hyp34[4]; w_tot[1] = hyp34[5]; end
-      3'd4    : begin w_tot[0] = hyp34[6]; w_tot[1] = hyp34[7]; end
-      3'd5    : begin w_tot[0] = hyp34[0]; w_tot[1] = hyp34[1]; end
-      default : begin w_tot[0] = hyp34[2]; w_tot[1] = hyp34[3]; end
-    endcase
+    w_tot[0] = ({18{w_tsel[0]}} & hyp12[0]) | ({18{w_tsel[1]}} & hyp12[2]) | ({18{w_tsel[2]}} & hyp12[4])
+             | ({18{w_tsel[3]}} & hyp34[4]) | ({18{w_tsel[4]}} & hyp34[6]) | ({18{w_tsel[5]}} & hyp34[0])
+             | ({18{w_tsel[6]}} & hyp34[2]);
+    w_tot[1] = ({18{w_tsel[0]}} & hyp12[1]) | ({18{w_tsel[1]}} & hyp12[3])
+             | ({18{w_tsel[3]}} & hyp34[5]) | ({18{w_tsel[4]}} & hyp34[7]) | ({18{w_tsel[5]}} & hyp34[1])
+             | ({18{w_tsel[6]}} & hyp34[3]);
   end
 
   // g = 13c + h; the even g of the pair goes to bank 0
@@ -1106,24 +1128,33 @@ module pmi_capacity #(
     make     = x;
   endfunction
 
-  cand_t d_x0;
-  cand_t d_x1;
+  cand_t d_pick;
   cand_t d_pair;
   cand_t d_best;
   logic  d_pair_v;
   logic  d_take;
 
+  // The pair is compared in bank order, so the data pins need no swap
+  // before the comparator: element 0 is in bank dq_odd.
+
   always_comb begin
-    d_x0 = make(dq_odd ? map1_wdata : map0_wdata, dq_hyp, dq_beam, dq_slot);
-    d_x1 = make(dq_odd ? map0_wdata : map1_wdata, dq_hyp + 4'd1, dq_beam, dq_slot);
+    logic bank1_gt;
+    logic bank_eq;
+    logic x0_ok;
+    logic x1_ok;
+    logic x1_gt;
+    logic pick1;
+    bank1_gt = map1_wdata[22:0] > map0_wdata[22:0];
+    bank_eq  = map1_wdata[22:0] == map0_wdata[22:0];
+    x0_ok    = dq_odd ? map1_wdata[31] : map0_wdata[31];
+    x1_ok    = dq_odd ? map0_wdata[31] : map1_wdata[31];
+    x1_gt    = dq_odd ? ~bank1_gt & ~bank_eq : bank1_gt;
+    pick1    = ~dq_single & x1_ok & (~x0_ok | x1_gt);
+    d_pick     = make((dq_odd ^ pick1) ? map1_wdata : map0_wdata, dq_hyp + 4'(pick1), dq_beam, dq_slot);
   end
 
   always_ff @(posedge gclk) begin
-    if (!dq_single && d_x1.ok && (!d_x0.ok || d_x1.sum > d_x0.sum)) begin
-      d_pair <= d_x1;
-    end else begin
-      d_pair <= d_x0;
-    end
+    d_pair <= d_pick;
   end
 
   assign d_take = d_pair_v & d_pair.ok & (~d_best.ok | ({d_pair.sum, d_pair.rank_n, d_pair.beam_n, d_pair.i13_n}

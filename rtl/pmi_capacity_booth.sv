@@ -1,70 +1,86 @@
 // ======================================================================
-// pmi_capacity_booth.sv : radix-4 Booth product as two carry-save rows
+// pmi_capacity_booth.sv : radix-8 Booth product as two carry-save rows
 // ======================================================================
 
 module pmi_capacity_booth #(
   parameter int A_W = 26,
   parameter int B_W = 26,
-  parameter int W   = 52
+  parameter int W   = 51
 ) (
   input  logic signed [A_W-1:0] a,
+  input  logic signed [A_W+1:0] a3,
   input  logic signed [B_W-1:0] b,
   input  logic                  negate,
   output logic [W-1:0]          sum_row,
   output logic [W-1:0]          carry_row
 );
 
-  // The top digit of b must not be negative after negate, which holds
-  // for b in -2^(B_W-3) .. 2^(B_W-1) - 1 without negate and for b in
-  // -2^(B_W-3) .. 2^(B_W-3) - 1 with it. Its correction bit has no free
+  // a3 must be 3 a, formed by the caller in the cycle before. The top
+  // digit of b must not be negative after negate, which holds for b in
+  // -2^(B_W-4) .. 2^(B_W-1) - 1 without negate and for b in
+  // -2^(B_W-4) .. 2^(B_W-4) - 1 with it. Its correction bit has no free
   // place in the rows, so it is left out.
 
-  localparam int N  = B_W / 2;
-  localparam int PW = A_W + 1;
+  localparam int N  = (B_W + 2) / 3;
+  localparam int PW = A_W + 2;
+  localparam int BX = 3 * N + 1;
 
   // ==================================================================
   // Digits and partial products
   // ==================================================================
-  // Row i sits at bit 2i. Its sign is inverted and the sign extension
-  // becomes the constant prefix 1 (row 0: s s), and the +1 of a negative
-  // digit goes into the free bits below the next row.
+  // Digit i = -4 b[3i+2] + 2 b[3i+1] + b[3i] + b[3i-1] selects 0, a, 2a,
+  // 3a or 4a. Row i sits at bit 3i. Its sign is inverted and the sign
+  // extension becomes the constant prefix 1 1 (row 0: s s s), and the +1
+  // of a negative digit goes into the free bits below the next row.
 
-  logic [W-1:0] rows [N];
-  logic [N-1:0] sgn;
+  logic [BX-1:0] bx;
+  logic [W-1:0]  rows [N];
+  logic [N-1:0]  sgn;
+
+  assign bx = {{(BX - B_W - 1){b[B_W-1]}}, b, 1'b0};
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
       logic          low;
-      logic          one;
-      logic          two;
+      logic          b0;
+      logic          b1;
+      logic          b2;
+      logic          odd;
+      logic          m1;
+      logic          m2;
+      logic          m3;
+      logic          m4;
       logic [PW-1:0] mag;
       logic [PW-1:0] pp;
       logic [W-1:0]  row;
-      low    = (i == 0) ? 1'b0 : b[2*i-1];
-      one    = b[2*i] ^ low;
-      two    = (b[2*i+1] & ~b[2*i] & ~low) | (~b[2*i+1] & b[2*i] & low);
-      sgn[i] = (b[2*i+1] ^ negate) & (one | two);
-      if (one) begin
-        mag = {a[A_W-1], a};
-      end else if (two) begin
-        mag = {a, 1'b0};
-      end else begin
-        mag = '0;
-      end
+      low = bx[3*i];
+      b0  = bx[3*i + 1];
+      b1  = bx[3*i + 2];
+      b2  = bx[3*i + 3];
+      odd = b0 ^ low;
+      m1  = odd & ~(b1 ^ b2);
+      m3  = odd & (b1 ^ b2);
+      m2  = ~odd & (b1 ^ b0);
+      m4  = ~odd & ~(b1 ^ b0) & (b1 ^ b2);
+      sgn[i] = (b2 ^ negate) & (m1 | m2 | m3 | m4);
+      mag = ({PW{m1}} & PW'(a)) | ({PW{m2}} & (PW'(a) << 1)) | ({PW{m3}} & PW'(a3))
+          | ({PW{m4}} & (PW'(a) << 2));
       pp  = mag ^ {PW{sgn[i]}};
       row = '0;
-      row[A_W-1:0] = pp[A_W-1:0];
+      row[PW-2:0] = pp[PW-2:0];
       if (i == 0) begin
-        row[A_W]     = pp[A_W];
-        row[A_W + 1] = pp[A_W];
-        row[A_W + 2] = ~pp[A_W];
+        row[PW-1] = pp[PW-1];
+        row[PW]   = pp[PW-1];
+        row[PW+1] = pp[PW-1];
+        row[PW+2] = ~pp[PW-1];
       end else begin
-        row[A_W]     = ~pp[A_W];
-        row[A_W + 1] = 1'b1;
+        row[PW-1] = ~pp[PW-1];
+        row[PW]   = 1'b1;
+        row[PW+1] = 1'b1;
       end
-      rows[i] = row << (2 * i);
+      rows[i] = row << (3 * i);
       if (i > 0) begin
-        rows[i][2*i-2] = sgn[i-1];
+        rows[i][3*i-3] = sgn[i-1];
       end
     end
   end

@@ -339,23 +339,34 @@ module pmi_capacity_rank12 (
     a1 <= x_q;
   end
 
+  // The multiplier takes 3a as well, formed here
+
   logic signed [25:0] opd_a;
+  logic signed [27:0] opd_a3;
   logic signed [25:0] opd_b;
   logic               opd_negate;
+  logic signed [25:0] next_a;
+  logic signed [25:0] next_b;
+
+  always_comb begin
+    if (aux_go) begin
+      next_a = 26'(aux_a);
+      next_b = 26'(aux_b);
+    end else if (op_ab) begin
+      next_a = op_k[0] ? a1 : a0;
+      next_b = b_pre;
+    end else begin
+      next_a = 26'(c_sel);
+      next_b = 26'(c_sel);
+    end
+  end
 
   always_ff @(posedge gclk) begin
-    x_q   <= 26'(x_n) + 26'(x_t);
-    b_pre <= 26'(n2) + 26'(b_t);
-    if (aux_go) begin
-      opd_a <= 26'(aux_a);
-      opd_b <= 26'(aux_b);
-    end else if (op_ab) begin
-      opd_a <= op_k[0] ? a1 : a0;
-      opd_b <= b_pre;
-    end else begin
-      opd_a <= 26'(c_sel);
-      opd_b <= 26'(c_sel);
-    end
+    x_q        <= 26'(x_n) + 26'(x_t);
+    b_pre      <= 26'(n2) + 26'(b_t);
+    opd_a      <= next_a;
+    opd_a3     <= 28'(next_a) + (28'(next_a) <<< 1);
+    opd_b      <= next_b;
     opd_negate <= op_run & ~op_ab;
   end
 
@@ -385,7 +396,7 @@ module pmi_capacity_rank12 (
 
   always_ff @(posedge gclk) begin
     if (rst_n_unit && valid_1 && !opd_negate) begin
-      assert (!(opd_b[25] && !(opd_b[24] && opd_b[23]))) else $error("rank12 product operand out of range");
+      assert (!(opd_b[25] && !(opd_b[24] && opd_b[23] && opd_b[22]))) else $error("rank12 product operand out of range");
     end
   end
 
@@ -411,6 +422,7 @@ module pmi_capacity_rank12 (
     .W   (51)
   ) u_booth (
     .a         (opd_a),
+    .a3        (opd_a3),
     .b         (opd_b),
     .negate    (opd_negate),
     .sum_row   (row_sum),
