@@ -291,10 +291,10 @@ module pmi_capacity #(
   localparam logic [3:0] NZ_IDLE   = 4'd0;
   localparam logic [3:0] NZ_SHIFT1 = 4'd1;
   localparam logic [3:0] NZ_ROUND1 = 4'd2;
-  localparam logic [3:0] NZ_CLAMP1 = 4'd3;
-  localparam logic [3:0] NZ_LOAD2  = 4'd4;
-  localparam logic [3:0] NZ_SHIFT2 = 4'd5;
-  localparam logic [3:0] NZ_ROUND2 = 4'd6;
+  localparam logic [3:0] NZ_LOAD2  = 4'd3;
+  localparam logic [3:0] NZ_SHIFT2 = 4'd4;
+  localparam logic [3:0] NZ_ROUND2 = 4'd5;
+  localparam logic [3:0] NZ_LOAD3  = 4'd6;
   localparam logic [3:0] NZ_NORM3  = 4'd7;
   localparam logic [3:0] NZ_NORM4  = 4'd8;
   localparam logic [3:0] NZ_DONE   = 4'd9;
@@ -304,6 +304,7 @@ module pmi_capacity #(
   logic [4:0]  nz_count;
   logic        nz_round;
   logic        nz_sticky;
+  logic        nz_inc;
   logic        nz_wide;
   logic [23:0] nz_rounded;
   logic [22:0] nb;
@@ -317,9 +318,11 @@ module pmi_capacity #(
   logic [3:0]  nem [2];
 
   // Only 23 bits are incremented: a value of 2^23 or more saturates nb
-  // either way, and 3 nb / 4 stays below 2^23.
+  // either way, and 3 nb / 4 stays below 2^23. The limits of nb are
+  // decided from the value before the increment.
 
-  assign nz_rounded = 24'(nz_shift[22:0]) + {23'd0, nz_round & (nz_sticky | nz_shift[0])};
+  assign nz_inc     = nz_round & (nz_sticky | nz_shift[0]);
+  assign nz_rounded = 24'(nz_shift[22:0]) + {23'd0, nz_inc};
   assign nz_wide    = nz_shift[31:12] != 20'd0;
 
   always_ff @(posedge gclk) begin
@@ -337,13 +340,13 @@ module pmi_capacity #(
         NZ_SHIFT1 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND1;
         end
-        NZ_ROUND1 : nz_state <= NZ_CLAMP1;
-        NZ_CLAMP1 : nz_state <= NZ_LOAD2;
+        NZ_ROUND1 : nz_state <= NZ_LOAD2;
         NZ_LOAD2  : nz_state <= NZ_SHIFT2;
         NZ_SHIFT2 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND2;
         end
-        NZ_ROUND2 : nz_state <= NZ_NORM3;
+        NZ_ROUND2 : nz_state <= NZ_LOAD3;
+        NZ_LOAD3  : nz_state <= NZ_NORM3;
         NZ_NORM3  : begin
           if (!nz_wide) nz_state <= NZ_NORM4;
         end
@@ -381,14 +384,13 @@ module pmi_capacity #(
         nz_round  <= nz_shift[0];
         nz_sticky <= nz_sticky | nz_round;
       end
-      NZ_ROUND1 : nz_shift <= {nz_shift[31:24], nz_shift[23] | nz_rounded[23], nz_rounded[22:0]};
-      NZ_CLAMP1 : begin
-        if (nz_shift < 32'd4) begin
-          nb <= 23'd4;
-        end else if (nz_shift > 32'h7F_FFFF) begin
+      NZ_ROUND1 : begin
+        if (nz_shift[31:23] != 9'd0 || nz_rounded[23]) begin
           nb <= 23'h7F_FFFF;
+        end else if (nz_shift[22:2] == 21'd0 && (nz_shift[1:0] != 2'd3 || !nz_inc)) begin
+          nb <= 23'd4;
         end else begin
-          nb <= nz_shift[22:0];
+          nb <= nz_rounded[22:0];
         end
       end
       NZ_LOAD2 : begin
@@ -397,25 +399,27 @@ module pmi_capacity #(
         nz_round  <= 1'b0;
         nz_sticky <= 1'b0;
       end
-      NZ_ROUND2 : begin
-        n3        <= nz_rounded;
-        nz_shift  <= 32'(nz_rounded);
-        nz_count  <= 5'd0;
-        nz_round  <= 1'b0;
-        nz_sticky <= 1'b0;
-      end
-      NZ_NORM3, NZ_NORM4 : begin
-        if (nz_wide) begin
+      NZ_ROUND2 : n3 <= nz_rounded;
+      NZ_LOAD3, NZ_NORM3, NZ_NORM4 : begin
+        if (nz_state != NZ_LOAD3 && nz_wide) begin
           nz_shift  <= nz_shift >> 1;
           nz_count  <= nz_count + 5'd1;
           nz_round  <= nz_shift[0];
           nz_sticky <= nz_sticky | nz_round;
         end else begin
-          nn[nz_state == NZ_NORM4]  <= nz_shift[11:0];
-          nr[nz_state == NZ_NORM4]  <= nz_round;
-          ns[nz_state == NZ_NORM4]  <= nz_sticky;
-          nem[nz_state == NZ_NORM4] <= nz_count[3:0];
-          nz_shift  <= 32'(nb);
+          if (nz_state == NZ_NORM3) begin
+            nn[0]  <= nz_shift[11:0];
+            nr[0]  <= nz_round;
+            ns[0]  <= nz_sticky;
+            nem[0] <= nz_count[3:0];
+          end
+          if (nz_state == NZ_NORM4) begin
+            nn[1]  <= nz_shift[11:0];
+            nr[1]  <= nz_round;
+            ns[1]  <= nz_sticky;
+            nem[1] <= nz_count[3:0];
+          end
+          nz_shift  <= (nz_state == NZ_LOAD3) ? 32'(n3) : 32'(nb);
           nz_count  <= 5'd0;
           nz_round  <= 1'b0;
           nz_sticky <= 1'b0;
@@ -517,19 +521,19 @@ module pmi_capacity #(
     end
   endfunction
 
-  logic [3:0] e3;
-  logic       e_step;
-  logic [3:0] e3_new;
-  logic [3:0] e4_new;
+  // e3 and e4 at tau 5, their difference a cycle later; it is first
+  // used by the add stage at tau 7.
 
-  assign e3_new = shift_of(n3, diag_max);
-  assign e4_new = shift_of({1'b0, nb}, diag_max);
+  logic [3:0] e3;
+  logic [3:0] e4;
+  logic       e_step;
 
   always_ff @(posedge gclk) begin
     if (sc_shift) begin
-      e3     <= e3_new;
-      e_step <= e4_new != e3_new;
+      e3 <= shift_of(n3, diag_max);
+      e4 <= shift_of({1'b0, nb}, diag_max);
     end
+    e_step <= e4 != e3;
   end
 
   // Shift stage. An entry x is shifted by e3, with the increments of RNE
@@ -547,7 +551,7 @@ module pmi_capacity #(
     for (int j = 0; j < 2; j++) begin
       if (sc_noise) begin
         sh_x[j] = 16'({nn[j], nr[j], ns[j]});
-        sh_e[j] = ((j == 0) ? e3 : e3 + 4'(e_step)) - nem[j] + 4'd2;
+        sh_e[j] = ((j == 0) ? e3 : e4) - nem[j] + 4'd2;
       end else begin
         sh_x[j] = fld(word_q, 2 * sc_pair + j);
         sh_e[j] = e3;
@@ -926,45 +930,69 @@ module pmi_capacity #(
   logic       w_single;
   logic [3:0] w_hyp;
   logic [4:0] w_slot;
-  logic [6:0] w_tsel;
+  logic [8:0] w_g;
+  logic [8:0] w_tsel;
   logic       w_first;
   logic       w_last;
+  logic       w_msk [2];
+
+  // Re-evaluation accesses of the layer sums, below
+
+  logic       rv_read;
+  logic       rv_write;
+  logic       rv_upper;
+  logic       rv_first;
 
   always_ff @(posedge gclk) begin
-    logic       a1;
     logic       rd;
     logic       wr;
     logic       single;
     logic [3:0] hyp;
-    logic [2:0] tsel;
+    logic [3:0] tsel;
     logic       in_b;
-    a1     = live1 & ~reeval;
+    logic [4:0] slot;
+    logic [3:0] pres;
+    logic [6:0] bits;
     rd     = 1'b0;
     wr     = 1'b0;
     single = 1'b0;
     hyp    = 4'd0;
-    tsel   = 3'd0;
+    tsel   = 4'd0;
     in_b   = 1'b0;
-    case (step)
-      5'd5  : begin rd = a1; hyp = 4'd0; end
-      5'd7  : begin rd = a1; hyp = 4'd2; end
-      5'd12 : begin rd = a1; hyp = 4'd4; single = 1'b1; end
-      5'd8  : begin wr = a1; hyp = 4'd0; tsel = 3'd0; end
-      5'd10 : begin wr = a1; hyp = 4'd2; tsel = 3'd1; end
-      5'd15 : begin wr = a1; hyp = 4'd4; tsel = 3'd2; single = 1'b1; end
-      default : ;
-    endcase
-    case (b_ep)
-      5'd1  : begin rd = b_pipe; hyp = 4'd9;  in_b = b_pipe; end
-      5'd3  : begin rd = b_pipe; hyp = 4'd11; in_b = b_pipe; end
-      5'd7  : begin rd = b_pipe; hyp = 4'd5;  in_b = b_pipe; end
-      5'd8  : begin rd = b_pipe; hyp = 4'd7;  in_b = b_pipe; end
-      5'd4  : begin wr = b_pipe; hyp = 4'd9;  tsel = 3'd3; in_b = b_pipe; end
-      5'd6  : begin wr = b_pipe; hyp = 4'd11; tsel = 3'd4; in_b = b_pipe; end
-      5'd10 : begin wr = b_pipe; hyp = 4'd5;  tsel = 3'd5; in_b = b_pipe; end
-      5'd11 : begin wr = b_pipe; hyp = 4'd7;  tsel = 3'd6; in_b = b_pipe; end
-      default : ;
-    endcase
+    if (live1 && !reeval) begin
+      case (step)
+        5'd5  : begin rd = 1'b1; hyp = 4'd0; end
+        5'd7  : begin rd = 1'b1; hyp = 4'd2; end
+        5'd12 : begin rd = 1'b1; hyp = 4'd4; single = 1'b1; end
+        5'd8  : begin wr = 1'b1; hyp = 4'd0; tsel = 4'd0; end
+        5'd10 : begin wr = 1'b1; hyp = 4'd2; tsel = 4'd1; end
+        5'd15 : begin wr = 1'b1; hyp = 4'd4; tsel = 4'd2; single = 1'b1; end
+        default : ;
+      endcase
+    end
+    if (b_pipe) begin
+      case (b_ep)
+        5'd1  : begin rd = 1'b1; hyp = 4'd9;  in_b = 1'b1; end
+        5'd3  : begin rd = 1'b1; hyp = 4'd11; in_b = 1'b1; end
+        5'd7  : begin rd = 1'b1; hyp = 4'd5;  in_b = 1'b1; end
+        5'd8  : begin rd = 1'b1; hyp = 4'd7;  in_b = 1'b1; end
+        5'd4  : begin wr = 1'b1; hyp = 4'd9;  tsel = 4'd3; in_b = 1'b1; end
+        5'd6  : begin wr = 1'b1; hyp = 4'd11; tsel = 4'd4; in_b = 1'b1; end
+        5'd10 : begin wr = 1'b1; hyp = 4'd5;  tsel = 4'd5; in_b = 1'b1; end
+        5'd11 : begin wr = 1'b1; hyp = 4'd7;  tsel = 4'd6; in_b = 1'b1; end
+        default : ;
+      endcase
+    end
+    // layer sums 0, 1 at g = 0 and 2, 3 at g = 2, in the re-evaluation
+    if (rv_read || rv_write) begin
+      rd   = rv_read;
+      wr   = rv_write;
+      hyp  = rv_upper ? 4'd2 : 4'd0;
+      tsel = rv_upper ? 4'd8 : 4'd7;
+    end
+    slot = in_b ? b_slot[2] : ((rv_read || rv_write) ? 5'd0 : slot1);
+    pres = cut_parts(part_present, cand_valid, slot);
+    bits = restrict_of(restrict_bits, slot);
     if (!rst_n_unit) begin
       w_read  <= 1'b0;
       w_write <= 1'b0;
@@ -974,10 +1002,14 @@ module pmi_capacity #(
     end
     w_single <= single;
     w_hyp    <= hyp;
-    w_tsel   <= 7'(wr) << tsel;
-    w_slot   <= in_b ? b_slot[2] : slot1;
-    w_first  <= in_b ? b_first[2] : first_sub;
-    w_last   <= in_b ? b_last[2] : last_sub;
+    w_slot   <= slot;
+    w_g      <= times13(slot) + 9'(hyp);
+    w_tsel   <= 9'(wr) << tsel;
+    w_first  <= in_b ? b_first[2] : ((rv_read || rv_write) ? rv_first : first_sub);
+    w_last   <= in_b ? b_last[2] : (last_sub & ~reeval);
+    for (int j = 0; j < 2; j++) begin
+      w_msk[j] <= mask_of(hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
+    end
   end
 
   // The two totals of the pair and where they go
@@ -989,23 +1021,22 @@ module pmi_capacity #(
   always_comb begin
     w_tot[0] = ({18{w_tsel[0]}} & hyp12[0]) | ({18{w_tsel[1]}} & hyp12[2]) | ({18{w_tsel[2]}} & hyp12[4])
              | ({18{w_tsel[3]}} & hyp34[4]) | ({18{w_tsel[4]}} & hyp34[6]) | ({18{w_tsel[5]}} & hyp34[0])
-             | ({18{w_tsel[6]}} & hyp34[2]);
+             | ({18{w_tsel[6]}} & hyp34[2]) | ({18{w_tsel[7]}} & 18'(got_cap[0]))
+             | ({18{w_tsel[8]}} & 18'(got_cap[2]));
     w_tot[1] = ({18{w_tsel[0]}} & hyp12[1]) | ({18{w_tsel[1]}} & hyp12[3])
              | ({18{w_tsel[3]}} & hyp34[5]) | ({18{w_tsel[4]}} & hyp34[7]) | ({18{w_tsel[5]}} & hyp34[1])
-             | ({18{w_tsel[6]}} & hyp34[3]);
+             | ({18{w_tsel[6]}} & hyp34[3]) | ({18{w_tsel[7]}} & 18'(got_cap[1]))
+             | ({18{w_tsel[8]}} & 18'(got_cap[3]));
   end
 
   // g = 13c + h; the even g of the pair goes to bank 0
 
-  logic [8:0]  w_g;
   logic        w_odd;
   logic [7:0]  w_addr0;
   logic [7:0]  w_addr1;
-  logic        w_msk [2];
   logic [23:0] w_old [2];
   logic [23:0] w_new [2];
 
-  assign w_g     = times13(w_slot) + 9'(w_hyp);
   assign w_odd   = w_g[0];
   assign w_addr0 = w_odd ? 8'(w_g[8:1]) + 8'd1 : 8'(w_g[8:1]);
   assign w_addr1 = 8'(w_g[8:1]);
@@ -1019,13 +1050,6 @@ module pmi_capacity #(
   end
 
   always_comb begin
-    logic [3:0] pres;
-    logic [6:0] bits;
-    pres = cut_parts(part_present, cand_valid, w_slot);
-    bits = restrict_of(restrict_bits, w_slot);
-    for (int j = 0; j < 2; j++) begin
-      w_msk[j] = mask_of(w_hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
-    end
     // element j of the pair is the one with g parity j ^ w_odd
     w_old[0] = w_first ? {w_msk[w_odd], 23'd0} : {map0_q[31], map0_q[22:0]};
     w_old[1] = w_first ? {w_msk[~w_odd], 23'd0} : {map1_q[31], map1_q[22:0]};
@@ -1227,9 +1251,12 @@ module pmi_capacity #(
   // Re-evaluation
   // ==================================================================
   // Per subband the winner's best i2 and its layer capacities. The layer
-  // sums rotate through one adder for four cycles after each subband;
-  // after the last one, and once the rank-1/2 multiplier is idle, they
-  // rotate again through that multiplier, whose products give the means.
+  // sums lie in the map banks, which are free by now: layers 0 and 1 at
+  // g = 0, layers 2 and 3 at g = 2, each pair read one and two cycles
+  // after the capacities arrive and written three cycles later. After the
+  // last subband, once its sums are written and the rank-1/2 multiplier
+  // is idle, both pairs are read again and their four products with
+  // round(65536 / n_sb) give the means.
 
   logic        got;
   logic [1:0]  got_i2;
@@ -1256,54 +1283,54 @@ module pmi_capacity #(
   assign got_last     = got & (got_sub == cfg_n_sb - 5'd1);
   assign reeval_start = ph_reeval & period_start & (period_index == 5'd0);
 
-  logic [20:0] layer_sum [4];
-  logic [15:0] add_cap;
-  logic [2:0]  add_count;
-  logic        adding;
-  logic        fin_wait;
-  logic [2:0]  aux_count;
-  logic [3:1]  aux_line;
+  // rv_count 1..4 after a subband, fin_count 0..7 after the last one
+
+  logic [2:0] rv_count;
+  logic       fin_wait;
+  logic       fin;
+  logic [2:0] fin_count;
+  logic [3:1] aux_line;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      add_count <= 3'd4;
+      rv_count  <= 3'd0;
       fin_wait  <= 1'b0;
-      aux_count <= 3'd4;
+      fin       <= 1'b0;
+      fin_count <= 3'd0;
       aux_line  <= '0;
     end else begin
       if (got) begin
-        add_count <= 3'd0;
-      end else if (adding) begin
-        add_count <= add_count + 3'd1;
+        rv_count <= 3'd1;
+      end else if (rv_count != 3'd0) begin
+        rv_count <= (rv_count == 3'd4) ? 3'd0 : rv_count + 3'd1;
       end
       if (got_last) begin
         fin_wait <= 1'b1;
-      end else if (fin_wait && !adding && !r_busy) begin
+      end else if (fin_wait && rv_count == 3'd0 && !r_busy) begin
         fin_wait  <= 1'b0;
-        aux_count <= 3'd0;
-      end
-      if (aux_go) begin
-        aux_count <= aux_count + 3'd1;
+        fin       <= 1'b1;
+        fin_count <= 3'd0;
+      end else if (fin) begin
+        fin_count <= fin_count + 3'd1;
+        fin       <= fin_count != 3'd7;
       end
       aux_line <= {aux_line[2:1], aux_go};
     end
-    add_cap <= got_cap[got ? 2'd0 : 2'(add_count + 3'd1)];
   end
 
-  assign adding = add_count != 3'd4;
-  assign aux_go = aux_count != 3'd4;
-  assign aux_a  = layer_sum[0];
+  assign rv_read  = got | (rv_count == 3'd1) | (fin & ((fin_count == 3'd0) | (fin_count == 3'd2)));
+  assign rv_write = (rv_count == 3'd3) | (rv_count == 3'd4);
+  assign rv_upper = (rv_count == 3'd1) | (rv_count == 3'd4) | (fin & (fin_count == 3'd2));
+  assign rv_first = got_sub == 5'd0;
 
-  logic sums_clk;
+  // The pair of g = 0 is in map_q at fin_count 4 and 5, that of g = 2 at
+  // 6 and 7.
+
+  assign aux_go = fin & fin_count[2];
+  assign aux_a  = fin_count[0] ? map1_q[20:0] : map0_q[20:0];
+
   logic i2_clk;
   logic sinr_clk;
-
-  pmi_clock_gate u_cg_sums (
-    .clk     (clk),
-    .enable  (unit_enable & (reeval_start | adding | aux_go | ~rst_n_unit)),
-    .scan_en (scan_en),
-    .gclk    (sums_clk)
-  );
 
   pmi_clock_gate u_cg_i2 (
     .clk     (clk),
@@ -1318,19 +1345,6 @@ module pmi_capacity #(
     .scan_en (scan_en),
     .gclk    (sinr_clk)
   );
-
-  always_ff @(posedge sums_clk) begin
-    if (reeval_start) begin
-      for (int k = 0; k < 4; k++) begin
-        layer_sum[k] <= '0;
-      end
-    end else begin
-      layer_sum[0] <= layer_sum[1];
-      layer_sum[1] <= layer_sum[2];
-      layer_sum[2] <= layer_sum[3];
-      layer_sum[3] <= layer_sum[0] + (adding ? 21'(add_cap) : 21'd0);
-    end
-  end
 
   // Slices are selected by comparison, not by a computed base: the
   // synthesis front end mis-maps a part-select whose base is a signal.
