@@ -291,13 +291,15 @@ module pmi_capacity #(
   localparam logic [3:0] NZ_IDLE   = 4'd0;
   localparam logic [3:0] NZ_SHIFT1 = 4'd1;
   localparam logic [3:0] NZ_ROUND1 = 4'd2;
-  localparam logic [3:0] NZ_LOAD2  = 4'd3;
-  localparam logic [3:0] NZ_SHIFT2 = 4'd4;
-  localparam logic [3:0] NZ_ROUND2 = 4'd5;
-  localparam logic [3:0] NZ_LOAD3  = 4'd6;
-  localparam logic [3:0] NZ_NORM3  = 4'd7;
-  localparam logic [3:0] NZ_NORM4  = 4'd8;
-  localparam logic [3:0] NZ_DONE   = 4'd9;
+  localparam logic [3:0] NZ_CLAMP1 = 4'd3;
+  localparam logic [3:0] NZ_LOAD2  = 4'd4;
+  localparam logic [3:0] NZ_SHIFT2 = 4'd5;
+  localparam logic [3:0] NZ_ROUND2 = 4'd6;
+  localparam logic [3:0] NZ_SUM2   = 4'd7;
+  localparam logic [3:0] NZ_LOAD3  = 4'd8;
+  localparam logic [3:0] NZ_NORM3  = 4'd9;
+  localparam logic [3:0] NZ_NORM4  = 4'd10;
+  localparam logic [3:0] NZ_DONE   = 4'd11;
 
   logic [3:0]  nz_state;
   logic [31:0] nz_shift;
@@ -306,7 +308,11 @@ module pmi_capacity #(
   logic        nz_sticky;
   logic        nz_inc;
   logic        nz_wide;
+  logic        nz_low;
   logic [23:0] nz_rounded;
+  logic [23:0] nz_sum;
+  logic        nz_sat;
+  logic        nz_small;
   logic [22:0] nb;
   logic [23:0] n3;
   logic        noise_go;
@@ -324,6 +330,16 @@ module pmi_capacity #(
   assign nz_inc     = nz_round & (nz_sticky | nz_shift[0]);
   assign nz_rounded = 24'(nz_shift[22:0]) + {23'd0, nz_inc};
   assign nz_wide    = nz_shift[31:12] != 20'd0;
+  assign nz_low     = (nz_shift[22:2] == 21'd0) & ((nz_shift[1:0] != 2'd3) | ~nz_inc);
+
+  // The rounded value and the limits of nb are registered every cycle,
+  // and taken a cycle after the last shift.
+
+  always_ff @(posedge gclk) begin
+    nz_sum   <= nz_rounded;
+    nz_sat   <= (nz_shift[31:23] != 9'd0) | nz_rounded[23];
+    nz_small <= nz_low;
+  end
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -340,12 +356,14 @@ module pmi_capacity #(
         NZ_SHIFT1 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND1;
         end
-        NZ_ROUND1 : nz_state <= NZ_LOAD2;
+        NZ_ROUND1 : nz_state <= NZ_CLAMP1;
+        NZ_CLAMP1 : nz_state <= NZ_LOAD2;
         NZ_LOAD2  : nz_state <= NZ_SHIFT2;
         NZ_SHIFT2 : begin
           if (nz_count == 5'd1) nz_state <= NZ_ROUND2;
         end
-        NZ_ROUND2 : nz_state <= NZ_LOAD3;
+        NZ_ROUND2 : nz_state <= NZ_SUM2;
+        NZ_SUM2   : nz_state <= NZ_LOAD3;
         NZ_LOAD3  : nz_state <= NZ_NORM3;
         NZ_NORM3  : begin
           if (!nz_wide) nz_state <= NZ_NORM4;
@@ -384,13 +402,13 @@ module pmi_capacity #(
         nz_round  <= nz_shift[0];
         nz_sticky <= nz_sticky | nz_round;
       end
-      NZ_ROUND1 : begin
-        if (nz_shift[31:23] != 9'd0 || nz_rounded[23]) begin
+      NZ_CLAMP1 : begin
+        if (nz_sat) begin
           nb <= 23'h7F_FFFF;
-        end else if (nz_shift[22:2] == 21'd0 && (nz_shift[1:0] != 2'd3 || !nz_inc)) begin
+        end else if (nz_small) begin
           nb <= 23'd4;
         end else begin
-          nb <= nz_rounded[22:0];
+          nb <= nz_sum[22:0];
         end
       end
       NZ_LOAD2 : begin
@@ -399,7 +417,7 @@ module pmi_capacity #(
         nz_round  <= 1'b0;
         nz_sticky <= 1'b0;
       end
-      NZ_ROUND2 : n3 <= nz_rounded;
+      NZ_SUM2   : n3 <= nz_sum;
       NZ_LOAD3, NZ_NORM3, NZ_NORM4 : begin
         if (nz_state != NZ_LOAD3 && nz_wide) begin
           nz_shift  <= nz_shift >> 1;
@@ -1224,6 +1242,12 @@ module pmi_capacity #(
     .gclk    (win_clk)
   );
 
+  logic win_r12;
+
+  always_ff @(posedge win_clk) begin
+    win_r12 <= (d_best.rank_n == ~3'd1) | (d_best.rank_n == ~3'd2);
+  end
+
   always_ff @(posedge win_clk) begin
     if (!rst_n_unit) begin
       win_rank <= 3'd0;
@@ -1266,8 +1290,8 @@ module pmi_capacity #(
   logic        reeval_start;
 
   always_comb begin
-    got = ph_reeval & ~no_pmi & ((win_hyp <= 4'd4) ? r_done : f_done);
-    if (win_hyp <= 4'd4) begin
+    got = ph_reeval & ~no_pmi & (win_r12 ? r_done : f_done);
+    if (win_r12) begin
       got_i2     = r_i2;
       got_cap[0] = r_cap[0];
       got_cap[1] = r_cap[1];

@@ -257,7 +257,8 @@ module pmi_capacity_rank12 (
   // One adder forms n + t for the logarithms, through x_q: a0 and a1 at
   // tau 6 and 9, which are also kept for the products, the rank-1 values
   // at tau 12, 15, 18, 21, and the noise terms. Its operands are chosen
-  // a cycle ahead. b = n2 + t is formed the cycle before its product.
+  // a cycle ahead. b = n2 + t is formed at the item's second product,
+  // with the choice of t registered from the first.
 
   logic [1:0] x_nsel;
   logic [2:0] x_tsel;
@@ -287,6 +288,8 @@ module pmi_capacity_rank12 (
   logic signed [25:0] a0;
   logic signed [25:0] a1;
   logic signed [17:0] b_t;
+  logic               b_own;
+  logic               b_odd;
   logic signed [25:0] b_pre;
   logic signed [17:0] c_sel;
   logic               a0_clk;
@@ -305,10 +308,10 @@ module pmi_capacity_rank12 (
       3'd4    : x_t = tr3;
       default : x_t = '0;
     endcase
-    if (op_k[2:1] == 2'd0) begin
-      b_t = op_k[0] ? tr3 : tr2;
+    if (b_own) begin
+      b_t = b_odd ? tr3 : tr2;
     end else begin
-      b_t = op_k[0] ? tb1 : tb0;
+      b_t = b_odd ? tb1 : tb0;
     end
     if (op_o == 2'd0) begin
       c_sel = op_k[0] ? cr1 : cr0;
@@ -363,6 +366,8 @@ module pmi_capacity_rank12 (
 
   always_ff @(posedge gclk) begin
     x_q        <= 26'(x_n) + 26'(x_t);
+    b_own      <= op_k[2:1] == 2'd0;
+    b_odd      <= op_k[0];
     b_pre      <= 26'(n2) + 26'(b_t);
     opd_a      <= next_a;
     opd_a3     <= 28'(next_a) + (28'(next_a) <<< 1);
@@ -591,10 +596,18 @@ module pmi_capacity_rank12 (
     .gclk    (hold_clk)
   );
 
+  // The differences are registered and clamped where they are used
+
+  logic signed [20:0] diff1;
+  logic signed [20:0] diff2;
+
   always_ff @(posedge cap_clk) begin
-    cap1 <= clamp_q(21'(log_out) - 21'(lb));
-    cap2 <= clamp_q(21'(log_out) - 21'(cap_k[0] ? la1 : la0));
+    diff1 <= 21'(log_out) - 21'(lb);
+    diff2 <= 21'(log_out) - 21'(cap_k[0] ? la1 : la0);
   end
+
+  assign cap1 = clamp_q(diff1);
+  assign cap2 = clamp_q(diff2);
 
   always_ff @(posedge total_clk) begin
     total2 <= 17'(cap1) + 17'(cap2);
@@ -619,9 +632,13 @@ module pmi_capacity_rank12 (
   logic        pick1;
   logic        best_clk;
 
+  logic signed [20:0] diff_r1;
+
   always_ff @(posedge gclk) begin
-    cap_r1 <= clamp_q(21'(log_out) - 21'(ln1));
+    diff_r1 <= 21'(log_out) - 21'(ln1);
   end
+
+  assign cap_r1 = clamp_q(diff_r1);
 
   assign first1 = at(live, ph, 17);
   assign next1  = at(live, ph, 20) | at(live, ph, 23);
