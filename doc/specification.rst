@@ -333,42 +333,57 @@ a cycle, and the logarithms L(n1) and L(n2).
 Stage C takes one candidate every 24 cycles, slot c starting at cycle 24c
 of the period. The work of a candidate has fixed places, counted in cycles
 from its start as listed below. A covariance word is in the unit's word
-register four cycles after its request. The last sum of slot K - 1 is
-written at cycle 24K + 46 of the period, so the stage ends within P for every
-K from 8.
+register four cycles after its request, and the unit reads 15 words a
+candidate, some of them twice, so that each reaches the word register in
+the cycle that uses it.
 
 =========  ====================================================================
 Cycles     Work
 =========  ====================================================================
-0 to 4     requests of record words 0, 1, 1, 2 and 0 for the scaled matrices
-4          shifts e3 and e4 from the diagonal in word 0
-5 to 8     scaled entries of M3 and M4, four a cycle, taken by the adjugate
-           engine and the rank-3 and rank-4 forms at cycle 8
-6 to 19    requests of words 3, 4 and 5 and of the partner words (word 0 of
-           the partner slots of i1,3 = 1 to 3)
+0 to 19    requests of record words 0, 2, 3, 4 and 5 and of the partner words
+           (word 0 of the partner slots of i1,3 = 1 to 3) at 0, 3, 6, 12, 18
+           and 7, 13, 19; words 1, 2 and 0 again for the scaled matrices at
+           2, 4, 5, 8, 9, 10 and 11
+3 to 5     largest diagonal of word 0, then the shifts e3 and e4
+6 to 16    scaled entries of M3 and M4, two a cycle, and the noise terms,
+           taken by the adjugate engine and the rank-3 and rank-4 forms at
+           cycle 16
 6 to 29    rank-2 products, three a hypothesis
 7 to 38    rank-1 and rank-2 logarithms, capacities and best i2
-28 to 40   read-add-write of the sums of hypotheses 0 to 4
-59 to 70   read-add-write of the sums of hypotheses 5 to 12
+30 to 41   read-add-write of the sums of hypotheses 0 to 4
+67 to 78   read-add-write of the sums of hypotheses 5 to 12
 =========  ====================================================================
 
 Each capacity sum is read three cycles before it is written, and two sums
 of consecutive g (one in each map bank) share a read and a write. The
 places of the two windows repeat every 24 cycles without meeting on the
-map pins.
+map pins. The sums of hypotheses 5 to 12 follow the engine start rather
+than the period, so those of the last slot are written at cycle 24K + 54,
+which is 14 - K cycles into the next period (6 at K = 8) and well before
+that period's first sum access at its cycle 30. In the last subband they
+fall into DECIDE. All reads and the sums of hypotheses 0 to 4 end within
+the period.
 
 5.3 Decision and Re-evaluation
 ------------------------------
 
-The 13K sums are read from both map banks in parallel, and the winner is
-taken with the tie rules of section 2.4. The winner is then run again
-through stages A to C for all subbands, with a period of 96 cycles. Stage A
-computes the candidate and, at rank 2, its partner, and stage B computes the
-records of both, since a rank-2 winner needs its partner's own block. Stage C
-runs the schedule of section 5.2 for the winner's slot alone, keeps the best
-i2 of the winner's hypothesis in each subband, and adds its per-layer figures
-into four per-layer sums. After the last subband the four means of section
-6.5 are formed on the rank-2 multiplier, one a cycle.
+The winner is taken while the sums of the last subband are written. Each
+written pair belongs to one slot and is reduced first, hypothesis h winning
+a tie over h + 1, and then merged into the best so far with the tie rules
+of section 2.4. The order of the merges does not matter, because the key
+(sum, rank, beam, i1,3) orders every pair of hypotheses. The last pairs
+merge in the first cycles of DECIDE, and the result is held from the end of
+DECIDE.
+
+The winner is then run again through stages A to C for all subbands, with
+a period of 96 cycles. Stage A computes the candidate and, at rank 2, its
+partner, and stage B computes the records of both, since a rank-2 winner
+needs its partner's own block. Stage C runs the schedule of section 5.2 for
+the winner's slot alone and keeps the best i2 of the winner's hypothesis in
+each subband. Its per-layer figures are added into four per-layer sums,
+which lie in the map banks, free by then, at g = 0 to 3. After the last
+subband the four sums are read back and the means of section 6.5 are formed
+on the rank-2 multiplier, one a cycle, by cycle 95 of the last period.
 
 6 Capacity Evaluation
 =====================
@@ -378,9 +393,10 @@ into four per-layer sums. After the last subband the four means of section
 
 The capacity unit needs logarithms but no divider. For an integer x >= 1
 with e = floor(log2 x), the logarithm is L(x) = 4096 e + LT[i], where
-i = floor(64 x / 2^e) - 64 and LT[i] = round(4096 log2(1 + (i + 0.5)/64)).
+i = floor(256 x / 2^e) - 256 and LT[i] = round(4096 log2(1 + (i + 0.5)/256)).
 For x < 1, L(x) = 0. One layer's log2(1 + SINR) is clampQ(v) = min(max(v, 0),
-65535), in Q4.12.
+65535), in Q4.12. A logarithm unit takes three cycles. Its table holds
+LT[i] - 16 i, from 10 to 361, and adds 16 i back.
 
 6.2 Rank 1
 ----------
@@ -417,11 +433,15 @@ clampQ(L(det) - L(a) - L(n2)).
 The eight determinants of a candidate are formed exactly on one signed
 26 x 26 multiplier, three products each in the order -c.re^2, -c.im^2 and
 a b, so the multiplier is busy in every cycle of the candidate interval.
-The multiplier recodes its second operand in radix-4 Booth digits, reduces
-the 13 partial products to two carry-save rows and registers them, and an
-accumulator of 52 bits adds the rows. A negative product is taken by
-inverting the sign of every Booth digit. The operands are formed from the
-record words as they arrive, and each is held only until its last product.
+The multiplier recodes its second operand in radix-8 Booth digits, whose
+multiples 0, a, 2a, 3a and 4a need 3a, formed in the operand stage. It
+reduces the 9 partial products to two carry-save rows and registers them,
+and an accumulator of 51 bits adds the rows, since det < 2^50. A negative
+product is taken by inverting the sign of every digit. The top digit is
+never negative for the operands used (b below 2^25, c below 2^18 in
+magnitude), so its correction bit is left out, and the operand register
+checks this in simulation. The operands are formed from the record words as
+they arrive, and each is held only until its last product.
 
 =============  ======================================================  ===========
 Operand        Source                                                  Width
@@ -466,16 +486,21 @@ the table error at the noise floor. The
 rotations by theta_p for odd p use the constant 46,341 (2^16 / sqrt 2) and
 RNE by 16.
 
-The scaling takes five cycles of the schedule in section 5.2. The shifts e3
-and e4 are found in the cycle in which word 0 arrives, as the bit length of
-the OR of the four sums n + Q_ii. Because n3 <= n4 <= 4 n3 / 3 + 1, e4 is e3
-or e3 + 1, so one arithmetic shift by e3 that keeps its round and sticky bits
-gives both roundings of an entry. Four such rounders take the twelve
-off-diagonal components and the four diagonals over four cycles, the
-diagonals last, and two more round the noise terms. The entries rounded
-first are held in registers, and the two matrices are loaded for the
-adjugate engine in one cycle, because the engine reads them for the whole
-candidate interval.
+The scaling takes cycles 3 to 16 of the schedule in section 5.2. The
+largest diagonal is found in two compare steps, the first from the read
+registers a cycle before word 0 reaches the word register, and e3 and e4
+follow from n3 + max Q_ii and n4 + max Q_ii. Because n3 <= n4 <= 4 n3 / 3 + 1,
+e4 is e3 or e3 + 1, so one arithmetic shift by e3 that keeps its round and
+sticky bits gives both roundings of an entry. Two such rounders, each a
+shift stage and an add stage, take the twelve off-diagonal components and
+the four diagonals two a cycle, the diagonals last. The noise terms take
+the rounders in a free cycle. Once a report, n3 and n4 are kept as their
+bits from the leading one down (12 at most), with the round and sticky
+bits of the rest and the shift e_min that dropped them. RNE(n, e) is then
+RNE({n', r, s}, e - e_min + 2), because e >= e_min. The entries rounded
+first are held in a shift register, and the two matrices are loaded for
+the adjugate engine in one cycle, because the engine reads them for the
+whole candidate interval.
 
 The forms and capacities are listed below, with the sign pattern sigma_k of
 column k and the rotated off-diagonal terms P_rc of section 2.1.
@@ -503,7 +528,8 @@ words with 12 fraction bits. Per wideband hypothesis, the maximum over i2 in
 each subband is added to its sum. The sums lie in the map banks, which are
 free after pass 1, at bank g mod 2 and address g/2 for g = 13c + h, where h
 is 0 for rank 1, 1 to 4 for rank 2, 5 to 8 for rank 3 and 9 to 12 for
-rank 4.
+rank 4. Bit 31 of a sum holds its mask of section 2.3, and bits 30 to 23 stay
+zero, so the sums are added in 23 bits.
 
 The reported figure of layer k is the mean of its per-subband capacities in
 Q4.12, min(65535, (S_k R + 32768) >> 16) with R = round(65536 / N). The
@@ -536,7 +562,8 @@ Bank       Word map
 chbuf      vector v (v = 8s + 2r + pol) in bank v mod 2, words 3 floor(v/2) + 0..2;
            port k of the vector at bits 24k to 24k+23 of the 384-bit vector
            (re low, im high); 216 words a bank at 18 subbands
-map        pass 1: beam b at address b; then sum g at bank g mod 2, address g/2
+map        pass 1: beam b at address b; then sum g at bank g mod 2, address g/2;
+           in the re-evaluation the layer sums at g = 0 to 3
 cand       slot c: {beam index[7:0], key[19:0]}
 coef       candidate c at 2c + w, w = 0 for antennas 0 and 1, w = 1 for 2 and 3;
            field i = 3(2 ra + pol) + kind at bits 20i to 20i+19 (re low)
@@ -628,9 +655,11 @@ ANDed with the enable of the unit gate, and both terms include the unit's
 reset stage. The group sees exactly the edges that a gate on the unit's gated
 clock would give it, because the latches of both gates are transparent while
 clk is low. The FFT's input and coefficient blocks and the selector's sort
-network take clk and the unit's enable for this. The group gates of the
-ingress, the covariance unit and the egress have enables that do not depend
-on the unit gate. The capacity unit and the sequencer have a unit gate alone.
+network take clk and the unit's enable for this, and so do the capacity
+unit's groups (the scaled matrices and their stage, the rank-1 and rank-2
+operands, logarithms and totals, the winner and the report fields). The
+group gates of the ingress, the covariance unit and the egress have enables
+that do not depend on the unit gate. The sequencer has a unit gate alone.
 s_axis_tready runs on clk itself, and the egress gate's enable also holds the
 south-edge reset register, so both ready and valid clear on the second edge
 after rst_n falls, before the unit reset stages act.
