@@ -76,19 +76,23 @@ module pmi_capacity #(
     .gclk    (gclk)
   );
 
+  // Register groups with a common load condition have gates of their
+  // own, on clk with unit_enable ANDed in, in place of a hold
+  // multiplexer in every bit.
+
   // ==================================================================
   // Candidate schedule
   // ==================================================================
-  // In a period with work, candidate c starts at cycle 1 + 24c. Every
-  // operation of a candidate sits at a fixed offset tau from its start,
-  // written here as (a, b) with tau = 24a + b: it runs when step == b
-  // and belongs to candidate vslot - a. The last operation is the map
-  // write at tau 67. The re-evaluation runs the one candidate win_slot
-  // per period and needs the schedule only up to the engine start at
-  // tau 5; the engines run on their own counters and end by tau 65.
+  // Slot c starts at cycle 24c of a period with work, and every step of
+  // a candidate has a fixed place tau = 24a + step, where a is its age
+  // in slots. Tau 0 of slot 0 is the period_start cycle itself, so step
+  // and vslot hold the place of the following cycles. The schedule ends
+  // with the last sums of ranks 1 and 2 of slot K - 1 (age 1, step 15);
+  // the sums of ranks 3 and 4 follow the engine start (window B below).
+  // In the re-evaluation the winner's slot needs the schedule only for
+  // its reads and scaling, up to tau 19.
 
-  localparam int II     = 24;
-  localparam int LAST_A = 2;
+  localparam int II = 24;
 
   logic       run;
   logic       has_work;
@@ -105,12 +109,12 @@ module pmi_capacity #(
       vslot <= 6'd0;
     end else if (period_start) begin
       run   <= has_work;
-      step  <= 5'd0;
+      step  <= 5'd1;
       vslot <= 6'd0;
     end else if (run) begin
       step  <= (step == 5'(II - 1)) ? 5'd0 : step + 5'd1;
       vslot <= (step == 5'(II - 1)) ? vslot + 6'd1 : vslot;
-      if (reeval ? (step == 5'd0 && vslot == 6'd1) : (step == 5'd19 && vslot == 6'(K - 1 + LAST_A))) begin
+      if (reeval ? (vslot == 6'd0 && step == 5'd19) : (vslot == 6'(K) && step == 5'd15)) begin
         run <= 1'b0;
       end
     end
@@ -122,18 +126,13 @@ module pmi_capacity #(
     end
   end
 
-  // Every job of a period ends before the next period starts.
+  // Every read and every rank-1/2 sum of a period ends before the next
+  // period starts.
   always_ff @(posedge gclk) begin
     if (rst_n_unit && period_start) begin
       assert (!run) else $error("capacity work of the previous period still running");
     end
   end
-
-  logic bank;
-  logic first_sub;
-
-  assign bank      = bank_sub[0];
-  assign first_sub = bank_sub == 5'd2;
 
   function automatic logic live(input logic r, input logic [5:0] vs, input logic re, input int a);
     if (re) begin
@@ -143,19 +142,21 @@ module pmi_capacity #(
     end
   endfunction
 
-  function automatic logic [4:0] slot_of(input logic [5:0] vs, input logic re, input logic [4:0] ws, input int a);
-    slot_of = re ? ws : 5'(vs - 6'(a));
-  endfunction
+  logic       live0;
+  logic       live1;
+  logic [4:0] slot0;
+  logic [4:0] slot1;
+  logic       cand_go;
+  logic       first_sub;
+  logic       last_sub;
 
-  logic       ev_live [LAST_A+1];
-  logic [4:0] ev_slot [LAST_A+1];
-
-  always_comb begin
-    for (int a = 0; a <= LAST_A; a++) begin
-      ev_live[a] = live(run, vslot, reeval, a);
-      ev_slot[a] = slot_of(vslot, reeval, win_slot, a);
-    end
-  end
+  assign live0     = live(run, vslot, reeval, 0);
+  assign live1     = live(run, vslot, reeval, 1);
+  assign slot0     = reeval ? win_slot : (period_start ? 5'd0 : vslot[4:0]);
+  assign slot1     = 5'(vslot - 6'd1);
+  assign cand_go   = (period_start & has_work) | (live0 & (step == 5'd0));
+  assign first_sub = bank_sub == 5'd2;
+  assign last_sub  = bank_sub == cfg_n_sb + 5'd1;
 
   // ==================================================================
   // Candidate tables
@@ -175,36 +176,68 @@ module pmi_capacity #(
     end
   endfunction
 
-  // ==================================================================
-  // Covariance reads
-  // ==================================================================
-  // Words 0..5 of the record at tau 1..6, word 0 of the partner slots
-  // of i13 = 1..3 at tau 7..9; each word is in word_q at tau + 2.
-
   function automatic logic [7:0] times6(input logic [4:0] c);
     times6 = (8'(c) << 2) + (8'(c) << 1);
   endfunction
 
-  function automatic logic [8:0] times13(input logic [5:0] c);
+  function automatic logic [8:0] times13(input logic [4:0] c);
     times13 = (9'(c) << 3) + (9'(c) << 2) + 9'(c);
   endfunction
 
-  logic [14:0] rd_parts;
-  logic        rd_go;
-  logic [7:0]  rd_addr;
-  logic [4:0]  rd_slot;
+  // One partner table lookup serves the reads and, in DECIDE, the
+  // winner's partner.
 
-  assign rd_slot  = ev_slot[0];
-  assign rd_parts = parts_of(part_slot, rd_slot);
-  assign rd_go    = ev_live[0] & (step <= 5'd8);
+  logic [4:0]  d_best_slot;
+  logic [14:0] rd_parts;
+
+  assign rd_parts = parts_of(part_slot, ph_decide ? d_best_slot : slot0);
+
+  // ==================================================================
+  // Covariance reads
+  // ==================================================================
+  // Record words 0, 2, 3, 4, 5 and the partner words (word 0 of the
+  // partner slots of i13 = 1..3) for ranks 1 and 2 at tau 0, 3, 6, 12,
+  // 18 and 7, 13, 19; words 1, 2 and 0 again for the scaling at tau 2,
+  // 4, 5, 8 (word 1), 9 (word 2) and 10, 11 (word 0). A word is in
+  // word_q four cycles after its request.
+
+  logic        rd_go;
+  logic        rd_partner;
+  logic [4:0]  rd_part;
+  logic [2:0]  rd_word;
+  logic [7:0]  rd_addr;
+  logic        rd_bank;
+
+  assign rd_bank = period_start ? period_index[0] : bank_sub[0];
 
   always_comb begin
+    rd_go      = live0;
+    rd_partner = 1'b0;
+    rd_part    = rd_parts[4:0];
+    rd_word    = 3'd0;
     case (step)
-      5'd6    : rd_addr = times6(rd_parts[4:0]);
-      5'd7    : rd_addr = times6(rd_parts[9:5]);
-      5'd8    : rd_addr = times6(rd_parts[14:10]);
-      default : rd_addr = times6(rd_slot) + 8'(step);
+      5'd2    : rd_word = 3'd1;
+      5'd3    : rd_word = 3'd2;
+      5'd4    : rd_word = 3'd1;
+      5'd5    : rd_word = 3'd1;
+      5'd6    : rd_word = 3'd3;
+      5'd8    : rd_word = 3'd1;
+      5'd9    : rd_word = 3'd2;
+      5'd10   : rd_word = 3'd0;
+      5'd11   : rd_word = 3'd0;
+      5'd12   : rd_word = 3'd4;
+      5'd18   : rd_word = 3'd5;
+      5'd7    : rd_partner = 1'b1;
+      5'd13   : begin rd_partner = 1'b1; rd_part = rd_parts[9:5]; end
+      5'd19   : begin rd_partner = 1'b1; rd_part = rd_parts[14:10]; end
+      default : rd_go = 1'b0;
     endcase
+    if (cand_go) begin
+      rd_go      = 1'b1;
+      rd_partner = 1'b0;
+      rd_word    = 3'd0;
+    end
+    rd_addr = rd_partner ? times6(rd_part) : times6(slot0) + 8'(rd_word);
   end
 
   always_ff @(posedge gclk) begin
@@ -212,11 +245,11 @@ module pmi_capacity #(
       cov0_ce <= 1'b0;
       cov1_ce <= 1'b0;
     end else begin
-      cov0_ce <= rd_go & ~bank;
-      cov1_ce <= rd_go & bank;
+      cov0_ce <= rd_go & ~rd_bank;
+      cov1_ce <= rd_go & rd_bank;
     end
-    cov0_addr <= (rd_go & ~bank) ? rd_addr : 8'd0;
-    cov1_addr <= (rd_go & bank) ? rd_addr : 8'd0;
+    cov0_addr <= (rd_go & ~rd_bank) ? rd_addr : 8'd0;
+    cov1_addr <= (rd_go & rd_bank) ? rd_addr : 8'd0;
   end
 
   assign cov0_we    = 1'b0;
@@ -224,197 +257,434 @@ module pmi_capacity #(
   assign cov0_wdata = '0;
   assign cov1_wdata = '0;
 
-  // Read data goes straight into a register per bank
+  // Read data goes straight into a register per bank; the bank of each
+  // read follows it to the word register, so the wide select starts at
+  // a register of its own.
 
   logic [127:0] rd0_q;
   logic [127:0] rd1_q;
+  logic         rd_sel_1;
+  logic         rd_sel_2;
   logic [127:0] word_q;
 
   always_ff @(posedge gclk) begin
-    rd0_q <= cov0_rdata;
-    rd1_q <= cov1_rdata;
+    rd0_q    <= cov0_rdata;
+    rd1_q    <= cov1_rdata;
+    rd_sel_1 <= cov1_ce;
+    rd_sel_2 <= rd_sel_1;
+    word_q   <= rd_sel_2 ? rd1_q : rd0_q;
   end
-
-  assign word_q = bank ? rd1_q : rd0_q;
-
-  // ==================================================================
-  // Noise terms
-  // ==================================================================
-  // Once a report, in period 0: nb = RNE(noise_var, 2 s_c + 3) clamped
-  // to 4 .. 2^23 - 1, then n1 = n4 = nb, n2 = 2 nb, n3 = RNE(3 nb, 2)
-  // and the logs of n1 and n2 on the rank-1/2 narrow log unit.
-
-  logic [3:0]  noise_step;
-  logic [22:0] nb;
-  logic [23:0] n1;
-  logic [23:0] n2;
-  logic [23:0] n3;
-  logic [16:0] ln1;
-  logic [16:0] ln2;
-  logic        noise_req;
-  logic [23:0] noise_in;
-  logic [18:0] noise_log;
-
-  function automatic logic [31:0] rne_u(input logic [31:0] x, input logic [4:0] k);
-    logic [31:0] q;
-    logic [31:0] r;
-    logic [31:0] half;
-    q    = x >> k;
-    r    = x - (q << k);
-    half = (k == 5'd0) ? 32'd0 : (32'd1 << (k - 5'd1));
-    rne_u = (k != 5'd0 && (r > half || (r == half && q[0]))) ? q + 32'd1 : q;
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n_unit) begin
-      noise_step <= 4'd15;
-    end else if (period_start && ph_pipe && period_index == 5'd0) begin
-      noise_step <= 4'd0;
-    end else if (noise_step != 4'd15) begin
-      noise_step <= noise_step + 4'd1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    logic [31:0] r;
-    case (noise_step)
-      4'd0 : begin
-        r  = rne_u(cfg_noise_var, {1'b0, s_c, 1'b0} + 5'd3);
-        nb <= (r < 32'd4) ? 23'd4 : ((r > 32'h7F_FFFF) ? 23'h7F_FFFF : r[22:0]);
-      end
-      4'd1 : begin
-        n1 <= 24'(nb);
-        n2 <= {nb, 1'b0};
-        n3 <= 24'(rne_u((32'(nb) <<< 1) + 32'(nb), 5'd2));
-      end
-      4'd7 : ln1 <= 17'(noise_log);
-      4'd8 : ln2 <= 17'(noise_log);
-      default : ;
-    endcase
-  end
-
-  assign noise_req = (noise_step == 4'd4) | (noise_step == 4'd5);
-  assign noise_in  = (noise_step == 4'd4) ? n1 : n2;
-
-  // ==================================================================
-  // Scaled matrices
-  // ==================================================================
-  // tau 3: diagonal sums n_v + Q_ii; tau 4: shifts e_v to 12-bit
-  // diagonals and the first off-diagonal word; tau 5: every Q entry and
-  // the noise term rounded by e_v, the noise floored at 3. Entries are
-  // 14-bit signed, because a diagonal reaches 2^12 + 3 and an
-  // off-diagonal -2^12 .. 2^12. The engines start at tau 5 and read the
-  // matrices from tau 6 to tau 25.
-
-  logic signed [25:0] dsum [2][4];
-  logic [3:0]         e_v  [2];
-  logic signed [15:0] q_off_re [4];
-  logic signed [15:0] q_off_im [4];
-  logic signed [15:0] q_diag [4];
 
   function automatic logic signed [15:0] fld(input logic [127:0] w, input int f);
     fld = w[16*f +: 16];
   endfunction
 
-  function automatic logic [3:0] shift_of(input logic signed [25:0] a, input logic signed [25:0] b,
-                                          input logic signed [25:0] c, input logic signed [25:0] d);
-    logic signed [25:0] m;
-    m = a;
-    if (b > m) m = b;
-    if (c > m) m = c;
-    if (d > m) m = d;
-    shift_of = 4'd0;
-    for (int i = 12; i < 25; i++) begin
-      if (!m[25] && m[i]) shift_of = 4'(i - 11);
-    end
-  endfunction
+  // ==================================================================
+  // Noise terms
+  // ==================================================================
+  // Once a report, in period 0, by shifting one bit a cycle: nb =
+  // RNE(noise_var, 2 s_c + 3) limited to 4 .. 2^23 - 1, n3 = RNE(3 nb, 2),
+  // and for n3 and n4 = nb the bits from the leading one down (12 at
+  // most) with the round and sticky bits of the rest. Then the logs of
+  // n1 = nb and n2 = 2 nb on the rank-1/2 unit.
 
-  // Round half to even by k <= 13. The masks of the round bit and of
-  // the bits below it are decoded once for all entries of a matrix.
+  localparam logic [3:0] NZ_IDLE   = 4'd0;
+  localparam logic [3:0] NZ_SHIFT1 = 4'd1;
+  localparam logic [3:0] NZ_ROUND1 = 4'd2;
+  localparam logic [3:0] NZ_CLAMP1 = 4'd3;
+  localparam logic [3:0] NZ_LOAD2  = 4'd4;
+  localparam logic [3:0] NZ_SHIFT2 = 4'd5;
+  localparam logic [3:0] NZ_ROUND2 = 4'd6;
+  localparam logic [3:0] NZ_SUM2   = 4'd7;
+  localparam logic [3:0] NZ_LOAD3  = 4'd8;
+  localparam logic [3:0] NZ_NORM3  = 4'd9;
+  localparam logic [3:0] NZ_NORM4  = 4'd10;
+  localparam logic [3:0] NZ_DONE   = 4'd11;
 
-  function automatic logic signed [13:0] rne_m(input logic signed [23:0] x, input logic [3:0] k,
-                                              input logic [12:0] half, input logic [12:0] below);
-    logic signed [13:0] q;
-    logic               round_bit;
-    logic               sticky;
-    q         = 14'(x >>> k);
-    round_bit = |(x[12:0] & half);
-    sticky    = |(x[12:0] & below);
-    rne_m     = q + {13'd0, round_bit & (sticky | q[0])};
-  endfunction
+  logic [3:0]  nz_state;
+  logic [31:0] nz_shift;
+  logic [4:0]  nz_count;
+  logic        nz_round;
+  logic        nz_sticky;
+  logic        nz_inc;
+  logic        nz_wide;
+  logic        nz_low;
+  logic [23:0] nz_rounded;
+  logic [23:0] nz_sum;
+  logic        nz_sat;
+  logic        nz_small;
+  logic [22:0] nb;
+  logic [23:0] n3;
+  logic        noise_go;
 
-  logic prep_3;
-  logic prep_4;
-  logic prep_5;
+  // Normalized noise terms: top bits, round, sticky, shift
+  logic [11:0] nn  [2];
+  logic        nr  [2];
+  logic        ns  [2];
+  logic [3:0]  nem [2];
 
-  assign prep_3 = ev_live[0] & (step == 5'd3);
-  assign prep_4 = ev_live[0] & (step == 5'd4);
-  assign prep_5 = ev_live[0] & (step == 5'd5);
+  // Only 23 bits are incremented: a value of 2^23 or more saturates nb
+  // either way, and 3 nb / 4 stays below 2^23. The limits of nb are
+  // decided from the value before the increment.
+
+  assign nz_inc     = nz_round & (nz_sticky | nz_shift[0]);
+  assign nz_rounded = 24'(nz_shift[22:0]) + {23'd0, nz_inc};
+  assign nz_wide    = nz_shift[31:12] != 20'd0;
+  assign nz_low     = (nz_shift[22:2] == 21'd0) & ((nz_shift[1:0] != 2'd3) | ~nz_inc);
+
+  // The rounded value and the limits of nb are registered every cycle,
+  // and taken a cycle after the last shift.
 
   always_ff @(posedge gclk) begin
-    if (prep_3) begin
-      for (int i = 0; i < 4; i++) begin
-        dsum[0][i] <= 26'(n3) + 26'(fld(word_q, 4 + i));
-        dsum[1][i] <= 26'(n1) + 26'(fld(word_q, 4 + i));
-        q_diag[i]  <= fld(word_q, 4 + i);
-      end
+    nz_sum   <= nz_rounded;
+    nz_sat   <= (nz_shift[31:23] != 9'd0) | nz_rounded[23];
+    nz_small <= nz_low;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      nz_state <= NZ_IDLE;
+      noise_go <= 1'b0;
+    end else begin
+      noise_go <= 1'b0;
+      case (nz_state)
+        NZ_IDLE : begin
+          if (period_start && ph_pipe && period_index == 5'd0) begin
+            nz_state <= NZ_SHIFT1;
+          end
+        end
+        NZ_SHIFT1 : begin
+          if (nz_count == 5'd1) nz_state <= NZ_ROUND1;
+        end
+        NZ_ROUND1 : nz_state <= NZ_CLAMP1;
+        NZ_CLAMP1 : nz_state <= NZ_LOAD2;
+        NZ_LOAD2  : nz_state <= NZ_SHIFT2;
+        NZ_SHIFT2 : begin
+          if (nz_count == 5'd1) nz_state <= NZ_ROUND2;
+        end
+        NZ_ROUND2 : nz_state <= NZ_SUM2;
+        NZ_SUM2   : nz_state <= NZ_LOAD3;
+        NZ_LOAD3  : nz_state <= NZ_NORM3;
+        NZ_NORM3  : begin
+          if (!nz_wide) nz_state <= NZ_NORM4;
+        end
+        NZ_NORM4  : begin
+          if (!nz_wide) nz_state <= NZ_DONE;
+        end
+        default : begin
+          nz_state <= NZ_IDLE;
+          noise_go <= 1'b1;
+        end
+      endcase
     end
-    if (prep_4) begin
-      for (int v = 0; v < 2; v++) begin
-        e_v[v] <= shift_of(dsum[v][0], dsum[v][1], dsum[v][2], dsum[v][3]);
+  end
+
+  logic noise_clk;
+
+  pmi_clock_gate u_cg_noise (
+    .clk     (clk),
+    .enable  (unit_enable & ((nz_state != NZ_IDLE) | period_start | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    case (nz_state)
+      NZ_IDLE : begin
+        nz_shift  <= cfg_noise_var;
+        nz_count  <= {1'b0, s_c, 1'b0} + 5'd3;
+        nz_round  <= 1'b0;
+        nz_sticky <= 1'b0;
       end
-      for (int k = 0; k < 4; k++) begin
-        q_off_re[k] <= fld(word_q, 2*k);
-        q_off_im[k] <= fld(word_q, 2*k + 1);
+      NZ_SHIFT1, NZ_SHIFT2 : begin
+        nz_shift  <= nz_shift >> 1;
+        nz_count  <= nz_count - 5'd1;
+        nz_round  <= nz_shift[0];
+        nz_sticky <= nz_sticky | nz_round;
+      end
+      NZ_CLAMP1 : begin
+        if (nz_sat) begin
+          nb <= 23'h7F_FFFF;
+        end else if (nz_small) begin
+          nb <= 23'd4;
+        end else begin
+          nb <= nz_sum[22:0];
+        end
+      end
+      NZ_LOAD2 : begin
+        nz_shift  <= 32'(nb) + (32'(nb) << 1);
+        nz_count  <= 5'd2;
+        nz_round  <= 1'b0;
+        nz_sticky <= 1'b0;
+      end
+      NZ_SUM2   : n3 <= nz_sum;
+      NZ_LOAD3, NZ_NORM3, NZ_NORM4 : begin
+        if (nz_state != NZ_LOAD3 && nz_wide) begin
+          nz_shift  <= nz_shift >> 1;
+          nz_count  <= nz_count + 5'd1;
+          nz_round  <= nz_shift[0];
+          nz_sticky <= nz_sticky | nz_round;
+        end else begin
+          if (nz_state == NZ_NORM3) begin
+            nn[0]  <= nz_shift[11:0];
+            nr[0]  <= nz_round;
+            ns[0]  <= nz_sticky;
+            nem[0] <= nz_count[3:0];
+          end
+          if (nz_state == NZ_NORM4) begin
+            nn[1]  <= nz_shift[11:0];
+            nr[1]  <= nz_round;
+            ns[1]  <= nz_sticky;
+            nem[1] <= nz_count[3:0];
+          end
+          nz_shift  <= (nz_state == NZ_LOAD3) ? 32'(n3) : 32'(nb);
+          nz_count  <= 5'd0;
+          nz_round  <= 1'b0;
+          nz_sticky <= 1'b0;
+        end
+      end
+      default : ;
+    endcase
+  end
+
+  // ==================================================================
+  // Scaled matrices
+  // ==================================================================
+  // tau 3..4: the largest diagonal of word 0, from the read registers;
+  // tau 5: the shifts e3 and e4 (e4 - e3 is 0 or 1). Two rounders, each a
+  // shift stage and an add stage, take two entries a cycle for both
+  // matrices: Q01, Q13, Q02, Q03, the noise terms, Q12, Q23, Q00 Q11 and
+  // Q22 Q33 enter at tau 6, 7, 8, 9, 10, 12, 13, 14, 15 (word 1, 2, 1, 1,
+  // -, 1, 2, 0, 0 in word_q). The entries wait in a shift register, and
+  // all are loaded at tau 16, when the engines start. Entries are 14-bit
+  // signed, because a diagonal reaches 2^12 + 3 and an off-diagonal
+  // -2^12 .. 2^12.
+
+  // Controls of the next cycle, registered
+
+  logic       sc_max;
+  logic       sc_shift;
+  logic       sc_noise;
+  logic       sc_noise_q;
+  logic       sc_stage;
+  logic       sc_diag;
+  logic       eng_go;
+  logic [1:0] sc_pair;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      sc_max     <= 1'b0;
+      sc_shift   <= 1'b0;
+      sc_noise   <= 1'b0;
+      sc_noise_q <= 1'b0;
+      sc_stage   <= 1'b0;
+      sc_diag    <= 1'b0;
+      eng_go     <= 1'b0;
+    end else begin
+      sc_max     <= live0 & (step == 5'd2);
+      sc_shift   <= live0 & (step == 5'd4);
+      sc_noise   <= live0 & (step == 5'd9);
+      sc_noise_q <= sc_noise;
+      sc_stage   <= live0 & ((step >= 5'd6 && step <= 5'd9) || (step >= 5'd12 && step <= 5'd14));
+      sc_diag    <= live0 & (step >= 5'd14 && step <= 5'd15);
+      eng_go     <= live0 & (step == 5'd15);
+    end
+    case (step)
+      5'd7, 5'd12 : sc_pair <= 2'd1;
+      5'd8, 5'd13 : sc_pair <= 2'd2;
+      5'd11, 5'd14 : sc_pair <= 2'd3;
+      default : sc_pair <= 2'd0;
+    endcase
+  end
+
+  // Diagonal entries are sums of squares, so their bit 15 is clear. The
+  // pairs are compared in the cycle before word 0 reaches word_q.
+
+  function automatic logic [14:0] max2(input logic [14:0] a, input logic [14:0] b);
+    max2 = (a > b) ? a : b;
+  endfunction
+
+  logic [127:0] word_d;
+  logic [14:0]  diag_max01;
+  logic [14:0]  diag_max23;
+  logic [14:0]  diag_max;
+  logic         max_clk;
+  logic         sc_max_q;
+
+  assign word_d = rd_sel_2 ? rd1_q : rd0_q;
+
+  pmi_clock_gate u_cg_max (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_max | sc_max_q | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (max_clk)
+  );
+
+  always_ff @(posedge gclk) begin
+    sc_max_q <= sc_max;
+  end
+
+  always_ff @(posedge max_clk) begin
+    diag_max01 <= max2(word_d[78:64], word_d[94:80]);
+    diag_max23 <= max2(word_d[110:96], word_d[126:112]);
+    diag_max   <= max2(diag_max01, diag_max23);
+  end
+
+  function automatic logic [3:0] shift_of(input logic [23:0] n, input logic [14:0] q);
+    logic [24:0] sum;
+    sum = 25'(n) + 25'(q);
+    shift_of = 4'd0;
+    for (int b = 12; b < 25; b++) begin
+      if (sum[b]) shift_of = 4'(b - 11);
+    end
+  endfunction
+
+  // e3 and e4 at tau 5, their difference a cycle later; it is first
+  // used by the add stage at tau 7.
+
+  logic [3:0] e3;
+  logic [3:0] e4;
+  logic       e_step;
+
+  always_ff @(posedge gclk) begin
+    if (sc_shift) begin
+      e3 <= shift_of(n3, diag_max);
+      e4 <= shift_of({1'b0, nb}, diag_max);
+    end
+    e_step <= e4 != e3;
+  end
+
+  // Shift stage. An entry x is shifted by e3, with the increments of RNE
+  // by e3 and by e3 + 1. A noise term goes in as its top bits with the
+  // round and sticky bits below them, {n', r, s}, and is shifted by
+  // e_v - e_min_v + 2, which rounds it as RNE(n_v, e_v).
+
+  logic signed [15:0] sh_x     [2];
+  logic [3:0]         sh_e     [2];
+  logic signed [15:0] sh_y     [2];
+  logic               sh_inc3  [2];
+  logic               sh_inc4  [2];
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      if (sc_noise) begin
+        sh_x[j] = 16'({nn[j], nr[j], ns[j]});
+        sh_e[j] = ((j == 0) ? e3 : e4) - nem[j] + 4'd2;
+      end else begin
+        sh_x[j] = fld(word_q, 2 * sc_pair + j);
+        sh_e[j] = e3;
       end
     end
   end
 
-  logic [55:0]  m_diag [2];
-  logic [167:0] m_off  [2];
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 2; j++) begin
+      logic [12:0]        half;
+      logic [12:0]        below;
+      logic signed [15:0] y;
+      logic               r;
+      logic               s;
+      half  = 13'((14'd1 << sh_e[j]) >> 1);
+      below = half - 13'd1;
+      y     = sh_x[j] >>> sh_e[j];
+      r     = |(sh_x[j][12:0] & half);
+      s     = |(sh_x[j][12:0] & below);
+      sh_y[j]    <= y;
+      sh_inc3[j] <= r & (s | y[0]);
+      sh_inc4[j] <= y[0] & (r | s | y[1]);
+    end
+  end
+
+  // Add stage: y + add + inc as one adder with a carry in
+
+  logic [12:0]  n_stage   [2];
+  logic [195:0] off_stage [2];
+  logic [27:0]  rounded   [2];
+  logic         stage_clk;
+  logic         matrix_clk;
+  logic         nstage_clk;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [13:0] y4;
+      logic [14:0] m3;
+      logic [14:0] m4;
+      logic [13:0] add3;
+      logic [13:0] add4;
+      y4   = 14'(sh_y[j] >>> 1);
+      add3 = sc_diag ? 14'(n_stage[0]) : 14'd0;
+      add4 = sc_diag ? 14'(n_stage[1]) : 14'd0;
+      m3   = {14'(sh_y[j]), 1'b1} + {add3, sh_inc3[j]};
+      m4   = {e_step ? y4 : 14'(sh_y[j]), 1'b1} + {add4, e_step ? sh_inc4[j] : sh_inc3[j]};
+      rounded[0][14*j +: 14] = m3[14:1];
+      rounded[1][14*j +: 14] = m4[14:1];
+    end
+  end
+
+  pmi_clock_gate u_cg_nstage (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_noise_q | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (nstage_clk)
+  );
+
+  pmi_clock_gate u_cg_stage (
+    .clk     (clk),
+    .enable  (unit_enable & (sc_stage | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  pmi_clock_gate u_cg_matrix (
+    .clk     (clk),
+    .enable  (unit_enable & (eng_go | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (matrix_clk)
+  );
+
+  // The noise terms leave the rounders as M3 values of the two lanes,
+  // floored at 3.
+
+  always_ff @(posedge nstage_clk) begin
+    for (int j = 0; j < 2; j++) begin
+      logic [12:0] v;
+      v = rounded[0][14*j +: 13];
+      n_stage[j] <= (v < 13'd3) ? 13'd3 : v;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    off_stage[0] <= {rounded[0], off_stage[0][195:28]};
+    off_stage[1] <= {rounded[1], off_stage[1][195:28]};
+  end
+
+  // The stage holds Q01, Q13, Q02, Q03, Q12, Q23 and Q00 Q11 from the
+  // bottom; the engines take the off-diagonal entries as Q01, Q02, Q03,
+  // Q12, Q13, Q23.
+
+  logic [55:0]  m_diag   [2];
+  logic [167:0] m_off    [2];
   logic [12:0]  n_scaled [2];
 
-  always_ff @(posedge gclk) begin
-    if (prep_5) begin
-      for (int v = 0; v < 2; v++) begin
-        logic [12:0]        half;
-        logic [12:0]        below;
-        logic signed [13:0] n_round;
-        logic [12:0]        n_floor;
-        half    = 13'((14'd1 << e_v[v]) >> 1);
-        below   = half - 13'd1;
-        n_round = rne_m((v == 0) ? n3 : n1, e_v[v], half, below);
-        n_floor = (n_round < 14'sd3) ? 13'd3 : 13'(n_round);
-        for (int i = 0; i < 4; i++) begin
-          m_diag[v][14*i +: 14] <= rne_m(24'(q_diag[i]), e_v[v], half, below) + 14'(n_floor);
-        end
-        n_scaled[v] <= n_floor;
-        for (int k = 0; k < 4; k++) begin
-          m_off[v][28*k +: 14]    <= rne_m(24'(q_off_re[k]), e_v[v], half, below);
-          m_off[v][28*k+14 +: 14] <= rne_m(24'(q_off_im[k]), e_v[v], half, below);
-        end
-        for (int k = 4; k < 6; k++) begin
-          m_off[v][28*k +: 14]    <= rne_m(24'(fld(word_q, 2*(k-4))), e_v[v], half, below);
-          m_off[v][28*k+14 +: 14] <= rne_m(24'(fld(word_q, 2*(k-4) + 1)), e_v[v], half, below);
-        end
-      end
+  always_ff @(posedge matrix_clk) begin
+    for (int v = 0; v < 2; v++) begin
+      m_diag[v]   <= {rounded[v], off_stage[v][195:168]};
+      m_off[v]    <= {off_stage[v][167:140], off_stage[v][55:28], off_stage[v][139:112],
+                      off_stage[v][111:84], off_stage[v][83:56], off_stage[v][27:0]};
+      n_scaled[v] <= n_stage[v];
     end
   end
 
   // ==================================================================
   // Adjugate engine and rank-3/4 forms
   // ==================================================================
-  // Both start at tau 5, when the scaled matrices are loaded; their
-  // cycle t is tau - 6.
+  // Both start with eng_go at tau 16; their cycle t is tau - 17.
 
-  logic               eng_go;
-  logic [16*25-1:0]   adj4;
-  logic [16*25-1:0]   adj3;
-  logic [4:0]         e_adj4;
-  logic [4:0]         e_adj3;
-  logic [51:0]        det4;
-
-  assign eng_go = prep_5;
+  logic [16*25-1:0] adj4;
+  logic [16*25-1:0] adj3;
+  logic [4:0]       e_adj4;
+  logic [4:0]       e_adj3;
+  logic [51:0]      det4;
 
   pmi_capacity_adj u_adj (
     .clk        (gclk),
@@ -430,10 +700,6 @@ module pmi_capacity #(
     .e_adj3     (e_adj3),
     .det4       (det4)
   );
-
-  // ==================================================================
-  // Win hypothesis
-  // ==================================================================
 
   logic [3:0] win_hyp;
 
@@ -476,32 +742,36 @@ module pmi_capacity #(
   // Ranks 1 and 2
   // ==================================================================
 
-  logic        r12_go;
-  logic [17:0] hyp12 [5];
   logic        r_done;
   logic [1:0]  r_i2;
   logic [15:0] r_cap [2];
-
-  assign r12_go = ev_live[0] & (step == 5'd0);
+  logic [17:0] hyp12 [5];
+  logic        r_busy;
+  logic        aux_go;
+  logic [20:0] aux_a;
+  logic [37:0] aux_product;
 
   pmi_capacity_rank12 u_rank12 (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
-    .go         (r12_go),
-    .word       (word_q),
-    .n1         (n1),
-    .n2         (n2),
-    .ln1        (ln1),
-    .ln2        (ln2),
-    .reeval     (reeval),
-    .win_hyp    (win_hyp),
-    .noise_req  (noise_req),
-    .noise_in   (noise_in),
-    .noise_log  (noise_log),
-    .hyp_total  (hyp12),
-    .win_done   (r_done),
-    .win_i2     (r_i2),
-    .win_cap    (r_cap)
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
+    .go          (cand_go),
+    .word        (word_q),
+    .nb          (nb),
+    .noise_go    (noise_go),
+    .reeval      (reeval),
+    .win_hyp     (win_hyp),
+    .aux_go      (aux_go),
+    .aux_a       (aux_a),
+    .aux_b       (pmi_pkg::recip_nsb(cfg_n_sb)),
+    .aux_product (aux_product),
+    .busy        (r_busy),
+    .hyp_total   (hyp12),
+    .win_done    (r_done),
+    .win_i2      (r_i2),
+    .win_cap     (r_cap)
   );
 
   // ==================================================================
@@ -510,18 +780,20 @@ module pmi_capacity #(
   // The restriction bits of every slot are looked up once a report, in
   // period 0 of the pipeline, one bitmap bit a cycle: items 0..3 are
   // B[b] and B[b'] for i13 = 1..3, items 4..6 the three bits of vt_ok.
+  // They shift into restrict_bits, so bit 7c + j holds item j of slot c.
   // The mask of a hypothesis is stored in bit 31 of its first sum.
 
-  logic       look_run;
-  logic [4:0] look_slot;
-  logic [2:0] look_item;
-  logic [2:0] look_valid;
-  logic [4:0] look_slot_q [3];
-  logic [2:0] look_item_q [3];
-  logic [7:0] look_beam;
-  logic [7:0] look_index;
-  logic       look_bit;
-  logic [6:0] restrict_bits [K];
+  logic           look_run;
+  logic [4:0]     look_slot;
+  logic [2:0]     look_item;
+  logic [2:0]     look_valid;
+  logic [2:0]     look_item_q;
+  logic [7:0]     look_beam;
+  logic [7:0]     look_index;
+  logic           look_bit;
+  logic [7*K-1:0] restrict_bits;
+  logic [4:0]     beam_slot;
+  logic [7:0]     beam_sel;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -545,19 +817,23 @@ module pmi_capacity #(
     end
   end
 
+  // One beam lookup serves the restriction bits in period 0 and the
+  // decision in the last subband.
+
+  assign beam_sel = beam_of(cand_beam, beam_slot);
+
   // Beam, then bitmap index, then bitmap bit, a register each
 
   always_ff @(posedge gclk) begin
     logic [4:0] l1;
     logic [2:0] m;
     logic [3:0] lt;
-    look_slot_q[0] <= look_slot;
-    look_item_q[0] <= look_item;
-    look_beam      <= beam_of(cand_beam, look_slot);
+    look_item_q <= look_item;
+    look_beam   <= beam_sel;
     l1 = look_beam[7:3];
     m  = look_beam[2:0];
     lt = l1[4:1];
-    case (look_item_q[0])
+    case (look_item_q)
       3'd0    : look_index <= look_beam;
       3'd1    : look_index <= {l1 + 5'd4, m};
       3'd2    : look_index <= {l1, m + 3'd4};
@@ -567,33 +843,33 @@ module pmi_capacity #(
       default : look_index <= {lt, 1'b1, m};
     endcase
     look_bit <= cfg_bitmap[look_index];
-    for (int d = 1; d < 3; d++) begin
-      look_slot_q[d] <= look_slot_q[d-1];
-      look_item_q[d] <= look_item_q[d-1];
-    end
   end
 
-  always_ff @(posedge gclk) begin
-    for (int c = 0; c < K; c++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (look_valid[2] && look_slot_q[2] == 5'(c) && look_item_q[2] == 3'(j)) begin
-          restrict_bits[c][j] <= look_bit;
-        end
-      end
-    end
+  logic restrict_clk;
+
+  pmi_clock_gate u_cg_restrict (
+    .clk     (clk),
+    .enable  (unit_enable & (look_valid[2] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (restrict_clk)
+  );
+
+  always_ff @(posedge restrict_clk) begin
+    restrict_bits <= {look_bit, restrict_bits[7*K-1:1]};
   end
 
-  function automatic logic [6:0] restrict_of(input logic [4:0] c);
+  function automatic logic [6:0] restrict_of(input logic [7*K-1:0] t, input logic [4:0] c);
     restrict_of = '0;
     for (int i = 0; i < K; i++) begin
-      if (c == 5'(i)) restrict_of = restrict_bits[i];
+      if (c == 5'(i)) restrict_of = t[7*i +: 7];
     end
   endfunction
 
-  function automatic logic [14:0] cut_parts(input logic [K*3-1:0] t, input logic [4:0] c);
+  function automatic logic [3:0] cut_parts(input logic [K*3-1:0] t, input logic [K-1:0] v,
+                                           input logic [4:0] c);
     cut_parts = '0;
     for (int i = 0; i < K; i++) begin
-      if (c == 5'(i)) cut_parts = 15'(t[3*i +: 3]);
+      if (c == 5'(i)) cut_parts = {v[i], t[3*i +: 3]};
     end
   endfunction
 
@@ -613,13 +889,175 @@ module pmi_capacity #(
   endfunction
 
   // ==================================================================
+  // Window B
+  // ==================================================================
+  // The sums of ranks 3 and 4 follow the engine start: their cycle t
+  // counts from eng_go as in the engines, and a candidate keeps its slot
+  // and subband flags for three windows of 24. The last candidates of a
+  // period finish them in the first cycles of the next one, before any
+  // sum of that period is touched.
+
+  logic [4:0] b_ep;
+  logic [2:0] b_live;
+  logic [4:0] b_slot  [3];
+  logic [2:0] b_first;
+  logic [2:0] b_last;
+  logic       b_pipe;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      b_ep   <= 5'd0;
+      b_live <= 3'b000;
+    end else if (eng_go || (b_ep == 5'd23 && b_live != 3'b000)) begin
+      b_ep   <= 5'd0;
+      b_live <= {b_live[1:0], eng_go};
+    end else if (b_live != 3'b000) begin
+      b_ep   <= b_ep + 5'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (eng_go || (b_ep == 5'd23 && b_live != 3'b000)) begin
+      b_slot[0] <= slot0;
+      b_slot[1] <= b_slot[0];
+      b_slot[2] <= b_slot[1];
+      b_first   <= {b_first[1:0], first_sub};
+      b_last    <= {b_last[1:0], last_sub};
+    end
+  end
+
+  assign b_pipe = b_live[2] & ~reeval;
+
+  // ==================================================================
   // Capacity sums
   // ==================================================================
-  // Pairs of hypotheses with opposite bank parity: window A reads at
-  // tau 45, 47, 49 and writes at 48, 50, 52 (pairs 0-1, 2-3, 4); window
-  // B reads at 59..65 and writes at 62..68 (pairs 9-10, 11-12, 5-6,
-  // 7-8). The sums are added when the read data is in map_q. The two
-  // windows use different steps, so candidates never meet on the pins.
+  // Pairs of hypotheses with consecutive g, so one in each bank. Window
+  // A (age 1 of the schedule) reads 0-1, 2-3 and 4 at steps 6, 8, 13 and
+  // writes them at 9, 11, 16. Window B (t = 48 + b_ep) reads 9-10, 11-12,
+  // 5-6, 7-8 at b_ep 2, 4, 8, 9 and writes them at 5, 7, 11, 12, the
+  // first cycles in which the totals of the engines are valid. Each write
+  // comes three cycles after its read, when the old sum is in map_q. The
+  // two windows fall on different cycles modulo 24, so candidates never
+  // meet on the pins. An access is decoded one cycle ahead into the
+  // registers below. A sum stays below 2^23 (18 subbands of at most four
+  // 16-bit layers), so bits 30..23 of a word are always zero and bit 31
+  // holds the mask.
+
+  logic       w_read;
+  logic       w_write;
+  logic       w_single;
+  logic [3:0] w_hyp;
+  logic [4:0] w_slot;
+  logic [8:0] w_g;
+  logic [8:0] w_tsel;
+  logic       w_first;
+  logic       w_last;
+  logic       w_msk [2];
+
+  // Re-evaluation accesses of the layer sums, below
+
+  logic       rv_read;
+  logic       rv_write;
+  logic       rv_upper;
+  logic       rv_first;
+
+  always_ff @(posedge gclk) begin
+    logic       rd;
+    logic       wr;
+    logic       single;
+    logic [3:0] hyp;
+    logic [3:0] tsel;
+    logic       in_b;
+    logic [4:0] slot;
+    logic [3:0] pres;
+    logic [6:0] bits;
+    rd     = 1'b0;
+    wr     = 1'b0;
+    single = 1'b0;
+    hyp    = 4'd0;
+    tsel   = 4'd0;
+    in_b   = 1'b0;
+    if (live1 && !reeval) begin
+      case (step)
+        5'd5  : begin rd = 1'b1; hyp = 4'd0; end
+        5'd7  : begin rd = 1'b1; hyp = 4'd2; end
+        5'd12 : begin rd = 1'b1; hyp = 4'd4; single = 1'b1; end
+        5'd8  : begin wr = 1'b1; hyp = 4'd0; tsel = 4'd0; end
+        5'd10 : begin wr = 1'b1; hyp = 4'd2; tsel = 4'd1; end
+        5'd15 : begin wr = 1'b1; hyp = 4'd4; tsel = 4'd2; single = 1'b1; end
+        default : ;
+      endcase
+    end
+    if (b_pipe) begin
+      case (b_ep)
+        5'd1  : begin rd = 1'b1; hyp = 4'd9;  in_b = 1'b1; end
+        5'd3  : begin rd = 1'b1; hyp = 4'd11; in_b = 1'b1; end
+        5'd7  : begin rd = 1'b1; hyp = 4'd5;  in_b = 1'b1; end
+        5'd8  : begin rd = 1'b1; hyp = 4'd7;  in_b = 1'b1; end
+        5'd4  : begin wr = 1'b1; hyp = 4'd9;  tsel = 4'd3; in_b = 1'b1; end
+        5'd6  : begin wr = 1'b1; hyp = 4'd11; tsel = 4'd4; in_b = 1'b1; end
+        5'd10 : begin wr = 1'b1; hyp = 4'd5;  tsel = 4'd5; in_b = 1'b1; end
+        5'd11 : begin wr = 1'b1; hyp = 4'd7;  tsel = 4'd6; in_b = 1'b1; end
+        default : ;
+      endcase
+    end
+    // layer sums 0, 1 at g = 0 and 2, 3 at g = 2, in the re-evaluation
+    if (rv_read || rv_write) begin
+      rd   = rv_read;
+      wr   = rv_write;
+      hyp  = rv_upper ? 4'd2 : 4'd0;
+      tsel = rv_upper ? 4'd8 : 4'd7;
+    end
+    slot = in_b ? b_slot[2] : ((rv_read || rv_write) ? 5'd0 : slot1);
+    pres = cut_parts(part_present, cand_valid, slot);
+    bits = restrict_of(restrict_bits, slot);
+    if (!rst_n_unit) begin
+      w_read  <= 1'b0;
+      w_write <= 1'b0;
+    end else begin
+      w_read  <= rd;
+      w_write <= wr;
+    end
+    w_single <= single;
+    w_hyp    <= hyp;
+    w_slot   <= slot;
+    w_g      <= times13(slot) + 9'(hyp);
+    w_tsel   <= 9'(wr) << tsel;
+    w_first  <= in_b ? b_first[2] : ((rv_read || rv_write) ? rv_first : first_sub);
+    w_last   <= in_b ? b_last[2] : (last_sub & ~reeval);
+    for (int j = 0; j < 2; j++) begin
+      w_msk[j] <= mask_of(hyp + 4'(j), bits[3:0], bits[6:4], pres[2:0], cfg_rank_mask, pres[3]);
+    end
+  end
+
+  // The two totals of the pair and where they go
+
+  logic [17:0] w_tot [2];
+
+  // w_tsel is one-hot, so the totals are an AND-OR of their sources
+
+  always_comb begin
+    w_tot[0] = ({18{w_tsel[0]}} & hyp12[0]) | ({18{w_tsel[1]}} & hyp12[2]) | ({18{w_tsel[2]}} & hyp12[4])
+             | ({18{w_tsel[3]}} & hyp34[4]) | ({18{w_tsel[4]}} & hyp34[6]) | ({18{w_tsel[5]}} & hyp34[0])
+             | ({18{w_tsel[6]}} & hyp34[2]) | ({18{w_tsel[7]}} & 18'(got_cap[0]))
+             | ({18{w_tsel[8]}} & 18'(got_cap[2]));
+    w_tot[1] = ({18{w_tsel[0]}} & hyp12[1]) | ({18{w_tsel[1]}} & hyp12[3])
+             | ({18{w_tsel[3]}} & hyp34[5]) | ({18{w_tsel[4]}} & hyp34[7]) | ({18{w_tsel[5]}} & hyp34[1])
+             | ({18{w_tsel[6]}} & hyp34[3]) | ({18{w_tsel[7]}} & 18'(got_cap[1]))
+             | ({18{w_tsel[8]}} & 18'(got_cap[3]));
+  end
+
+  // g = 13c + h; the even g of the pair goes to bank 0
+
+  logic        w_odd;
+  logic [7:0]  w_addr0;
+  logic [7:0]  w_addr1;
+  logic [23:0] w_old [2];
+  logic [23:0] w_new [2];
+
+  assign w_odd   = w_g[0];
+  assign w_addr0 = w_odd ? 8'(w_g[8:1]) + 8'd1 : 8'(w_g[8:1]);
+  assign w_addr1 = 8'(w_g[8:1]);
 
   logic [31:0] map0_q;
   logic [31:0] map1_q;
@@ -629,100 +1067,24 @@ module pmi_capacity #(
     map1_q <= map1_rdata;
   end
 
-  logic       w_read;
-  logic       w_write;
-  logic       w_single;
-  logic [3:0] w_hyp;
-  logic [4:0] w_slot;
-  logic [1:0] w_a;
-
-  // Decode one cycle ahead of the macro pins, because the pins are
-  // registered. Read requests at b - 1, write data at b - 1 (the add).
-
   always_comb begin
-    w_read   = 1'b0;
-    w_write  = 1'b0;
-    w_single = 1'b0;
-    w_hyp    = 4'd0;
-    w_a      = 2'd1;
-    case (step)
-      5'd20 : begin w_read  = ev_live[1]; w_hyp = 4'd0;  w_a = 2'd1; end
-      5'd22 : begin w_read  = ev_live[1]; w_hyp = 4'd2;  w_a = 2'd1; end
-      5'd0  : begin w_read  = ev_live[2]; w_hyp = 4'd4;  w_a = 2'd2; w_single = 1'b1; end
-      5'd23 : begin w_write = ev_live[1]; w_hyp = 4'd0;  w_a = 2'd1; end
-      5'd1  : begin w_write = ev_live[2]; w_hyp = 4'd2;  w_a = 2'd2; end
-      5'd3  : begin w_write = ev_live[2]; w_hyp = 4'd4;  w_a = 2'd2; w_single = 1'b1; end
-      5'd10 : begin w_read  = ev_live[2]; w_hyp = 4'd9;  w_a = 2'd2; end
-      5'd12 : begin w_read  = ev_live[2]; w_hyp = 4'd11; w_a = 2'd2; end
-      5'd14 : begin w_read  = ev_live[2]; w_hyp = 4'd5;  w_a = 2'd2; end
-      5'd16 : begin w_read  = ev_live[2]; w_hyp = 4'd7;  w_a = 2'd2; end
-      5'd13 : begin w_write = ev_live[2]; w_hyp = 4'd9;  w_a = 2'd2; end
-      5'd15 : begin w_write = ev_live[2]; w_hyp = 4'd11; w_a = 2'd2; end
-      5'd17 : begin w_write = ev_live[2]; w_hyp = 4'd5;  w_a = 2'd2; end
-      5'd19 : begin w_write = ev_live[2]; w_hyp = 4'd7;  w_a = 2'd2; end
-      default : ;
-    endcase
-    w_slot = ev_slot[w_a];
-    if (reeval) begin
-      w_read  = 1'b0;
-      w_write = 1'b0;
-    end
-  end
-
-  // g = 13c + h; the even g of the pair goes to bank 0
-
-  logic [8:0]  w_g;
-  logic        w_odd;
-  logic [7:0]  w_addr0;
-  logic [7:0]  w_addr1;
-  logic [17:0] w_tot [2];
-  logic        w_msk [2];
-  logic [31:0] w_old [2];
-  logic [31:0] w_new [2];
-
-  assign w_g     = times13(6'(w_slot)) + 9'(w_hyp);
-  assign w_odd   = w_g[0];
-  assign w_addr0 = w_odd ? 8'(w_g[8:1]) + 8'd1 : 8'(w_g[8:1]);
-  assign w_addr1 = 8'(w_g[8:1]);
-
-  always_comb begin
-    logic [2:0] pres;
-    logic [6:0] bits;
-    pres = 3'(cut_parts(part_present, w_slot));
-    bits = restrict_of(w_slot);
-    for (int j = 0; j < 2; j++) begin
-      logic [3:0] h;
-      h = w_hyp + 4'(j);
-      if (h <= 4'd4) begin
-        w_tot[j] = hyp12[h];
-      end else begin
-        w_tot[j] = hyp34[h - 4'd5];
-      end
-      w_msk[j] = mask_of(h, bits[3:0], bits[6:4], pres, cfg_rank_mask, cand_valid[w_slot]);
-    end
     // element j of the pair is the one with g parity j ^ w_odd
-    w_old[0] = first_sub ? {w_msk[w_odd], 31'd0} : map0_q;
-    w_old[1] = first_sub ? {w_msk[~w_odd], 31'd0} : map1_q;
-    w_new[0] = w_old[0] + 32'(w_tot[w_odd]);
-    w_new[1] = w_old[1] + 32'(w_tot[~w_odd]);
+    w_old[0] = w_first ? {w_msk[w_odd], 23'd0} : {map0_q[31], map0_q[22:0]};
+    w_old[1] = w_first ? {w_msk[~w_odd], 23'd0} : {map1_q[31], map1_q[22:0]};
+    w_new[0] = {w_old[0][23], w_old[0][22:0] + 23'(w_tot[w_odd])};
+    w_new[1] = {w_old[1][23], w_old[1][22:0] + 23'(w_tot[~w_odd])};
   end
 
-  // Pins of the map banks, also driven by the decision reads
+  // Pins of the map banks
 
-  logic       d_read;
-  logic [7:0] d_addr;
-
-  logic       m_ce   [2];
-  logic       m_we   [2];
-  logic [7:0] m_addr [2];
+  logic m_ce [2];
+  logic m_we [2];
 
   always_comb begin
-    m_we[0]   = w_write & ~(w_single & w_odd);
-    m_we[1]   = w_write & ~(w_single & ~w_odd);
-    m_ce[0]   = (w_read & ~(w_single & w_odd)) | m_we[0] | d_read;
-    m_ce[1]   = (w_read & ~(w_single & ~w_odd)) | m_we[1] | d_read;
-    m_addr[0] = d_read ? d_addr : w_addr0;
-    m_addr[1] = d_read ? d_addr : w_addr1;
+    m_we[0] = w_write & ~(w_single & w_odd);
+    m_we[1] = w_write & ~(w_single & ~w_odd);
+    m_ce[0] = (w_read & ~(w_single & w_odd)) | m_we[0];
+    m_ce[1] = (w_read & ~(w_single & ~w_odd)) | m_we[1];
   end
 
   always_ff @(posedge gclk) begin
@@ -737,143 +1099,156 @@ module pmi_capacity #(
       map0_we <= m_we[0];
       map1_we <= m_we[1];
     end
-    map0_addr  <= m_ce[0] ? m_addr[0] : 8'd0;
-    map1_addr  <= m_ce[1] ? m_addr[1] : 8'd0;
-    map0_wdata <= m_we[0] ? w_new[0] : 32'd0;
-    map1_wdata <= m_we[1] ? w_new[1] : 32'd0;
+    map0_addr  <= m_ce[0] ? w_addr0 : 8'd0;
+    map1_addr  <= m_ce[1] ? w_addr1 : 8'd0;
+    map0_wdata <= m_we[0] ? {w_new[0][23], 8'd0, w_new[0][22:0]} : 32'd0;
+    map1_wdata <= m_we[1] ? {w_new[1][23], 8'd0, w_new[1][22:0]} : 32'd0;
   end
 
   // ==================================================================
   // Decision
   // ==================================================================
-  // Both banks are read at address a = 0, 1, ...; word pair (2a, 2a + 1)
-  // is in map_q three cycles after the request, because the pins are
-  // registered. A pair is reduced first, then merged with the best so
-  // far. Order: larger sum, then lower rank, beam, i13.
+  // The winner is taken while the sums of the last subband are written.
+  // A written pair is in the data pins one cycle after its decode; it is
+  // reduced first, hypothesis h winning ties over h + 1 of the same slot,
+  // then merged with the best so far. The key is total, so the order of
+  // the writes does not matter: larger sum, then lower rank, beam and
+  // i13. The last pairs are merged a few cycles into DECIDE, and the
+  // result registers follow d_best until DECIDE ends.
 
-  localparam int NG    = 13 * K;
-  localparam int NREAD = (NG + 1) / 2;
+  logic       dq_v;
+  logic       dq_single;
+  logic       dq_odd;
+  logic [3:0] dq_hyp;
+  logic [4:0] dq_slot;
+  logic [7:0] dq_beam;
 
-  logic [7:0] d_count;
-  logic [5:0] d_c [4];
-  logic [3:0] d_h [4];
-  logic [2:0] d_v;
+  assign beam_slot = look_run ? look_slot : w_slot;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      d_count <= 8'd255;
-      d_v     <= 3'b000;
+      dq_v <= 1'b0;
     end else begin
-      if (decide_start) begin
-        d_count <= 8'd0;
-      end else if (d_count != 8'd255) begin
-        d_count <= (d_count == 8'(NREAD - 1)) ? 8'd255 : d_count + 8'd1;
-      end
-      d_v <= {d_v[1:0], d_read};
+      dq_v <= w_write & w_last;
     end
-  end
-
-  assign d_read = (d_count != 8'd255);
-  assign d_addr = d_count;
-
-  always_ff @(posedge gclk) begin
-    if (decide_start) begin
-      d_c[0] <= 6'd0;
-      d_h[0] <= 4'd0;
-    end else if (d_read) begin
-      if (d_h[0] >= 4'd11) begin
-        d_c[0] <= d_c[0] + 6'd1;
-        d_h[0] <= d_h[0] - 4'd11;
-      end else begin
-        d_h[0] <= d_h[0] + 4'd2;
-      end
-    end
-    d_c[1] <= d_c[0];
-    d_h[1] <= d_h[0];
-    d_c[2] <= d_c[1];
-    d_h[2] <= d_h[1];
-    d_c[3] <= d_c[2];
-    d_h[3] <= d_h[2];
+    dq_single <= w_single;
+    dq_odd    <= w_odd;
+    dq_hyp    <= w_hyp;
+    dq_slot   <= w_slot;
+    dq_beam   <= beam_sel;
   end
 
   typedef struct packed {
     logic        ok;
-    logic [30:0] sum;
-    logic [2:0]  rank;
-    logic [7:0]  beam;
-    logic [1:0]  i13;
+    logic [22:0] sum;
+    logic [2:0]  rank_n;
+    logic [7:0]  beam_n;
+    logic [1:0]  i13_n;
     logic [4:0]  slot;
   } cand_t;
 
-  function automatic cand_t make(input logic [31:0] w, input logic [5:0] c, input logic [3:0] h,
-                                 input logic [K*8-1:0] beams, input logic in_range);
-    cand_t x;
-    x.ok   = w[31] & in_range;
-    x.sum  = w[30:0];
-    x.slot = c[4:0];
-    x.beam = beam_of(beams, c[4:0]);
+  function automatic cand_t make(input logic [31:0] w, input logic [3:0] h, input logic [7:0] beam,
+                                 input logic [4:0] c);
+    cand_t      x;
+    logic [2:0] rank;
+    logic [1:0] i13;
     if (h == 4'd0) begin
-      x.rank = 3'd1;  x.i13 = 2'd0;
+      rank = 3'd1;  i13 = 2'd0;
     end else if (h <= 4'd4) begin
-      x.rank = 3'd2;  x.i13 = 2'(h - 4'd1);
+      rank = 3'd2;  i13 = 2'(h - 4'd1);
     end else if (h <= 4'd8) begin
-      x.rank = 3'd3;  x.i13 = 2'(h - 4'd5);
+      rank = 3'd3;  i13 = 2'(h - 4'd5);
     end else begin
-      x.rank = 3'd4;  x.i13 = 2'(h - 4'd9);
+      rank = 3'd4;  i13 = 2'(h - 4'd9);
     end
-    make = x;
+    x.ok     = w[31];
+    x.sum    = w[22:0];
+    x.rank_n = ~rank;
+    x.beam_n = ~beam;
+    x.i13_n  = ~i13;
+    x.slot   = c;
+    make     = x;
   endfunction
 
-  function automatic logic better(input cand_t x, input cand_t y);
-    if (!x.ok) begin
-      better = 1'b0;
-    end else if (!y.ok) begin
-      better = 1'b1;
-    end else if (x.sum != y.sum) begin
-      better = x.sum > y.sum;
-    end else begin
-      better = {x.rank, x.beam, x.i13} < {y.rank, y.beam, y.i13};
-    end
-  endfunction
-
-  cand_t d_x0;
-  cand_t d_x1;
+  cand_t d_pick;
   cand_t d_pair;
   cand_t d_best;
   logic  d_pair_v;
+  logic  d_take;
+
+  // The pair is compared in bank order, so the data pins need no swap
+  // before the comparator: element 0 is in bank dq_odd.
 
   always_comb begin
-    logic [5:0] c1;
-    logic [3:0] h1;
-    logic [8:0] g0;
-    g0 = times13(d_c[3]) + 9'(d_h[3]);
-    c1 = (d_h[3] == 4'd12) ? d_c[3] + 6'd1 : d_c[3];
-    h1 = (d_h[3] == 4'd12) ? 4'd0 : d_h[3] + 4'd1;
-    d_x0 = make(map0_q, d_c[3], d_h[3], cand_beam, g0 < 9'(NG));
-    d_x1 = make(map1_q, c1, h1, cand_beam, g0 + 9'd1 < 9'(NG));
+    logic bank1_gt;
+    logic bank_eq;
+    logic x0_ok;
+    logic x1_ok;
+    logic x1_gt;
+    logic pick1;
+    bank1_gt = map1_wdata[22:0] > map0_wdata[22:0];
+    bank_eq  = map1_wdata[22:0] == map0_wdata[22:0];
+    x0_ok    = dq_odd ? map1_wdata[31] : map0_wdata[31];
+    x1_ok    = dq_odd ? map0_wdata[31] : map1_wdata[31];
+    x1_gt    = dq_odd ? ~bank1_gt & ~bank_eq : bank1_gt;
+    pick1    = ~dq_single & x1_ok & (~x0_ok | x1_gt);
+    d_pick     = make((dq_odd ^ pick1) ? map1_wdata : map0_wdata, dq_hyp + 4'(pick1), dq_beam, dq_slot);
   end
 
   always_ff @(posedge gclk) begin
-    d_pair   <= better(d_x1, d_x0) ? d_x1 : d_x0;
+    d_pair <= d_pick;
   end
+
+  assign d_take = d_pair_v & d_pair.ok & (~d_best.ok | ({d_pair.sum, d_pair.rank_n, d_pair.beam_n, d_pair.i13_n}
+                                                      > {d_best.sum, d_best.rank_n, d_best.beam_n, d_best.i13_n}));
+
+  logic best_clk;
+
+  pmi_clock_gate u_cg_best (
+    .clk     (clk),
+    .enable  (unit_enable & (d_take | period_start | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (best_clk)
+  );
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       d_pair_v <= 1'b0;
-      d_best   <= '0;
     end else begin
-      d_pair_v <= d_v[2];
-      if (decide_start) begin
-        d_best <= '0;
-      end else if (d_pair_v && better(d_pair, d_best)) begin
-        d_best <= d_pair;
-      end
+      d_pair_v <= dq_v;
     end
   end
 
-  // Results, held from the end of DECIDE
+  // Cleared at every period start; only the last subband's pairs merge.
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge best_clk) begin
+    if (!rst_n_unit || period_start) begin
+      d_best <= '0;
+    end else begin
+      d_best <= d_pair;
+    end
+  end
+
+  assign d_best_slot = d_best.slot;
+
+  // Results, following d_best through DECIDE and held after it
+
+  logic win_clk;
+
+  pmi_clock_gate u_cg_win (
+    .clk     (clk),
+    .enable  (unit_enable & (ph_decide | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (win_clk)
+  );
+
+  logic win_r12;
+
+  always_ff @(posedge win_clk) begin
+    win_r12 <= (d_best.rank_n == ~3'd1) | (d_best.rank_n == ~3'd2);
+  end
+
+  always_ff @(posedge win_clk) begin
     if (!rst_n_unit) begin
       win_rank <= 3'd0;
       no_pmi   <= 1'b1;
@@ -881,39 +1256,42 @@ module pmi_capacity #(
       win_i13  <= 2'd0;
       win_beam <= 8'd0;
       win_partner_slot <= 5'd0;
-    end else if (ph_decide) begin
-      logic [14:0] parts;
-      parts    = parts_of(part_slot, d_best.slot);
-      win_rank <= d_best.ok ? d_best.rank : 3'd0;
+    end else begin
+      win_rank <= d_best.ok ? ~d_best.rank_n : 3'd0;
       no_pmi   <= ~d_best.ok;
       win_slot <= d_best.slot;
-      win_i13  <= d_best.i13;
-      win_beam <= d_best.beam;
-      if (d_best.rank == 3'd2 && d_best.i13 != 2'd0) begin
-        win_partner_slot <= parts[5*(d_best.i13 - 2'd1) +: 5];
-      end else begin
-        win_partner_slot <= d_best.slot;
-      end
+      win_i13  <= ~d_best.i13_n;
+      win_beam <= ~d_best.beam_n;
+      case ({d_best.rank_n == ~3'd2, ~d_best.i13_n})
+        3'b101  : win_partner_slot <= rd_parts[4:0];
+        3'b110  : win_partner_slot <= rd_parts[9:5];
+        3'b111  : win_partner_slot <= rd_parts[14:10];
+        default : win_partner_slot <= d_best.slot;
+      endcase
     end
   end
 
   // ==================================================================
   // Re-evaluation
   // ==================================================================
-  // Per subband the winner's best i2 and its layer caps; the layer sums
-  // become the mean over subbands at the last one.
+  // Per subband the winner's best i2 and its layer capacities. The layer
+  // sums lie in the map banks, which are free by now: layers 0 and 1 at
+  // g = 0, layers 2 and 3 at g = 2, each pair read one and two cycles
+  // after the capacities arrive and written three cycles later. After the
+  // last subband, once its sums are written and the rank-1/2 multiplier
+  // is idle, both pairs are read again and their four products with
+  // round(65536 / n_sb) give the means.
 
-  logic [20:0] layer_sum [4];
-  logic        sinr_run;
-  logic [2:0]  sinr_k;
   logic        got;
   logic [1:0]  got_i2;
   logic [15:0] got_cap [4];
   logic [4:0]  got_sub;
+  logic        got_last;
+  logic        reeval_start;
 
   always_comb begin
-    got = (win_hyp <= 4'd4) ? r_done : f_done;
-    if (win_hyp <= 4'd4) begin
+    got = ph_reeval & ~no_pmi & (win_r12 ? r_done : f_done);
+    if (win_r12) begin
       got_i2     = r_i2;
       got_cap[0] = r_cap[0];
       got_cap[1] = r_cap[1];
@@ -923,104 +1301,102 @@ module pmi_capacity #(
       got_i2  = {1'b0, f_i2};
       got_cap = f_cap;
     end
-    if (no_pmi) begin
-      got = 1'b0;
-    end
   end
 
-  assign got_sub = bank_sub - 5'd2;
+  assign got_sub      = bank_sub - 5'd2;
+  assign got_last     = got & (got_sub == cfg_n_sb - 5'd1);
+  assign reeval_start = ph_reeval & period_start & (period_index == 5'd0);
+
+  // rv_count 1..4 after a subband, fin_count 0..7 after the last one
+
+  logic [2:0] rv_count;
+  logic       fin_wait;
+  logic       fin;
+  logic [2:0] fin_count;
+  logic [3:1] aux_line;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
-      sinr_run <= 1'b0;
-      sinr_k   <= 3'd0;
-    end else if (ph_reeval && period_start && period_index == 5'd0) begin
-      sinr_run <= 1'b0;
-      sinr_k   <= 3'd0;
-    end else if (got && ph_reeval && got_sub == cfg_n_sb - 5'd1) begin
-      sinr_run <= 1'b1;
-      sinr_k   <= 3'd0;
-    end else if (sinr_run) begin
-      sinr_k   <= sinr_k + 3'd1;
-      sinr_run <= sinr_k != 3'd5;
+      rv_count  <= 3'd0;
+      fin_wait  <= 1'b0;
+      fin       <= 1'b0;
+      fin_count <= 3'd0;
+      aux_line  <= '0;
+    end else begin
+      if (got) begin
+        rv_count <= 3'd1;
+      end else if (rv_count != 3'd0) begin
+        rv_count <= (rv_count == 3'd4) ? 3'd0 : rv_count + 3'd1;
+      end
+      if (got_last) begin
+        fin_wait <= 1'b1;
+      end else if (fin_wait && rv_count == 3'd0 && !r_busy) begin
+        fin_wait  <= 1'b0;
+        fin       <= 1'b1;
+        fin_count <= 3'd0;
+      end else if (fin) begin
+        fin_count <= fin_count + 3'd1;
+        fin       <= fin_count != 3'd7;
+      end
+      aux_line <= {aux_line[2:1], aux_go};
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (ph_reeval && period_start && period_index == 5'd0) begin
+  assign rv_read  = got | (rv_count == 3'd1) | (fin & ((fin_count == 3'd0) | (fin_count == 3'd2)));
+  assign rv_write = (rv_count == 3'd3) | (rv_count == 3'd4);
+  assign rv_upper = (rv_count == 3'd1) | (rv_count == 3'd4) | (fin & (fin_count == 3'd2));
+  assign rv_first = got_sub == 5'd0;
+
+  // The pair of g = 0 is in map_q at fin_count 4 and 5, that of g = 2 at
+  // 6 and 7.
+
+  assign aux_go = fin & fin_count[2];
+  assign aux_a  = fin_count[0] ? map1_q[20:0] : map0_q[20:0];
+
+  logic i2_clk;
+  logic sinr_clk;
+
+  pmi_clock_gate u_cg_i2 (
+    .clk     (clk),
+    .enable  (unit_enable & (reeval_start | got | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (i2_clk)
+  );
+
+  pmi_clock_gate u_cg_sinr (
+    .clk     (clk),
+    .enable  (unit_enable & (reeval_start | aux_line[3] | ~rst_n_unit)),
+    .scan_en (scan_en),
+    .gclk    (sinr_clk)
+  );
+
+  // Slices are selected by comparison, not by a computed base: the
+  // synthesis front end mis-maps a part-select whose base is a signal.
+
+  always_ff @(posedge i2_clk) begin
+    if (reeval_start) begin
       rep_i2 <= '0;
-      for (int k = 0; k < 4; k++) begin
-        layer_sum[k] <= '0;
-      end
-    end else if (got && ph_reeval) begin
-      // Slices are selected by comparison, not by a computed base: the
-      // synthesis front end mis-maps a part-select whose base is a signal.
+    end else begin
       for (int j = 0; j < 18; j++) begin
         if (got_sub == 5'(j)) begin
           rep_i2[2*j +: 2] <= got_i2;
         end
       end
-      for (int k = 0; k < 4; k++) begin
-        layer_sum[k] <= layer_sum[k] + 21'(got_cap[k]);
-      end
     end
   end
 
-  // mean = min(65535, (sum * round(65536 / n_sb) + 32768) >> 16), one
-  // layer a cycle through a three-stage multiply, the product held as
-  // two carry-save rows between the last two stages
+  // mean = min(65535, (sum * round(65536 / n_sb) + 32768) >> 16), three
+  // cycles after each product issues, layer 0 first
 
-  logic [20:0] sinr_a;
-  logic [16:0] sinr_b;
-  logic [39:0] sinr_row_sum;
-  logic [39:0] sinr_row_carry;
-  logic [39:0] sinr_sum;
-  logic [39:0] sinr_carry;
-  logic [37:0] sinr_p;
-  logic [1:0]  sinr_k1;
-  logic [1:0]  sinr_k2;
-  logic [1:0]  sinr_k3;
-  logic        sinr_v1;
-  logic        sinr_v2;
-  logic        sinr_v3;
   logic [22:0] mean;
 
-  pmi_capacity_product #(
-    .A_W (22),
-    .B_W (18),
-    .W   (40)
-  ) u_sinr_product (
-    .a         ({1'b0, sinr_a}),
-    .b         ({1'b0, sinr_b}),
-    .sum_row   (sinr_row_sum),
-    .carry_row (sinr_row_carry)
-  );
+  assign mean = 23'(aux_product[37:16]) + 23'(aux_product[15]);
 
-  always_ff @(posedge gclk) begin
-    sinr_a     <= layer_sum[sinr_k[1:0]];
-    sinr_b     <= pmi_pkg::recip_nsb(cfg_n_sb);
-    sinr_k1    <= sinr_k[1:0];
-    sinr_v1    <= sinr_run & (sinr_k <= 3'd3);
-    sinr_sum   <= sinr_row_sum;
-    sinr_carry <= sinr_row_carry;
-    sinr_k2    <= sinr_k1;
-    sinr_v2    <= sinr_v1;
-    sinr_p     <= 38'(sinr_sum + sinr_carry);
-    sinr_k3 <= sinr_k2;
-    sinr_v3 <= sinr_v2;
-  end
-
-  assign mean = 23'((sinr_p + 38'd32768) >> 16);
-
-  always_ff @(posedge gclk) begin
-    if (ph_reeval && period_start && period_index == 5'd0) begin
+  always_ff @(posedge sinr_clk) begin
+    if (reeval_start) begin
       rep_sinr <= '0;
-    end else if (sinr_v3) begin
-      for (int k = 0; k < 4; k++) begin
-        if (sinr_k3 == 2'(k)) begin
-          rep_sinr[16*k +: 16] <= (mean > 23'd65535) ? 16'hFFFF : mean[15:0];
-        end
-      end
+    end else begin
+      rep_sinr <= {(mean > 23'd65535) ? 16'hFFFF : mean[15:0], rep_sinr[63:16]};
     end
   end
 
