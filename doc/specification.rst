@@ -392,19 +392,23 @@ term is 1 + SINR_k = det(B) / (n3 det(B without k)). The numerator is the
 quadratic form a_3^H adj(M3) a_3 / 4 and the denominator follows from the
 2x2 minors of the rotated matrix.
 
-Each M is first scaled so that its largest diagonal fits 16 bits:
-e = max(0, bitlen(max diagonal) - 16), and every entry is rounded by
-RNE(., e). The adjugate and the determinant of the scaled matrix are exact
-integers, which makes them independent of the order of computation. The
-adjugate is then rounded to 24-bit entries with one shift e_adj per matrix,
-e_adj = max(0, bitlen(largest component) - 23), before any quadratic form. The
-largest adjugate entry exceeds a form by at most the condition number of M
-over 4, so the forms keep 11 or more significant bits and lose under
-0.002 bit, while their adders shrink from 57 to 28 bits. The rank-3 minors
-are formed from 16 M3', four guard bits that keep the theta_p rounding below
-the table error at the noise floor. The
-rotations by theta_p for odd p use the constant 46,341 (2^16 / sqrt 2) and
-RNE by 16.
+Each M is first scaled so that its largest diagonal fits 12 bits:
+e = max(0, bitlen(max diagonal) - 12), every entry is rounded by RNE(., e),
+and the noise term becomes n' = max(RNE(n, e), 3). The scaled matrix M' is
+positive definite, because the floor of three steps exceeds the rounding of
+its entries (section 4.6), and its diagonal is at most 4,099. The adjugate
+and the determinant of M' are exact integers, which makes them independent
+of the order of computation. The adjugate is then rounded to 24-bit entries
+with one shift e_adj per matrix, e_adj = max(0, bitlen(largest component) -
+23), before any quadratic form. The adjugate of a positive definite matrix
+is positive definite, so no component exceeds its largest diagonal entry,
+and e_adj follows from the four diagonal entries alone. The largest
+adjugate entry exceeds a form by at most the condition number of M over 4,
+so the forms keep 11 or more significant bits and lose under 0.002 bit,
+while their adders shrink from 57 to 28 bits. The rank-3 minors are formed
+from 16 M3', four guard bits that keep the theta_p rounding below the table
+error at the noise floor. The rotations by theta_p for odd p use the
+constant 46,341 (2^16 / sqrt 2) and RNE by 16.
 
 The forms and capacities are listed below, with the sign pattern sigma_k of
 column k and the rotated off-diagonal terms P_rc of section 2.1.
@@ -412,16 +416,16 @@ column k and the rotated off-diagonal terms P_rc of section 2.1.
 =====  =====================================================================
 Rank   Layer k capacity
 =====  =====================================================================
-4      clampQ(L(det M4') - L(q_k) + 4096 (2 + e4 - e_adj4) - L(n4)),
+4      clampQ(L(det M4') - L(q_k) + 4096 (2 - e_adj4) - L(n4')),
        q_k = a_k^H D4 a_k
-3      clampQ(L(q_3) - L(det2_k) + 4096 (10 + e3 + e_adj3) - L(n3)),
+3      clampQ(L(q_3) - L(det2_k) + 4096 (10 + e_adj3) - L(n3')),
        q_3 = a_3^H D3 a_3, det2_k the 2x2 minor of the rotated 16 M3'
        without rows k and 3
 =====  =====================================================================
 
 The exact forms, the rotation rounding and the sign patterns are those of the
 reference model, which is the normative statement of
-this section.
+this section. The datapath that computes them is described in section 6.6.
 
 6.5 Reductions
 --------------
@@ -436,6 +440,113 @@ rank 4.
 
 The reported figure of layer k is the mean of its per-subband capacities in
 Q4.12, min(65535, (S_k R + 32768) >> 16) with R = round(65536 / N).
+
+6.6 Rank-3 and Rank-4 Datapath
+------------------------------
+
+One engine evaluates ranks 3 and 4. It takes a candidate every 24 cycles,
+which is the candidate interval of the capacity unit, and forms both
+adjugates, the determinant, the 40 forms, the 24 rank-3 minors and their
+67 logarithms within that interval, so its rate does not depend on K. Cycle
+t below counts from the first cycle in which the capacity unit holds the
+candidate's scaled matrices M4' and M3', which it does for t = 0 to 23.
+Every unit has a fixed use at each t modulo 24, so consecutive candidates
+never meet on a unit.
+
+The formats are listed below. The bounds follow from section 6.4: a 2x2
+minor of M' is at most the product of two diagonal entries, a 3x3 minor the
+product of three and the determinant the product of four. Every sum is
+formed modulo 2^w of its width w, which is exact because the final value
+fits.
+
+=============================  ===========  ==========================
+Quantity                       Bits         Bound of the magnitude
+=============================  ===========  ==========================
+scaled entry, re or im         14 signed    4,099
+2x2 minor, re or im            26 signed    4,099^2 < 2^24.01
+adjugate component, exact      38 signed    4,099^3 < 2^36.01
+det(M4')                       50 signed    4,099^4 < 2^48.01
+adjugate component, rounded    24 signed    2^23
+rotated term of the adjugate   26 signed    2^23.5
+form q                         30 signed    2^27.6
+rank-3 minor entry x           22 signed    2^20.1
+det2_k                         44 signed    2^40.2
+=============================  ===========  ==========================
+
+The units are listed below. Every product is formed from radix-4 Booth
+digit rows, and the rows of all products of one sum are reduced together
+in one carry-save tree, so a sum has a single carry-propagate adder.
+
+=====================  =================  ====================================
+Unit                   Products           Work per candidate
+=====================  =================  ====================================
+minor unit             six 14 x 14        one 2x2 minor a cycle, real and
+                                          imaginary parts from two sums of
+                                          three products; the real pair S01,
+                                          T23 in one cycle; S23 in two passes;
+                                          11 cycles per matrix
+cofactor unit          five 14 x 26       one adjugate component a cycle, the
+                                          sum of its five products; 12 of the
+                                          16 components of each matrix
+two lanes              one 14 x 26 each   the other 4 components, five cycles
+                                          each, accumulated in carry-save form
+determinant lane       one 14 x 26        det(M4') along row 1, seven products
+                                          in two passes each (low 25 bits of
+                                          the component unsigned, then the
+                                          high 13 bits)
+two rounding units                        one component a cycle each
+rotation unit          constant 46,341    one rotated term a cycle: 8 of each
+                                          adjugate and 8 of 16 M3'
+form stage             two 4-input sums   two forms q a cycle
+rank-3 minor unit      four squares       one det2_k a cycle as
+                                          a^2 - b^2 - c^2 - d^2
+log units                                 three: forms, det(M4') and noise
+                                          terms on two; det2_k on the third
+=====================  =================  ====================================
+
+The rank-3 minor unit uses x_ii x_jj = ((x_ii + x_jj)/2)^2 - ((x_ii -
+x_jj)/2)^2, so det2_k = a^2 - b^2 - x_ij.re^2 - x_ij.im^2, where a and b are
+sums of three or four rotated entries.
+
+The schedule of one candidate is given below.
+
+=============  ==============================================================
+Cycles t       Work
+=============  ==============================================================
+0 to 10        minors of M4', each in one register per component
+12 to 22       minors of M3', each replacing the M4' minor 12 cycles after it
+7 to 18        cofactor unit on M4', the four diagonal components first
+19 to 30       cofactor unit on M3' (copy of M3' taken at t = 23 from t = 24)
+10 to 20       lanes on M4'; 22 to 32 on M3'
+11 to 24       determinant lane; det(M4') ready at t = 27
+16 to 25       rounding of the M4' adjugate; 28 to 37 of the M3' adjugate
+20 to 43       rotations: M4' terms at 20 to 27, 16 M3' at 28 to 35, M3'
+               terms at 36 to 43
+22 to 49       logarithms of the noise terms (22, 23), det(M4') (27), the 32
+               rank-4 forms (28 to 39, 42 to 45) and the 8 rank-3 forms (40,
+               41, 48, 49)
+26 to 56       rank-3 minors from the copy of M3'; det2_k logarithms at 33
+               to 56, each held up to 11 cycles until L(q_3) is known
+31 to 57       capacities and best i2; the eight hypothesis totals are ready
+               before the capacity unit reads them at t = 55 to 61
+=============  ==============================================================
+
+Three hazards of the schedule are closed as follows.
+
+* A minor of M3' overwrites the register of the same minor of M4'. Every
+  read of an M4' minor falls within the 12 cycles between the two writes,
+  so one register set serves both matrices.
+* The rounding shift needs the four diagonal components. The cofactor
+  unit forms them first, and the six components finished before the shift
+  is known are held exactly until they are rounded.
+* The capacity unit holds M3' only until t = 23, so the engine copies it
+  at t = 23. The cofactor unit and the lanes read M3' from the capacity
+  unit until t = 23 and from the copy after it, and the rank-3 minors read
+  the copy.
+
+A candidate's hypothesis totals are held until the capacity unit has read
+them, so the schedule of stage C and the latency of section 8 are
+unchanged.
 
 7 Memories
 ==========
