@@ -490,10 +490,8 @@ cofactor unit          five 14 x 26       one adjugate component a cycle, the
                                           16 components of each matrix
 two lanes              one 14 x 26 each   the other 4 components, five cycles
                                           each, accumulated in carry-save form
-determinant lane       one 14 x 26        det(M4') along row 1, seven products
-                                          in two passes each (low 25 bits of
-                                          the component unsigned, then the
-                                          high 13 bits)
+determinant lane       one 14 x 38        det(M4') along row 1, seven products,
+                                          each issued as its component ends
 two rounding units                        one component a cycle each
 rotation unit          constant 46,341    one rotated term a cycle: 8 of each
                                           adjugate and 8 of 16 M3'
@@ -518,11 +516,11 @@ Cycles t       Work
 7 to 18        cofactor unit on M4', the four diagonal components first
 19 to 30       cofactor unit on M3' (copy of M3' taken at t = 23 from t = 24)
 10 to 20       lanes on M4'; 22 to 32 on M3'
-11 to 24       determinant lane; det(M4') ready at t = 27
+11 to 23       determinant lane; det(M4') ready at t = 26
 16 to 25       rounding of the M4' adjugate; 28 to 37 of the M3' adjugate
 20 to 43       rotations: M4' terms at 20 to 27, 16 M3' at 28 to 35, M3'
                terms at 36 to 43
-22 to 49       logarithms of the noise terms (22, 23), det(M4') (27), the 32
+22 to 49       logarithms of the noise terms (22, 23), det(M4') (26), the 32
                rank-4 forms (28 to 39, 42 to 45) and the 8 rank-3 forms (40,
                41, 48, 49)
 26 to 56       rank-3 minors from the copy of M3'; det2_k logarithms at 33

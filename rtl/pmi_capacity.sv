@@ -408,11 +408,12 @@ module pmi_capacity #(
   // cycle t is tau - 6.
 
   logic               eng_go;
-  logic [16*25-1:0]   adj4;
-  logic [16*25-1:0]   adj3;
-  logic [4:0]         e_adj4;
-  logic [4:0]         e_adj3;
-  logic [51:0]        det4;
+  logic [16*24-1:0]   adj4;
+  logic [16*24-1:0]   adj3;
+  logic [3:0]         e_adj4;
+  logic [3:0]         e_adj3;
+  logic [49:0]        det4;
+  logic [223:0]       m3_copy;
 
   assign eng_go = prep_5;
 
@@ -428,7 +429,8 @@ module pmi_capacity #(
     .adj3       (adj3),
     .e_adj4     (e_adj4),
     .e_adj3     (e_adj3),
-    .det4       (det4)
+    .det4       (det4),
+    .m3_copy    (m3_copy)
   );
 
   // ==================================================================
@@ -455,8 +457,6 @@ module pmi_capacity #(
     .clk        (gclk),
     .rst_n_unit (rst_n_unit),
     .go         (eng_go),
-    .m3_diag    (m_diag[0]),
-    .m3_off     (m_off[0]),
     .n3_scaled  (n_scaled[0]),
     .n4_scaled  (n_scaled[1]),
     .adj4       (adj4),
@@ -464,6 +464,7 @@ module pmi_capacity #(
     .e_adj4     (e_adj4),
     .e_adj3     (e_adj3),
     .det4       (det4),
+    .m3_copy    (m3_copy),
     .reeval     (reeval),
     .win_hyp    (win_hyp),
     .hyp_total  (hyp34),

@@ -1,5 +1,5 @@
 // ======================================================================
-// pmi_capacity_adj.sv : exact 4x4 adjugates, det4 and their rounding
+// pmi_capacity_adj.sv : rank-3 and rank-4 adjugates and det4
 // ======================================================================
 
 module pmi_capacity_adj (
@@ -10,32 +10,28 @@ module pmi_capacity_adj (
   input  logic [167:0]      m4_off,
   input  logic [55:0]       m3_diag,
   input  logic [167:0]      m3_off,
-  output logic [16*25-1:0]  adj4,
-  output logic [16*25-1:0]  adj3,
-  output logic [4:0]        e_adj4,
-  output logic [4:0]        e_adj3,
-  output logic [51:0]       det4
+  output logic [16*24-1:0]  adj4,
+  output logic [16*24-1:0]  adj3,
+  output logic [3:0]        e_adj4,
+  output logic [3:0]        e_adj3,
+  output logic [49:0]       det4,
+  output logic [223:0]      m3_copy
 );
 
-  // One engine serves both matrices of a candidate, the rank-4 matrix
-  // first. With d the diagonal and a = m01, b = m02, c = m03, e = m12,
-  // f = m13, g = m23, six small lanes form the 2x2 minors S of rows 0,1
-  // and T of rows 2,3, and eight wide lanes the cofactors from them:
-  //   D01 = -a T23 - c T12 + b T13     D02 = d3 S12 + f* S23 - g* S13
-  //   D03 = -e* S23 + d2 S13 - g S12   D12 = -c* S23 + g* S03 - d3 S02
-  //   D13 = b* S23 - d2 S03 + g S02    D23 = e* S03 - g S01 - b* S13
-  //   D00 = d1 T23 + f T12 - e T13     D11 = d0 T23 + c T02 - b T03
-  //   D22 = -f* S03 + c* S13 + d3 S01  D33 = b* S12 - e* S02 + d2 S01
-  // and det4 = d0 D00 + sum over j of Re(m0j conj(D0j)).
-  //
-  // Cycle t counts from go, one candidate every 24 cycles:
-  //   small lanes  rank 4 at t 0..11, rank 3 at t 12..23
-  //   wide lanes   rank 4 at t 12..23, rank 3 at t 24..35
-  //   det lane     t 19, 20 and t 24..35, det4 valid from t 38
-  //   rounding     rank 4 magnitude t 24..27, shift t 28, entries t 29..32
-  //                rank 3 magnitude t 36..39, shift t 40, entries t 41..44
-  // A minor finished at small step s is read by a wide lane at step
-  // s - 9 or later, which sets the term order inside the lanes.
+  // Cycle t counts from the first cycle of the scaled matrices, which
+  // the capacity unit holds for t 0..23; a new candidate comes every 24
+  // cycles or later. The schedule of one candidate:
+  //   minors      M4' jobs at t 0..10, M3' jobs at t 12..22
+  //   cofactors   one component a cycle, M4' at t 7..18, M3' at t 19..30,
+  //               result at issue + 3
+  //   lanes       lane 0 at t 10..19 and 22..31, lane 1 at t 11..20 and
+  //               23..32, five products a component
+  //   det4        t 11..23 along row 1, ready at t 26
+  //   rounding    M4' at t 16..25, M3' at t 28..37
+  // M3' is copied at t 23 for the work after it. Entries of the matrix
+  // buses: d0..d3, then re and im of m01, m02, m03, m12, m13, m23.
+  // Adjugate components: D00, D11, D22, D33, then re and im of D01,
+  // D02, D03, D12, D13, D23.
 
   // ==================================================================
   // Phase and age
@@ -48,503 +44,450 @@ module pmi_capacity_adj (
     if (!rst_n_unit) begin
       ep   <= 5'd0;
       live <= 2'b00;
-    end else begin
-      if (go || ep == 5'd23) begin
-        ep   <= 5'd0;
-        live <= {live[0], go};
-      end else if (|live) begin
-        ep   <= ep + 5'd1;
-      end
+    end else if (go || ep == 5'd23) begin
+      ep   <= 5'd0;
+      live <= {live[0], go};
+    end else if (|live) begin
+      ep <= ep + 5'd1;
     end
   end
 
-  logic       first_half;
-  logic [3:0] lstep;
-  logic       small_run;
-  logic       wide_run;
-
-  assign first_half = ep < 5'd12;
-  assign lstep      = first_half ? 4'(ep) : 4'(ep - 5'd12);
-  assign small_run  = live[0];
-  assign wide_run   = first_half ? live[1] : live[0];
-
-  // ==================================================================
-  // Matrices
-  // ==================================================================
-  // The small lanes read the rank-4 matrix in the first half and the
-  // rank-3 matrix in the second; the wide lanes read the rank-4 matrix
-  // in the second half and a copy of the rank-3 matrix, taken at t 23,
-  // in the first half of the next candidate.
-
-  logic [55:0]  m3_late_diag;
-  logic [167:0] m3_late_off;
-  logic [13:0]  row0 [6];
-
-  always_ff @(posedge clk) begin
-    if (live[0] && ep == 5'd23) begin
-      m3_late_diag <= m3_diag;
-      m3_late_off  <= m3_off;
-      for (int k = 0; k < 3; k++) begin
-        row0[2*k]     <= m4_off[28*k +: 14];
-        row0[2*k + 1] <= m4_off[28*k+14 +: 14];
-      end
-    end
-  end
-
-  logic [55:0]  s_diag;
-  logic [167:0] s_off;
-  logic [55:0]  w_diag;
-  logic [167:0] w_off;
-
-  assign s_diag = first_half ? m4_diag : m3_diag;
-  assign s_off  = first_half ? m4_off : m3_off;
-  assign w_diag = first_half ? m3_late_diag : m4_diag;
-  assign w_off  = first_half ? m3_late_off : m4_off;
-
-  // Entry k: 0..3 diagonal, 4..9 off-diagonal 01 02 03 12 13 23
-
-  logic [13:0] s_re [10];
-  logic [13:0] s_im [10];
-  logic [13:0] w_re [10];
-  logic [13:0] w_im [10];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      s_re[i] = s_diag[14*i +: 14];
-      s_im[i] = '0;
-      w_re[i] = w_diag[14*i +: 14];
-      w_im[i] = '0;
-    end
-    for (int k = 0; k < 6; k++) begin
-      s_re[4+k] = s_off[28*k +: 14];
-      s_im[4+k] = s_off[28*k+14 +: 14];
-      w_re[4+k] = w_off[28*k +: 14];
-      w_im[4+k] = w_off[28*k+14 +: 14];
-    end
-  end
-
-  localparam int D0 = 0;
-  localparam int D1 = 1;
-  localparam int D2 = 2;
-  localparam int D3 = 3;
-  localparam int EA = 4;
-  localparam int EB = 5;
-  localparam int EC = 6;
-  localparam int EE = 7;
-  localparam int EF = 8;
-  localparam int EG = 9;
-
-  // Term descriptor: out, negative, conj y, conj x, y real, x real
-
-  function automatic logic [5:0] tm(input logic o, input logic neg, input logic cy, input logic cx,
-                                    input logic yr, input logic xr);
-    tm = {o, neg, cy, cx, yr, xr};
+  function automatic logic at(input logic [1:0] lv, input logic [4:0] e, input int t);
+    at = lv[t / 24] & (e == 5'(t % 24));
   endfunction
 
   // ==================================================================
-  // Small lanes: minors
+  // Matrix buses
   // ==================================================================
-  // Minor index: 0 S01, 1 S02, 2 S03, 3 S12, 4 S13, 5 S23, 6 T02,
-  // 7 T03, 8 T12, 9 T13, 10 T23
 
-  localparam int NM = 11;
+  logic [223:0] m4;
+  logic [223:0] m3;
+  logic [223:0] copy3;
 
-  localparam int SX [6][4] = '{'{EB, EC, D0, EA}, '{D0, EC, D0, EB}, '{EA, EB, EA, EC},
-                               '{EB, D2, EB, EG}, '{EE, D2, EE, EG}, '{D2, EG, 0, 0}};
-  localparam int SY [6][4] = '{'{EF, EE, D1, EA}, '{EF, EA, EE, EA}, '{EE, D1, EF, D1},
-                               '{EG, EC, D3, EC}, '{EG, EF, D3, EF}, '{D3, EG, 0, 0}};
-  localparam int SNT [6]   = '{4, 4, 4, 4, 4, 2};
-  localparam int SOUT [6][2] = '{'{5, 0}, '{2, 1}, '{3, 4}, '{6, 7}, '{8, 9}, '{10, 10}};
-  localparam logic [1:0] SREAL [6] = '{2'b10, 2'b00, 2'b00, 2'b00, 2'b00, 2'b01};
-  localparam logic [23:0] STERMS [6] = '{
-    {tm(1,1,1,0,0,0), tm(1,0,0,0,1,1), tm(0,1,0,0,0,0), tm(0,0,0,0,0,0)},
-    {tm(1,1,1,0,0,0), tm(1,0,0,0,0,1), tm(0,1,1,0,0,0), tm(0,0,0,0,0,1)},
-    {tm(1,1,0,0,1,0), tm(1,0,0,0,0,0), tm(0,1,0,0,1,0), tm(0,0,0,0,0,0)},
-    {tm(1,1,1,0,0,0), tm(1,0,0,1,1,0), tm(0,1,1,0,0,1), tm(0,0,1,1,0,0)},
-    {tm(1,1,1,0,0,0), tm(1,0,0,1,1,0), tm(0,1,1,0,0,1), tm(0,0,1,1,0,0)},
-    {tm(0,0,0,0,0,0), tm(0,0,0,0,0,0), tm(0,1,1,0,0,0), tm(0,0,0,0,1,1)}
-  };
+  assign m4 = {m4_off, m4_diag};
+  assign m3 = {m3_off, m3_diag};
 
-  logic signed [27:0] minor_re [2][NM];
-  logic signed [27:0] minor_im [2][NM];
-
-  for (genvar l = 0; l < 6; l++) begin : g_small
-    localparam int NT = SNT[l];
-
-    logic [4*14-1:0]    x_re;
-    logic [4*14-1:0]    x_im;
-    logic [4*14-1:0]    y_re;
-    logic [4*14-1:0]    y_im;
-    logic [1:0]         done;
-    logic               done_tag;
-    logic signed [27:0] out_re;
-    logic signed [27:0] out_im;
-
-    always_comb begin
-      for (int t = 0; t < 4; t++) begin
-        x_re[14*t +: 14] = s_re[SX[l][t]];
-        x_im[14*t +: 14] = s_im[SX[l][t]];
-        y_re[14*t +: 14] = s_re[SY[l][t]];
-        y_im[14*t +: 14] = s_im[SY[l][t]];
-      end
-    end
-
-    pmi_capacity_lane #(
-      .NT       (NT),
-      .A_W      (14),
-      .B_W      (14),
-      .ACC_W    (28),
-      .TERMS    (36'(STERMS[l])),
-      .OUT_REAL (SREAL[l])
-    ) u_lane (
-      .clk      (clk),
-      .run      (small_run),
-      .step     (lstep),
-      .tag      (~first_half),
-      .x_re     (x_re[NT*14-1:0]),
-      .x_im     (x_im[NT*14-1:0]),
-      .y_re     (y_re[NT*14-1:0]),
-      .y_im     (y_im[NT*14-1:0]),
-      .done     (done),
-      .done_tag (done_tag),
-      .out_re   (out_re),
-      .out_im   (out_im)
-    );
-
-    // Minors of the rank-4 matrix go to set 0, of rank 3 to set 1
-    always_ff @(posedge clk) begin
-      for (int o = 0; o < 2; o++) begin
-        if (done[o]) begin
-          minor_re[done_tag][SOUT[l][o]] <= out_re;
-          minor_im[done_tag][SOUT[l][o]] <= out_im;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (at(live, ep, 23)) begin
+      copy3 <= m3;
     end
   end
 
-  // ==================================================================
-  // Wide lanes: adjugate entries
-  // ==================================================================
-  // Result index: 0 D00, 1 D11, 2 D22, 3 D33, 4 D01, 5 D02, 6 D03,
-  // 7 D12, 8 D13, 9 D23. Minor operands come from set 0 in the
-  // second half and set 1 in the first.
+  assign m3_copy = copy3;
 
-  localparam int S01 = 0;
-  localparam int S02 = 1;
-  localparam int S03 = 2;
-  localparam int S12 = 3;
-  localparam int S13 = 4;
-  localparam int S23 = 5;
-  localparam int T02 = 6;
-  localparam int T03 = 7;
-  localparam int T12 = 8;
-  localparam int T13 = 9;
-  localparam int T23 = 10;
+  function automatic logic [13:0] entry(input logic [223:0] bus, input int i);
+    entry = bus[14*i +: 14];
+  endfunction
 
-  localparam int WX [8][6] = '{'{EA, EC, EB, 0, 0, 0}, '{D3, EF, EG, 0, 0, 0}, '{EE, D2, EG, 0, 0, 0},
-                               '{EC, EG, D3, 0, 0, 0}, '{EB, D2, EG, 0, 0, 0}, '{EE, EG, EB, 0, 0, 0},
-                               '{D1, EF, EE, D0, EC, EB}, '{EF, EC, D3, EB, EE, D2}};
-  localparam int WY [8][6] = '{'{T23, T12, T13, 0, 0, 0}, '{S12, S23, S13, 0, 0, 0}, '{S23, S13, S12, 0, 0, 0},
-                               '{S23, S03, S02, 0, 0, 0}, '{S23, S03, S02, 0, 0, 0}, '{S03, S01, S13, 0, 0, 0},
-                               '{T23, T12, T13, T23, T02, T03}, '{S03, S13, S01, S12, S02, S01}};
-  localparam int WOUT [8][2] = '{'{4, 4}, '{5, 5}, '{6, 6}, '{7, 7}, '{8, 8}, '{9, 9}, '{0, 1}, '{2, 3}};
-  localparam logic [1:0] WREAL [8] = '{2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b00, 2'b11, 2'b11};
-  localparam logic [35:0] WTERMS [8] = '{
-    {18'd0, tm(0,0,0,0,0,0), tm(0,1,0,0,0,0), tm(0,1,0,0,1,0)},
-    {18'd0, tm(0,1,0,1,0,0), tm(0,0,0,1,0,0), tm(0,0,0,0,0,1)},
-    {18'd0, tm(0,1,0,0,0,0), tm(0,0,0,0,0,1), tm(0,1,0,1,0,0)},
-    {18'd0, tm(0,1,0,0,0,1), tm(0,0,0,1,0,0), tm(0,1,0,1,0,0)},
-    {18'd0, tm(0,0,0,0,0,0), tm(0,1,0,0,0,1), tm(0,0,0,1,0,0)},
-    {18'd0, tm(0,1,0,1,0,0), tm(0,1,0,0,1,0), tm(0,0,0,1,0,0)},
-    {tm(1,1,0,0,0,0), tm(1,0,0,0,0,0), tm(1,0,0,0,1,1), tm(0,1,0,0,0,0), tm(0,0,0,0,0,0), tm(0,0,0,0,1,1)},
-    {tm(1,0,0,0,1,1), tm(1,1,0,1,0,0), tm(1,0,0,1,0,0), tm(0,0,0,0,1,1), tm(0,0,0,1,0,0), tm(0,1,0,1,0,0)}
+  // ==================================================================
+  // Minors
+  // ==================================================================
+
+  logic         mi_issue;
+  logic [3:0]   mi_job;
+  logic [519:0] minor;
+
+  assign mi_issue = live[0] & (ep != 5'd11) & (ep != 5'd23);
+  assign mi_job   = (ep < 5'd12) ? 4'(ep) : 4'(ep - 5'd12);
+
+  pmi_capacity_minors u_minors (
+    .clk   (clk),
+    .issue (mi_issue),
+    .job   (mi_job),
+    .ent   ((ep < 5'd12) ? m4 : m3),
+    .minor (minor)
+  );
+
+  function automatic logic [25:0] mc(input logic [519:0] mn, input int i);
+    mc = mn[26*i +: 26];
+  endfunction
+
+  // ==================================================================
+  // Cofactor unit
+  // ==================================================================
+  // Component i of a matrix is the sum of five products x y, each
+  // negated where marked; x is an entry, y a minor component (0 S01,
+  // 1 T23, 2..19 re and im of T13, T12, T02, T03, S12, S23, S03, S02,
+  // S13). The four diagonal components come first, because they set
+  // the rounding shift.
+
+  localparam int CX [12][5] = '{
+    '{10, 12, 13,  1, 11}, '{ 6,  8,  9,  0,  7}, '{ 6,  8,  9,  4,  7}, '{ 7,  9,  8,  5,  6},
+    '{ 7,  6, 10,  2, 11}, '{ 3,  9, 13, 12,  8}, '{14,  7, 11, 10,  6}, '{ 3,  9, 14, 15,  8},
+    '{15, 14, 10,  2, 11}, '{15,  6, 14,  2,  7}, '{ 3, 14, 13, 15, 12}, '{14,  7, 15,  2,  6}
   };
-  localparam int WNT [8] = '{3, 3, 3, 3, 3, 3, 6, 6};
+  localparam int CY [12][5] = '{
+    '{ 2,  4,  5,  1,  3}, '{ 8,  6,  7,  1,  9}, '{ 2,  4,  5,  1,  3}, '{ 2,  4,  5,  1,  3},
+    '{11, 10, 16,  0, 17}, '{ 0, 19, 15, 14, 18}, '{ 0, 19, 15, 14, 18}, '{17, 12, 15, 14, 13},
+    '{11, 10, 12, 18, 13}, '{17, 12, 16, 14, 13}, '{11, 19, 12, 18, 13}, '{17, 12, 16, 15, 13}
+  };
+  localparam logic [4:0] CN [12] = '{
+    5'b00101, 5'b00101, 5'b11010, 5'b01110, 5'b10100,
+    5'b01100, 5'b10011, 5'b11001, 5'b10110, 5'b01001, 5'b00110, 5'b01010
+  };
+  localparam int COMP [12] = '{0, 1, 4, 5, 3, 2, 14, 11, 8, 12, 7, 13};
 
-  logic signed [41:0] d_re [10];
-  logic signed [41:0] d_im [10];
-  logic               mset;
+  logic [4:0]   cf_index;
+  logic [223:0] cf_bus;
 
-  assign mset = first_half;
-
-  for (genvar l = 0; l < 8; l++) begin : g_wide
-    logic [6*14-1:0]    x_re;
-    logic [6*14-1:0]    x_im;
-    logic [6*28-1:0]    y_re;
-    logic [6*28-1:0]    y_im;
-    logic [1:0]         done;
-    logic               done_tag;
-    logic signed [41:0] out_re;
-    logic signed [41:0] out_im;
-
-    always_comb begin
-      for (int t = 0; t < 6; t++) begin
-        x_re[14*t +: 14] = w_re[WX[l][t]];
-        x_im[14*t +: 14] = w_im[WX[l][t]];
-        y_re[28*t +: 28] = minor_re[mset][WY[l][t]];
-        y_im[28*t +: 28] = minor_im[mset][WY[l][t]];
-      end
-    end
-
-    pmi_capacity_lane #(
-      .NT       (WNT[l]),
-      .A_W      (14),
-      .B_W      (28),
-      .ACC_W    (42),
-      .TERMS    (WTERMS[l]),
-      .OUT_REAL (WREAL[l])
-    ) u_lane (
-      .clk      (clk),
-      .run      (wide_run),
-      .step     (lstep),
-      .tag      (first_half),
-      .x_re     (x_re[WNT[l]*14-1:0]),
-      .x_im     (x_im[WNT[l]*14-1:0]),
-      .y_re     (y_re[WNT[l]*28-1:0]),
-      .y_im     (y_im[WNT[l]*28-1:0]),
-      .done     (done),
-      .done_tag (done_tag),
-      .out_re   (out_re),
-      .out_im   (out_im)
-    );
-
-    always_ff @(posedge clk) begin
-      for (int o = 0; o < 2; o++) begin
-        if (done[o]) begin
-          d_re[WOUT[l][o]] <= out_re;
-          d_im[WOUT[l][o]] <= out_im;
-        end
-      end
+  // The matrix of the component issued at each phase
+  always_comb begin
+    if (ep >= 5'd7 && ep <= 5'd18) begin
+      cf_index = 5'(ep - 5'd7);
+      cf_bus   = m4;
+    end else if (ep >= 5'd19) begin
+      cf_index = 5'(ep - 5'd19);
+      cf_bus   = m3;
+    end else begin
+      cf_index = 5'(ep + 5'd5);
+      cf_bus   = copy3;
     end
   end
 
-  // ==================================================================
-  // Determinant lane
-  // ==================================================================
-  // Fourteen issues: d0 D00 at t 19 and 20 (ep 19, 20 of the first
-  // candidate age), then Re(m0j conj(D0j)) for j = 1..3 at t 24..35.
-  // Each product is taken in two parts, the low 28 bits of D unsigned
-  // and the high bits shifted by 28. A product is registered as two
-  // carry-save rows, which are shifted and added to the sum.
-
-  logic               dt_valid;
-  logic               dt_first;
-  logic               dt_high;
-  logic signed [13:0] dt_a;
-  logic signed [28:0] dt_b;
+  logic [5*14-1:0] cf_x;
+  logic [5*26-1:0] cf_y;
+  logic [4:0]      cf_neg;
 
   always_comb begin
-    logic [3:0]         k;
-    logic signed [41:0] dv;
-    dt_valid = 1'b0;
-    dt_first = 1'b0;
-    dt_high  = 1'b0;
-    dt_a     = m4_diag[13:0];
-    dv       = d_re[0];
-    k        = 4'(ep);
-    if (live[0] && (ep == 5'd19 || ep == 5'd20)) begin
-      dt_valid = 1'b1;
-      dt_first = ep == 5'd19;
-      dt_high  = ep == 5'd20;
-    end else if (live[1] && first_half) begin
-      dt_valid = 1'b1;
-      dt_high  = k[0];
-      dt_a     = row0[2 * k[3:2] + k[1]];
-      dv       = k[1] ? d_im[4 + k[3:2]] : d_re[4 + k[3:2]];
+    cf_x   = '0;
+    cf_y   = '0;
+    cf_neg = '0;
+    for (int c = 0; c < 12; c++) begin
+      if (cf_index == 5'(c)) begin
+        for (int k = 0; k < 5; k++) begin
+          cf_x[14*k +: 14] = entry(cf_bus, CX[c][k]);
+          cf_y[26*k +: 26] = mc(minor, CY[c][k]);
+        end
+        cf_neg = CN[c];
+      end
     end
-    dt_b = dt_high ? 29'($signed(dv[41:28])) : 29'({1'b0, dv[27:0]});
   end
 
-  logic signed [13:0] dt_a_q;
-  logic signed [28:0] dt_b_q;
-  logic [2:0]         dt_ctl_1;
-  logic [51:0]        dt_row_sum;
-  logic [51:0]        dt_row_carry;
-  logic [51:0]        dt_prod_sum;
-  logic [51:0]        dt_prod_carry;
-  logic [2:0]         dt_ctl_2;
-  logic signed [51:0] dt_acc;
-  logic signed [51:0] dt_sum;
+  logic [5*14-1:0] cf_x_q;
+  logic [5*26-1:0] cf_y_q;
+  logic [4:0]      cf_neg_q;
+  logic [4*38-1:0] cf_rows;
+  logic [4*38-1:0] cf_rows_q;
+  logic [37:0]     cf_res;
 
-  pmi_capacity_product #(
+  always_ff @(posedge clk) begin
+    cf_x_q   <= cf_x;
+    cf_y_q   <= cf_y;
+    cf_neg_q <= cf_neg;
+  end
+
+  pmi_capacity_booth #(
+    .N   (5),
     .A_W (14),
-    .B_W (29),
-    .W   (52)
-  ) u_dt_product (
-    .a         (dt_a_q),
-    .b         (dt_b_q),
-    .sum_row   (dt_row_sum),
-    .carry_row (dt_row_carry)
+    .B_W (26),
+    .E   (0),
+    .W   (38),
+    .R   (4)
+  ) u_cofactor (
+    .a     (cf_x_q),
+    .b     (cf_y_q),
+    .neg   (cf_neg_q),
+    .extra ('0),
+    .rows  (cf_rows)
+  );
+
+  function automatic logic [37:0] add4(input logic [4*38-1:0] r);
+    logic [37:0] s1;
+    logic [37:0] c1;
+    logic [37:0] s2;
+    logic [37:0] c2;
+    s1 = r[37:0] ^ r[75:38] ^ r[113:76];
+    c1 = ((r[37:0] & r[75:38]) | (r[37:0] & r[113:76]) | (r[75:38] & r[113:76])) << 1;
+    s2 = s1 ^ c1 ^ r[151:114];
+    c2 = ((s1 & c1) | (s1 & r[151:114]) | (c1 & r[151:114])) << 1;
+    add4 = s2 + c2;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    cf_rows_q <= cf_rows;
+    cf_res    <= add4(cf_rows_q);
+  end
+
+  // ==================================================================
+  // Lanes
+  // ==================================================================
+  // Lane 0 forms D03 im, then D23 im; lane 1 D02 re, then D12 re.
+
+  localparam int LX [2][10] = '{
+    '{14, 15,  2, 10, 11, 15, 10, 11,  6,  7},
+    '{ 3, 15, 14, 13, 12, 15, 14,  3,  9,  8}
+  };
+  localparam int LY [2][10] = '{
+    '{11, 10, 19, 13, 12,  0, 15, 14, 19, 18},
+    '{10, 19, 18, 13, 12, 15, 14, 16, 13, 12}
+  };
+  localparam logic [9:0] LN [2] = '{10'b0110101011, 10'b1110000110};
+
+  logic [3:0]   ln_k    [2];
+  logic [223:0] ln_bus  [2];
+  logic [13:0]  ln_x    [2];
+  logic [25:0]  ln_y    [2];
+  logic         ln_neg  [2];
+  logic [37:0]  ln_sum  [2];
+  logic [37:0]  ln_carry[2];
+
+  always_comb begin
+    if (ep >= 5'd10 && ep <= 5'd19) begin
+      ln_k[0]   = 4'(ep - 5'd10);
+      ln_bus[0] = m4;
+    end else if (ep >= 5'd22) begin
+      ln_k[0]   = 4'(ep - 5'd22);
+      ln_bus[0] = m3;
+    end else begin
+      ln_k[0]   = 4'(ep + 5'd2);
+      ln_bus[0] = copy3;
+    end
+    if (ep >= 5'd11 && ep <= 5'd20) begin
+      ln_k[1]   = 4'(ep - 5'd11);
+      ln_bus[1] = m4;
+    end else if (ep == 5'd23) begin
+      ln_k[1]   = 4'd0;
+      ln_bus[1] = m3;
+    end else begin
+      ln_k[1]   = 4'(ep + 5'd1);
+      ln_bus[1] = copy3;
+    end
+    for (int l = 0; l < 2; l++) begin
+      ln_x[l]   = '0;
+      ln_y[l]   = '0;
+      ln_neg[l] = 1'b0;
+      for (int k = 0; k < 10; k++) begin
+        if (ln_k[l] == 4'(k)) begin
+          ln_x[l]   = entry(ln_bus[l], LX[l][k]);
+          ln_y[l]   = mc(minor, LY[l][k]);
+          ln_neg[l] = LN[l][k];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    pmi_capacity_lane #(
+      .A_W (14),
+      .B_W (26),
+      .W   (38)
+    ) u_lane (
+      .clk       (clk),
+      .first     (ln_k[l] == 4'd0 || ln_k[l] == 4'd5),
+      .a         (ln_x[l]),
+      .b         (ln_y[l]),
+      .neg       (ln_neg[l]),
+      .sum_row   (ln_sum[l]),
+      .carry_row (ln_carry[l])
+    );
+  end
+
+  // A lane's sum is complete two cycles after its last product: lane 0
+  // at t 16, 21, 28, 33 and lane 1 at t 17, 22, 29, 34.
+
+  logic        ln_pick;
+  logic [37:0] ln_res;
+
+  assign ln_pick = (ep == 5'd17) | (ep == 5'd22) | (ep == 5'd5) | (ep == 5'd10);
+
+  always_ff @(posedge clk) begin
+    ln_res <= ln_pick ? ln_sum[1] + ln_carry[1] : ln_sum[0] + ln_carry[0];
+  end
+
+  // ==================================================================
+  // det4 along row 1
+  // ==================================================================
+  // d1 D11 + ar D01r + ai D01i + ei D12i + fr D13r + fi D13i + er D12r,
+  // each product issued in the cycle its component is complete.
+
+  logic [13:0] dt_x;
+  logic [37:0] dt_y;
+  logic [49:0] dt_sum;
+  logic [49:0] dt_carry;
+
+  always_comb begin
+    dt_y = cf_res;
+    case (ep)
+      5'd11   : dt_x = entry(m4, 1);
+      5'd12   : dt_x = entry(m4, 4);
+      5'd13   : dt_x = entry(m4, 5);
+      5'd17   : dt_x = entry(m4, 11);
+      5'd19   : dt_x = entry(m4, 12);
+      5'd21   : dt_x = entry(m4, 13);
+      5'd23   : begin
+        dt_x = entry(m4, 10);
+        dt_y = ln_res;
+      end
+      default : dt_x = '0;
+    endcase
+  end
+
+  pmi_capacity_lane #(
+    .A_W (14),
+    .B_W (38),
+    .W   (50)
+  ) u_det (
+    .clk       (clk),
+    .first     (ep == 5'd11),
+    .a         (dt_x),
+    .b         (dt_y),
+    .neg       (1'b0),
+    .sum_row   (dt_sum),
+    .carry_row (dt_carry)
   );
 
   always_ff @(posedge clk) begin
-    dt_a_q        <= dt_a;
-    dt_b_q        <= dt_b;
-    dt_ctl_1      <= {dt_high, dt_first, dt_valid};
-    dt_prod_sum   <= dt_row_sum;
-    dt_prod_carry <= dt_row_carry;
-    dt_ctl_2      <= dt_ctl_1;
-  end
-
-  assign dt_sum = (dt_ctl_2[1] ? 52'sd0 : dt_acc) + (dt_prod_sum << (dt_ctl_2[2] ? 28 : 0))
-                + (dt_prod_carry << (dt_ctl_2[2] ? 28 : 0));
-
-  always_ff @(posedge clk) begin
-    if (dt_ctl_2[0]) begin
-      dt_acc <= dt_sum;
+    if (at(live, ep, 25)) begin
+      det4 <= dt_sum + dt_carry;
     end
   end
 
-  assign det4 = dt_acc;
-
   // ==================================================================
-  // Rounding
+  // Rounding shift
   // ==================================================================
-  // Components in groups of four: (D00, D22, D01), (D03, D12),
-  // (D23, D11, D33), (D02, D13). The groups with entries that the next
-  // matrix overwrites first come first.
+  // The diagonal components are positive and bound every component, so
+  // the OR of the four gives the length of the largest.
 
-  // The controls are decoded from the next ep and registered, because
-  // the rounding stage has no time for the decode.
+  logic [37:0] e_or;
+  logic [36:0] e_top;
+  logic [3:0]  e_new;
+  logic [13:0] half4;
+  logic [13:0] below4;
+  logic [13:0] half3;
+  logic [13:0] below3;
 
-  logic        r_abs;
-  logic        r_len;
-  logic        r_rne;
-  logic [1:0]  r_group;
-  logic        r_type;
-  logic        next_live;
-  logic [4:0]  next_ep;
+  function automatic logic [3:0] shift_of(input logic [36:0] m);
+    shift_of = 4'd0;
+    for (int i = 23; i < 37; i++) begin
+      if (m[i]) shift_of = 4'(i - 22);
+    end
+  endfunction
 
-  assign next_live = (go || ep == 5'd23) ? live[0] : live[1];
-  assign next_ep   = (go || ep == 5'd23) ? 5'd0 : ep + 5'd1;
+  assign e_top = e_or[36:0] | cf_res[36:0];
+  assign e_new = shift_of(e_top);
 
   always_ff @(posedge clk) begin
-    if (!rst_n_unit) begin
-      r_abs   <= 1'b0;
-      r_len   <= 1'b0;
-      r_rne   <= 1'b0;
-      r_group <= 2'd0;
-      r_type  <= 1'b0;
-    end else begin
-      r_abs   <= 1'b0;
-      r_len   <= 1'b0;
-      r_rne   <= 1'b0;
-      r_group <= 2'd0;
-      r_type  <= 1'b0;
-      if (next_live) begin
-        if (next_ep <= 5'd3) begin
-          r_abs <= 1'b1;  r_group <= 2'(next_ep);
-        end else if (next_ep == 5'd4) begin
-          r_len <= 1'b1;
-        end else if (next_ep >= 5'd5 && next_ep <= 5'd8) begin
-          r_rne <= 1'b1;  r_group <= 2'(next_ep - 5'd5);
-        end else if (next_ep >= 5'd12 && next_ep <= 5'd15) begin
-          r_abs <= 1'b1;  r_group <= 2'(next_ep - 5'd12);  r_type <= 1'b1;
-        end else if (next_ep == 5'd16) begin
-          r_len <= 1'b1;  r_type <= 1'b1;
-        end else if (next_ep >= 5'd17 && next_ep <= 5'd20) begin
-          r_rne <= 1'b1;  r_group <= 2'(next_ep - 5'd17);  r_type <= 1'b1;
-        end
+    if (at(live, ep, 10) || at(live, ep, 22)) begin
+      e_or <= cf_res;
+    end else if (at(live, ep, 11) || at(live, ep, 14) || at(live, ep, 23) || at(live, ep, 26)) begin
+      e_or <= e_or | cf_res;
+    end
+    if (at(live, ep, 15)) begin
+      e_adj4 <= e_new;
+      half4  <= 14'((15'd1 << e_new) >> 1);
+      below4 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
+    end
+    if (at(live, ep, 27)) begin
+      e_adj3 <= e_new;
+      half3  <= 14'((15'd1 << e_new) >> 1);
+      below3 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
+    end
+  end
+
+  // ==================================================================
+  // Held components
+  // ==================================================================
+  // The first six components of a matrix end before its shift is
+  // known: M4' at t 10..15, M3' at t 22..27.
+
+  logic [37:0] hold [6];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 6; h++) begin
+      if (at(live, ep, 10 + h) || at(live, ep, 22 + h)) begin
+        hold[h] <= cf_res;
       end
     end
   end
 
-  logic signed [41:0] comp [16];
+  // ==================================================================
+  // Rounding units
+  // ==================================================================
+  // Unit 1 rounds the cofactor unit's components 6..11 as they end, at
+  // t 16..21 and 28..33. Unit 2 takes the lanes and the held
+  // components: t 16 + s and 28 + s for the slots s below.
 
-  always_comb begin
-    comp[0]  = d_re[0];
-    comp[1]  = d_re[2];
-    comp[2]  = d_re[4];
-    comp[3]  = d_im[4];
-    comp[4]  = d_re[6];
-    comp[5]  = d_im[6];
-    comp[6]  = d_re[7];
-    comp[7]  = d_im[7];
-    comp[8]  = d_re[9];
-    comp[9]  = d_im[9];
-    comp[10] = d_re[1];
-    comp[11] = d_re[3];
-    comp[12] = d_re[5];
-    comp[13] = d_im[5];
-    comp[14] = d_re[8];
-    comp[15] = d_im[8];
-  end
+  localparam int R2_SRC [10]  = '{0, 6, 6, 1, 2, 3, 6, 6, 4, 5};
+  localparam int R2_COMP [10] = '{0, 9, 6, 1, 4, 5, 15, 10, 3, 2};
 
-  logic signed [41:0] r_in [4];
+  logic [4:0]  ep_next;
+  logic        rank3_next;
+  logic [3:0]  r2_slot;
+  logic        rank3_side;
+  logic [2:0]  r2_src;
+  logic [3:0]  r_shift;
+  logic [13:0] r_half;
+  logic [13:0] r_below;
+  logic [37:0] r2_in;
+  logic [23:0] r1_out;
+  logic [23:0] r2_out;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      r_in[i] = comp[4*r_group + i];
-    end
-  end
+  // The controls of the rounding units are decoded a cycle ahead, so
+  // that the rounding has the whole cycle. M3' is rounded at ep 4..13
+  // of the next interval.
 
-  // Largest magnitude as the OR of all magnitudes
-
-  logic [40:0] mag_or;
-  logic [40:0] mag_new;
-  logic [4:0]  e_cur;
-  logic [17:0] e_half;
-  logic [17:0] e_below;
-
-  always_comb begin
-    mag_new = '0;
-    for (int i = 0; i < 4; i++) begin
-      mag_new = mag_new | 41'(r_in[i][41] ? -r_in[i] : r_in[i]);
-    end
-  end
-
-  function automatic logic [4:0] shift_of(input logic [40:0] m);
-    shift_of = 5'd0;
-    for (int i = 23; i < 41; i++) begin
-      if (m[i]) shift_of = 5'(i - 22);
-    end
-  endfunction
+  assign ep_next    = (go || ep == 5'd23) ? 5'd0 : ((|live) ? ep + 5'd1 : ep);
+  assign rank3_next = (ep_next >= 5'd4) && (ep_next <= 5'd13);
+  assign r2_slot    = rank3_next ? 4'(ep_next - 5'd4) : ((ep_next >= 5'd16) ? 4'(ep_next - 5'd16) : 4'(ep_next + 5'd8));
 
   always_ff @(posedge clk) begin
-    if (r_abs) begin
-      mag_or <= (r_group == 2'd0) ? mag_new : (mag_or | mag_new);
-    end
-    if (r_len) begin
-      e_cur   <= shift_of(mag_or);
-      e_half  <= 18'((19'd1 << shift_of(mag_or)) >> 1);
-      e_below <= 18'((19'd1 << shift_of(mag_or)) >> 1) - 18'd1;
-      if (r_type) begin
-        e_adj3 <= shift_of(mag_or);
-      end else begin
-        e_adj4 <= shift_of(mag_or);
+    rank3_side <= rank3_next;
+    r2_src     <= 3'd6;
+    for (int s = 0; s < 10; s++) begin
+      if (r2_slot == 4'(s)) begin
+        r2_src <= 3'(R2_SRC[s]);
       end
     end
   end
 
-  // Round half to even by e_cur. The shift is at most 18, and the masks
-  // of its round bit and the bits below are registered with it, so the
-  // rounding takes a shift and one increment.
+  assign r_shift = rank3_side ? e_adj3 : e_adj4;
+  assign r_half  = rank3_side ? half3 : half4;
+  assign r_below = rank3_side ? below3 : below4;
 
-  function automatic logic signed [24:0] rne(input logic signed [41:0] x, input logic [4:0] k,
-                                             input logic [17:0] half, input logic [17:0] below);
-    logic signed [24:0] q;
-    logic               round_bit;
-    logic               sticky;
-    q         = 25'(x >>> k);
-    round_bit = |(x[17:0] & half);
-    sticky    = |(x[17:0] & below);
-    rne       = q + {24'd0, round_bit & (sticky | q[0])};
-  endfunction
+  always_comb begin
+    r2_in = ln_res;
+    for (int h = 0; h < 6; h++) begin
+      if (r2_src == 3'(h)) begin
+        r2_in = hold[h];
+      end
+    end
+  end
+
+  pmi_capacity_round u_round1 (
+    .x     (cf_res),
+    .shift (r_shift),
+    .half  (r_half),
+    .below (r_below),
+    .y     (r1_out)
+  );
+
+  pmi_capacity_round u_round2 (
+    .x     (r2_in),
+    .shift (r_shift),
+    .half  (r_half),
+    .below (r_below),
+    .y     (r2_out)
+  );
+
+  // ==================================================================
+  // Rounded adjugates
+  // ==================================================================
 
   always_ff @(posedge clk) begin
-    if (r_rne) begin
-      // Slices are selected by comparison, not by a computed base: the
-      // synthesis front end mis-maps a part-select whose base is a signal.
-      for (int g = 0; g < 4; g++) begin
-        if (r_group == 2'(g)) begin
-          for (int i = 0; i < 4; i++) begin
-            if (r_type) begin
-              adj3[25*(4*g + i) +: 25] <= rne(r_in[i], e_cur, e_half, e_below);
-            end else begin
-              adj4[25*(4*g + i) +: 25] <= rne(r_in[i], e_cur, e_half, e_below);
-            end
-          end
-        end
+    for (int i = 6; i < 12; i++) begin
+      if (at(live, ep, 10 + i)) begin
+        adj4[24*COMP[i] +: 24] <= r1_out;
+      end
+      if (at(live, ep, 22 + i)) begin
+        adj3[24*COMP[i] +: 24] <= r1_out;
+      end
+    end
+    for (int s = 0; s < 10; s++) begin
+      if (at(live, ep, 16 + s)) begin
+        adj4[24*R2_COMP[s] +: 24] <= r2_out;
+      end
+      if (at(live, ep, 28 + s)) begin
+        adj3[24*R2_COMP[s] +: 24] <= r2_out;
       end
     end
   end
