@@ -8,6 +8,7 @@
     "rtl/pmi_capacity_booth.sv",
     "rtl/pmi_capacity_csa.sv",
     "rtl/pmi_capacity_det2.sv",
+    "rtl/pmi_capacity_digits.sv",
     "rtl/pmi_capacity_forms.sv",
     "rtl/pmi_capacity_lane.sv",
     "rtl/pmi_capacity_minors.sv",

@@ -666,7 +666,10 @@ clock would give it, because the latches of both gates are transparent while
 clk is low. The FFT's input and coefficient blocks and the selector's sort
 network take clk and the unit's enable for this. The group gates of the
 ingress, the covariance unit and the egress have enables that do not depend
-on the unit gate. The capacity unit and the sequencer have a unit gate alone.
+on the unit gate. The capacity unit's rank-3 and rank-4 engine takes clk
+and the unit's enable in the same way for each register group with a load
+condition, and its other registers run on the unit gate. The sequencer has
+a unit gate alone.
 s_axis_tready runs on clk itself, and the egress gate's enable also holds the
 south-edge reset register, so both ready and valid clear on the second edge
 after rst_n falls, before the unit reset stages act.

@@ -418,8 +418,11 @@ module pmi_capacity #(
   assign eng_go = prep_5;
 
   pmi_capacity_adj u_adj (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
     .go         (eng_go),
     .m4_diag    (m_diag[1]),
     .m4_off     (m_off[1]),
@@ -454,8 +457,11 @@ module pmi_capacity #(
   logic [17:0] hyp34 [8];
 
   pmi_capacity_forms u_forms (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
     .go         (eng_go),
     .n3_scaled  (n_scaled[0]),
     .n4_scaled  (n_scaled[1]),

@@ -4,6 +4,9 @@
 
 module pmi_capacity_adj (
   input  logic              clk,
+  input  logic              gclk,
+  input  logic              unit_enable,
+  input  logic              scan_en,
   input  logic              rst_n_unit,
   input  logic              go,
   input  logic [55:0]       m4_diag,
@@ -31,7 +34,9 @@ module pmi_capacity_adj (
   // M3' is copied at t 23 for the work after it. Entries of the matrix
   // buses: d0..d3, then re and im of m01, m02, m03, m12, m13, m23.
   // Adjugate components: D00, D11, D22, D33, then re and im of D01,
-  // D02, D03, D12, D13, D23.
+  // D02, D03, D12, D13, D23. Registers with a load condition have a
+  // clock gate of their own; the selects of the operand buses are
+  // decoded a cycle ahead from the next phase.
 
   // ==================================================================
   // Phase and age
@@ -39,8 +44,9 @@ module pmi_capacity_adj (
 
   logic [4:0] ep;
   logic [1:0] live;
+  logic [4:0] ep_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       ep   <= 5'd0;
       live <= 2'b00;
@@ -52,8 +58,15 @@ module pmi_capacity_adj (
     end
   end
 
+  assign ep_next = (go || ep == 5'd23) ? 5'd0 : ((|live) ? ep + 5'd1 : ep);
+
   function automatic logic at(input logic [1:0] lv, input logic [4:0] e, input int t);
     at = lv[t / 24] & (e == 5'(t % 24));
+  endfunction
+
+  // Clock gate enable of a group that loads in this cycle
+  function automatic logic load(input logic unit_en, input logic rst_n, input logic cond);
+    load = unit_en & (cond | ~rst_n);
   endfunction
 
   // ==================================================================
@@ -67,10 +80,17 @@ module pmi_capacity_adj (
   assign m4 = {m4_off, m4_diag};
   assign m3 = {m3_off, m3_diag};
 
-  always_ff @(posedge clk) begin
-    if (at(live, ep, 23)) begin
-      copy3 <= m3;
-    end
+  logic copy_clk;
+
+  pmi_clock_gate u_cg_copy (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 23))),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy3 <= m3;
   end
 
   assign m3_copy = copy3;
@@ -84,18 +104,28 @@ module pmi_capacity_adj (
   // ==================================================================
 
   logic         mi_issue;
-  logic [3:0]   mi_job;
+  logic [10:0]  mi_job;
+  logic         mi_rank3;
   logic [519:0] minor;
 
-  assign mi_issue = live[0] & (ep != 5'd11) & (ep != 5'd23);
-  assign mi_job   = (ep < 5'd12) ? 4'(ep) : 4'(ep - 5'd12);
+  always_ff @(posedge gclk) begin
+    mi_issue <= (ep_next != 5'd11) & (ep_next != 5'd23) & ((ep_next == 5'd0) ? go : live[0]);
+    mi_rank3 <= ep_next >= 5'd12;
+    for (int j = 0; j < 11; j++) begin
+      mi_job[j] <= (ep_next == 5'(j)) | (ep_next == 5'(j + 12));
+    end
+  end
 
   pmi_capacity_minors u_minors (
-    .clk   (clk),
-    .issue (mi_issue),
-    .job   (mi_job),
-    .ent   ((ep < 5'd12) ? m4 : m3),
-    .minor (minor)
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
+    .issue       (mi_issue),
+    .job         (mi_job),
+    .ent         (mi_rank3 ? m3 : m4),
+    .minor       (minor)
   );
 
   function automatic logic [25:0] mc(input logic [519:0] mn, input int i);
@@ -125,55 +155,62 @@ module pmi_capacity_adj (
     5'b00101, 5'b00101, 5'b11010, 5'b01110, 5'b10100,
     5'b01100, 5'b10011, 5'b11001, 5'b10110, 5'b01001, 5'b00110, 5'b01010
   };
-  localparam int COMP [12] = '{0, 1, 4, 5, 3, 2, 14, 11, 8, 12, 7, 13};
 
-  logic [4:0]   cf_index;
+  logic [11:0]  cf_sel;
+  logic [2:0]   cf_src;
   logic [223:0] cf_bus;
 
-  // The matrix of the component issued at each phase
-  always_comb begin
-    if (ep >= 5'd7 && ep <= 5'd18) begin
-      cf_index = 5'(ep - 5'd7);
-      cf_bus   = m4;
-    end else if (ep >= 5'd19) begin
-      cf_index = 5'(ep - 5'd19);
-      cf_bus   = m3;
-    end else begin
-      cf_index = 5'(ep + 5'd5);
-      cf_bus   = copy3;
+  // The component issued at each phase and the matrix it belongs to
+  always_ff @(posedge gclk) begin
+    for (int c = 0; c < 12; c++) begin
+      cf_sel[c] <= (ep_next == 5'(c + 7)) | (ep_next == 5'(c + 19)) | (ep_next + 5'd5 == 5'(c));
     end
+    cf_src[0] <= (ep_next >= 5'd7) & (ep_next <= 5'd18);
+    cf_src[1] <= ep_next >= 5'd19;
+    cf_src[2] <= ep_next <= 5'd6;
   end
+
+  assign cf_bus = ({224{cf_src[0]}} & m4) | ({224{cf_src[1]}} & m3) | ({224{cf_src[2]}} & copy3);
 
   logic [5*14-1:0] cf_x;
   logic [5*26-1:0] cf_y;
   logic [4:0]      cf_neg;
+  logic [5*21-1:0] cf_dig;
 
   always_comb begin
     cf_x   = '0;
     cf_y   = '0;
     cf_neg = '0;
     for (int c = 0; c < 12; c++) begin
-      if (cf_index == 5'(c)) begin
+      if (cf_sel[c]) begin
         for (int k = 0; k < 5; k++) begin
-          cf_x[14*k +: 14] = entry(cf_bus, CX[c][k]);
-          cf_y[26*k +: 26] = mc(minor, CY[c][k]);
+          cf_x[14*k +: 14] = cf_x[14*k +: 14] | entry(cf_bus, CX[c][k]);
+          cf_y[26*k +: 26] = cf_y[26*k +: 26] | mc(minor, CY[c][k]);
         end
-        cf_neg = CN[c];
+        cf_neg = cf_neg | CN[c];
       end
     end
   end
 
-  logic [5*14-1:0] cf_x_q;
+  for (genvar k = 0; k < 5; k++) begin : g_cf_digits
+    pmi_capacity_digits #(
+      .A_W (14)
+    ) u_digits (
+      .a   (cf_x[14*k +: 14]),
+      .neg (cf_neg[k]),
+      .d   (cf_dig[21*k +: 21])
+    );
+  end
+
+  logic [5*21-1:0] cf_dig_q;
   logic [5*26-1:0] cf_y_q;
-  logic [4:0]      cf_neg_q;
   logic [4*38-1:0] cf_rows;
   logic [4*38-1:0] cf_rows_q;
   logic [37:0]     cf_res;
 
-  always_ff @(posedge clk) begin
-    cf_x_q   <= cf_x;
+  always_ff @(posedge gclk) begin
+    cf_dig_q <= cf_dig;
     cf_y_q   <= cf_y;
-    cf_neg_q <= cf_neg;
   end
 
   pmi_capacity_booth #(
@@ -184,9 +221,8 @@ module pmi_capacity_adj (
     .W   (38),
     .R   (4)
   ) u_cofactor (
-    .a     (cf_x_q),
+    .d     (cf_dig_q),
     .b     (cf_y_q),
-    .neg   (cf_neg_q),
     .extra ('0),
     .rows  (cf_rows)
   );
@@ -203,7 +239,7 @@ module pmi_capacity_adj (
     add4 = s2 + c2;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     cf_rows_q <= cf_rows;
     cf_res    <= add4(cf_rows_q);
   end
@@ -223,7 +259,8 @@ module pmi_capacity_adj (
   };
   localparam logic [9:0] LN [2] = '{10'b0110101011, 10'b1110000110};
 
-  logic [3:0]   ln_k    [2];
+  logic [9:0]   ln_sel  [2];
+  logic [2:0]   ln_src  [2];
   logic [223:0] ln_bus  [2];
   logic [13:0]  ln_x    [2];
   logic [25:0]  ln_y    [2];
@@ -231,36 +268,30 @@ module pmi_capacity_adj (
   logic [37:0]  ln_sum  [2];
   logic [37:0]  ln_carry[2];
 
-  always_comb begin
-    if (ep >= 5'd10 && ep <= 5'd19) begin
-      ln_k[0]   = 4'(ep - 5'd10);
-      ln_bus[0] = m4;
-    end else if (ep >= 5'd22) begin
-      ln_k[0]   = 4'(ep - 5'd22);
-      ln_bus[0] = m3;
-    end else begin
-      ln_k[0]   = 4'(ep + 5'd2);
-      ln_bus[0] = copy3;
-    end
-    if (ep >= 5'd11 && ep <= 5'd20) begin
-      ln_k[1]   = 4'(ep - 5'd11);
-      ln_bus[1] = m4;
-    end else if (ep == 5'd23) begin
-      ln_k[1]   = 4'd0;
-      ln_bus[1] = m3;
-    end else begin
-      ln_k[1]   = 4'(ep + 5'd1);
-      ln_bus[1] = copy3;
-    end
+  // Product k of lane 0 is issued at t 10 + k and 22 + k, of lane 1 at
+  // t 11 + k and 23 + k.
+  always_ff @(posedge gclk) begin
     for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < 10; k++) begin
+        ln_sel[l][k] <= (ep_next == 5'(10 + l + k)) | (ep_next == 5'((22 + l + k) % 24));
+      end
+      ln_src[l][0] <= (ep_next >= 5'(10 + l)) & (ep_next <= 5'(19 + l));
+      ln_src[l][1] <= ep_next >= 5'(22 + l);
+      ln_src[l][2] <= ep_next <= 5'(7 + l);
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      ln_bus[l] = ({224{ln_src[l][0]}} & m4) | ({224{ln_src[l][1]}} & m3) | ({224{ln_src[l][2]}} & copy3);
       ln_x[l]   = '0;
       ln_y[l]   = '0;
       ln_neg[l] = 1'b0;
       for (int k = 0; k < 10; k++) begin
-        if (ln_k[l] == 4'(k)) begin
-          ln_x[l]   = entry(ln_bus[l], LX[l][k]);
-          ln_y[l]   = mc(minor, LY[l][k]);
-          ln_neg[l] = LN[l][k];
+        if (ln_sel[l][k]) begin
+          ln_x[l]   = ln_x[l] | entry(ln_bus[l], LX[l][k]);
+          ln_y[l]   = ln_y[l] | mc(minor, LY[l][k]);
+          ln_neg[l] = ln_neg[l] | LN[l][k];
         end
       end
     end
@@ -272,8 +303,8 @@ module pmi_capacity_adj (
       .B_W (26),
       .W   (38)
     ) u_lane (
-      .clk       (clk),
-      .first     (ln_k[l] == 4'd0 || ln_k[l] == 4'd5),
+      .clk       (gclk),
+      .first     (ln_sel[l][0] | ln_sel[l][5]),
       .a         (ln_x[l]),
       .b         (ln_y[l]),
       .neg       (ln_neg[l]),
@@ -290,7 +321,7 @@ module pmi_capacity_adj (
 
   assign ln_pick = (ep == 5'd17) | (ep == 5'd22) | (ep == 5'd5) | (ep == 5'd10);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     ln_res <= ln_pick ? ln_sum[1] + ln_carry[1] : ln_sum[0] + ln_carry[0];
   end
 
@@ -300,26 +331,30 @@ module pmi_capacity_adj (
   // d1 D11 + ar D01r + ai D01i + ei D12i + fr D13r + fi D13i + er D12r,
   // each product issued in the cycle its component is complete.
 
+  logic [6:0]  dt_sel;
   logic [13:0] dt_x;
   logic [37:0] dt_y;
   logic [49:0] dt_sum;
   logic [49:0] dt_carry;
+  logic [49:0] dt_total;
+
+  localparam int DT_T [7] = '{11, 12, 13, 17, 19, 21, 23};
+  localparam int DT_X [7] = '{1, 4, 5, 11, 12, 13, 10};
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 7; i++) begin
+      dt_sel[i] <= ep_next == 5'(DT_T[i]);
+    end
+  end
 
   always_comb begin
-    dt_y = cf_res;
-    case (ep)
-      5'd11   : dt_x = entry(m4, 1);
-      5'd12   : dt_x = entry(m4, 4);
-      5'd13   : dt_x = entry(m4, 5);
-      5'd17   : dt_x = entry(m4, 11);
-      5'd19   : dt_x = entry(m4, 12);
-      5'd21   : dt_x = entry(m4, 13);
-      5'd23   : begin
-        dt_x = entry(m4, 10);
-        dt_y = ln_res;
+    dt_x = '0;
+    for (int i = 0; i < 7; i++) begin
+      if (dt_sel[i]) begin
+        dt_x = dt_x | entry(m4, DT_X[i]);
       end
-      default : dt_x = '0;
-    endcase
+    end
+    dt_y = dt_sel[6] ? ln_res : cf_res;
   end
 
   pmi_capacity_lane #(
@@ -327,8 +362,8 @@ module pmi_capacity_adj (
     .B_W (38),
     .W   (50)
   ) u_det (
-    .clk       (clk),
-    .first     (ep == 5'd11),
+    .clk       (gclk),
+    .first     (dt_sel[0]),
     .a         (dt_x),
     .b         (dt_y),
     .neg       (1'b0),
@@ -336,10 +371,19 @@ module pmi_capacity_adj (
     .carry_row (dt_carry)
   );
 
-  always_ff @(posedge clk) begin
-    if (at(live, ep, 25)) begin
-      det4 <= dt_sum + dt_carry;
-    end
+  logic det_clk;
+
+  pmi_clock_gate u_cg_det (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 25))),
+    .scan_en (scan_en),
+    .gclk    (det_clk)
+  );
+
+  assign dt_total = dt_sum + dt_carry;
+
+  always_ff @(posedge det_clk) begin
+    det4 <= dt_total;
   end
 
   // ==================================================================
@@ -366,22 +410,49 @@ module pmi_capacity_adj (
   assign e_top = e_or[36:0] | cf_res[36:0];
   assign e_new = shift_of(e_top);
 
-  always_ff @(posedge clk) begin
-    if (at(live, ep, 10) || at(live, ep, 22)) begin
-      e_or <= cf_res;
-    end else if (at(live, ep, 11) || at(live, ep, 14) || at(live, ep, 23) || at(live, ep, 26)) begin
-      e_or <= e_or | cf_res;
-    end
-    if (at(live, ep, 15)) begin
-      e_adj4 <= e_new;
-      half4  <= 14'((15'd1 << e_new) >> 1);
-      below4 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
-    end
-    if (at(live, ep, 27)) begin
-      e_adj3 <= e_new;
-      half3  <= 14'((15'd1 << e_new) >> 1);
-      below3 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
-    end
+  logic or_clk;
+  logic e4_clk;
+  logic e3_clk;
+  logic or_first;
+
+  assign or_first = at(live, ep, 10) | at(live, ep, 22);
+
+  pmi_clock_gate u_cg_or (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, or_first | at(live, ep, 11) | at(live, ep, 14)
+                                            | at(live, ep, 23) | at(live, ep, 26))),
+    .scan_en (scan_en),
+    .gclk    (or_clk)
+  );
+
+  pmi_clock_gate u_cg_e4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 15))),
+    .scan_en (scan_en),
+    .gclk    (e4_clk)
+  );
+
+  pmi_clock_gate u_cg_e3 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 27))),
+    .scan_en (scan_en),
+    .gclk    (e3_clk)
+  );
+
+  always_ff @(posedge or_clk) begin
+    e_or <= or_first ? cf_res : (e_or | cf_res);
+  end
+
+  always_ff @(posedge e4_clk) begin
+    e_adj4 <= e_new;
+    half4  <= 14'((15'd1 << e_new) >> 1);
+    below4 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
+  end
+
+  always_ff @(posedge e3_clk) begin
+    e_adj3 <= e_new;
+    half3  <= 14'((15'd1 << e_new) >> 1);
+    below3 <= 14'((15'd1 << e_new) >> 1) - 14'd1;
   end
 
   // ==================================================================
@@ -392,12 +463,23 @@ module pmi_capacity_adj (
 
   logic [37:0] hold [6];
 
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 6; h++) begin
-      if (at(live, ep, 10 + h) || at(live, ep, 22 + h)) begin
-        hold[h] <= cf_res;
-      end
+  for (genvar h = 0; h < 6; h++) begin : g_hold
+    logic hold_clk;
+
+    pmi_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (load(unit_enable, rst_n_unit, at(live, ep, 10 + h) | at(live, ep, 22 + h))),
+      .scan_en (scan_en),
+      .gclk    (hold_clk)
+    );
+
+    logic [37:0] value;
+
+    always_ff @(posedge hold_clk) begin
+      value <= cf_res;
     end
+
+    assign hold[h] = value;
   end
 
   // ==================================================================
@@ -408,13 +490,11 @@ module pmi_capacity_adj (
   // components: t 16 + s and 28 + s for the slots s below.
 
   localparam int R2_SRC [10]  = '{0, 6, 6, 1, 2, 3, 6, 6, 4, 5};
-  localparam int R2_COMP [10] = '{0, 9, 6, 1, 4, 5, 15, 10, 3, 2};
 
-  logic [4:0]  ep_next;
   logic        rank3_next;
   logic [3:0]  r2_slot;
   logic        rank3_side;
-  logic [2:0]  r2_src;
+  logic [6:0]  r2_src;
   logic [3:0]  r_shift;
   logic [13:0] r_half;
   logic [13:0] r_below;
@@ -426,16 +506,15 @@ module pmi_capacity_adj (
   // that the rounding has the whole cycle. M3' is rounded at ep 4..13
   // of the next interval.
 
-  assign ep_next    = (go || ep == 5'd23) ? 5'd0 : ((|live) ? ep + 5'd1 : ep);
   assign rank3_next = (ep_next >= 5'd4) && (ep_next <= 5'd13);
   assign r2_slot    = rank3_next ? 4'(ep_next - 5'd4) : ((ep_next >= 5'd16) ? 4'(ep_next - 5'd16) : 4'(ep_next + 5'd8));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     rank3_side <= rank3_next;
-    r2_src     <= 3'd6;
+    r2_src     <= 7'b1000000;
     for (int s = 0; s < 10; s++) begin
       if (r2_slot == 4'(s)) begin
-        r2_src <= 3'(R2_SRC[s]);
+        r2_src <= 7'b0000001 << R2_SRC[s];
       end
     end
   end
@@ -445,11 +524,9 @@ module pmi_capacity_adj (
   assign r_below = rank3_side ? below3 : below4;
 
   always_comb begin
-    r2_in = ln_res;
+    r2_in = {38{r2_src[6]}} & ln_res;
     for (int h = 0; h < 6; h++) begin
-      if (r2_src == 3'(h)) begin
-        r2_in = hold[h];
-      end
+      r2_in = r2_in | ({38{r2_src[h]}} & hold[h]);
     end
   end
 
@@ -473,23 +550,44 @@ module pmi_capacity_adj (
   // Rounded adjugates
   // ==================================================================
 
-  always_ff @(posedge clk) begin
-    for (int i = 6; i < 12; i++) begin
-      if (at(live, ep, 10 + i)) begin
-        adj4[24*COMP[i] +: 24] <= r1_out;
-      end
-      if (at(live, ep, 22 + i)) begin
-        adj3[24*COMP[i] +: 24] <= r1_out;
-      end
+  // Component c of the M4' adjugate is written by unit ADJ_UNIT[c] at
+  // t ADJ_T[c], and of the M3' adjugate 12 cycles later.
+
+  localparam int ADJ_UNIT [16] = '{2, 2, 2, 2, 2, 2, 2, 1, 1, 2, 2, 1, 1, 1, 1, 2};
+  localparam int ADJ_T [16]    = '{16, 19, 25, 24, 20, 21, 18, 20, 18, 17, 23, 17, 19, 21, 16, 22};
+
+  for (genvar c = 0; c < 16; c++) begin : g_adj
+    localparam int T4 = ADJ_T[c];
+    logic clk4;
+    logic clk3;
+
+    pmi_clock_gate u_cg4 (
+      .clk     (clk),
+      .enable  (load(unit_enable, rst_n_unit, at(live, ep, T4))),
+      .scan_en (scan_en),
+      .gclk    (clk4)
+    );
+
+    pmi_clock_gate u_cg3 (
+      .clk     (clk),
+      .enable  (load(unit_enable, rst_n_unit, at(live, ep, T4 + 12))),
+      .scan_en (scan_en),
+      .gclk    (clk3)
+    );
+
+    logic [23:0] value4;
+    logic [23:0] value3;
+
+    always_ff @(posedge clk4) begin
+      value4 <= (ADJ_UNIT[c] == 1) ? r1_out : r2_out;
     end
-    for (int s = 0; s < 10; s++) begin
-      if (at(live, ep, 16 + s)) begin
-        adj4[24*R2_COMP[s] +: 24] <= r2_out;
-      end
-      if (at(live, ep, 28 + s)) begin
-        adj3[24*R2_COMP[s] +: 24] <= r2_out;
-      end
+
+    always_ff @(posedge clk3) begin
+      value3 <= (ADJ_UNIT[c] == 1) ? r1_out : r2_out;
     end
+
+    assign adj4[24*c +: 24] = value4;
+    assign adj3[24*c +: 24] = value3;
   end
 
 endmodule

@@ -10,19 +10,18 @@ module pmi_capacity_booth #(
   parameter int W = 28,
   parameter int R = 2
 ) (
-  input  logic [N*A_W-1:0]             a,
+  input  logic [N*3*A_W/2-1:0]         d,
   input  logic [N*B_W-1:0]             b,
-  input  logic [N-1:0]                 neg,
   input  logic [(E > 0 ? E : 1)*W-1:0] extra,
   output logic [R*W-1:0]               rows
 );
 
-  // Each product is the sum of A_W/2 rows d_i b 4^i with radix-4 Booth
-  // digits d_i in -2..2, and neg negates every digit. A negative row is
-  // the ones' complement of |d_i| b; its +1 sits in the free low bits of
-  // the next row, or in a row of its own for the last digit. The sign bit
-  // of every row is inverted and the weight this moves is one constant
-  // row. All rows are reduced together, modulo 2^W.
+  // Each product is the sum of A_W/2 rows d_i b 4^i, where the digits
+  // d_i come decoded from pmi_capacity_digits. A negative row is the
+  // ones' complement of |d_i| b; its +1 sits in the free low bits of the
+  // next row, or in a row of its own for the last digit. The sign bit of
+  // every row is inverted and the weight this moves is one constant row.
+  // All rows are reduced together, modulo 2^W.
 
   localparam int ND = A_W / 2;
   localparam int NI = N * ND + N + 1 + E;
@@ -72,35 +71,25 @@ module pmi_capacity_booth #(
   logic [W-1:0] level [L+1][NI] /* verilator split_var */;
 
   for (genvar m = 0; m < N; m++) begin : g_product
-    logic [A_W:0]   ax;
     logic [B_W+1:0] bx;
     logic [ND-1:0]  sgn;
 
-    assign ax = {a[A_W*m +: A_W], 1'b0};
     assign bx = {b[B_W*m + B_W-1], b[B_W*m +: B_W], 1'b0};
 
     for (genvar i = 0; i < ND; i++) begin : g_digit
-      logic         one;
-      logic         two;
-      logic         below;
-      logic         p1;
-      logic         p2;
-      logic         n1;
-      logic         n2;
-      logic [B_W:0] x;
-      logic [W-1:0] row;
+      logic           one;
+      logic           two;
+      logic [B_W+1:0] bf;
+      logic [B_W:0]   x;
+      logic [W-1:0]   row;
 
-      assign one   = ax[2*i+1] ^ ax[2*i];
-      assign two   = ax[2*i+2] ? ~(ax[2*i+1] | ax[2*i]) : (ax[2*i+1] & ax[2*i]);
-      assign below = ax[2*i+2] & ~(ax[2*i+1] & ax[2*i]);
-      assign sgn[i] = (below ^ neg[m]) & (one | two);
-      assign p1    = one & ~sgn[i];
-      assign p2    = two & ~sgn[i];
-      assign n1    = one & sgn[i];
-      assign n2    = two & sgn[i];
+      assign one    = d[3*(ND*m + i)];
+      assign two    = d[3*(ND*m + i) + 1];
+      assign sgn[i] = d[3*(ND*m + i) + 2];
+      assign bf     = bx ^ {(B_W+2){sgn[i]}};
 
       for (genvar j = 0; j <= B_W; j++) begin : g_bit
-        assign x[j] = (p1 & bx[j+1]) | (p2 & bx[j]) | (n1 & ~bx[j+1]) | (n2 & ~bx[j]);
+        assign x[j] = (one & bf[j+1]) | (two & bf[j]);
       end
 
       if (i == 0) begin : g_low

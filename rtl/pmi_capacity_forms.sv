@@ -4,6 +4,9 @@
 
 module pmi_capacity_forms (
   input  logic               clk,
+  input  logic               gclk,
+  input  logic               unit_enable,
+  input  logic               scan_en,
   input  logic               rst_n_unit,
   input  logic               go,
   input  logic [12:0]        n3_scaled,
@@ -32,12 +35,14 @@ module pmi_capacity_forms (
   //                 a p (n 0, then n 1), rank 3 one cycle a p (n 0, n 1)
   //   logs          forms one cycle after their q; n3' t 22, n4' t 23,
   //                 det4 t 26; each log ready 3 cycles later
-  //   rank 4        capacities t 31..42 and 45..48, total of p at its
-  //                 fourth cycle
+  //   rank 4        capacities t 31..42 and 45..48, registered; total of
+  //                 p a cycle after its fourth
   //   rank 3        L(q_3) + k3 at t 43 44 51 52, to the rank-3 minors
   // hyp_total: 0..3 rank 3 p = 0..3, 4..7 rank 4 p = 0..3. The capacity
   // unit reads them at t 55..61. Adjugate components: D00, D11, D22,
-  // D33, then re and im of D01, D02, D03, D12, D13, D23.
+  // D33, then re and im of D01, D02, D03, D12, D13, D23. Registers with
+  // a load condition have a clock gate of their own, and the selects of
+  // the shared units are decoded a cycle ahead from the next phase.
 
   // ==================================================================
   // Phase and age
@@ -45,8 +50,10 @@ module pmi_capacity_forms (
 
   logic [4:0] ep;
   logic [2:0] live;
+  logic [4:0] ep_next;
+  logic [2:0] live_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
       ep   <= 5'd0;
       live <= 3'b000;
@@ -58,8 +65,16 @@ module pmi_capacity_forms (
     end
   end
 
+  assign ep_next   = (go || ep == 5'd23) ? 5'd0 : ((|live) ? ep + 5'd1 : ep);
+  assign live_next = (go || ep == 5'd23) ? {live[1:0], go} : live;
+
   function automatic logic at(input logic [2:0] lv, input logic [4:0] e, input int t);
     at = lv[t / 24] & (e == 5'(t % 24));
+  endfunction
+
+  // Clock gate enable of a group that loads in this cycle
+  function automatic logic load(input logic unit_en, input logic rst_n, input logic cond);
+    load = unit_en & (cond | ~rst_n);
   endfunction
 
   function automatic logic signed [23:0] comp(input logic [16*24-1:0] a, input int i);
@@ -77,29 +92,42 @@ module pmi_capacity_forms (
   localparam int ADJ_RE [4] = '{8, 4, 14, 10};
   localparam int M3_RE [4]  = '{56, 112, 140, 196};
 
-  logic [2:0]  rot_slot;
+  logic [3:0]  rot_entry;
+  logic [2:0]  rot_src;
+  logic        rot_plus;
   logic [24:0] rot_in;
   logic [24:0] rot_out;
+
+  always_ff @(posedge gclk) begin
+    logic [2:0] slot;
+    slot      = 3'(ep_next - 5'd4);
+    rot_plus  <= slot[0];
+    for (int e = 0; e < 4; e++) begin
+      rot_entry[e] <= slot[2:1] == 2'(e);
+    end
+    rot_src[0] <= (ep_next >= 5'd20) | (ep_next <= 5'd3);
+    rot_src[1] <= (ep_next >= 5'd4) & (ep_next <= 5'd11);
+    rot_src[2] <= (ep_next >= 5'd12) & (ep_next <= 5'd19);
+  end
 
   always_comb begin
     logic signed [23:0] re;
     logic signed [23:0] im;
-    logic [16*24-1:0]   a;
-    logic [1:0]         e;
-    rot_slot = 3'(ep - 5'd4);
-    a        = (ep >= 5'd12 && ep <= 5'd19) ? adj3 : adj4;
-    e        = rot_slot[2:1];
-    re       = comp(a, ADJ_RE[e]);
-    im       = comp(a, ADJ_RE[e] + 1);
-    if (ep >= 5'd4 && ep <= 5'd11) begin
-      re = 24'($signed(m3_copy[M3_RE[e] +: 14])) <<< 4;
-      im = 24'($signed(m3_copy[M3_RE[e] + 14 +: 14])) <<< 4;
+    re = '0;
+    im = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (rot_entry[e]) begin
+        re = re | ({24{rot_src[0]}} & comp(adj4, ADJ_RE[e])) | ({24{rot_src[2]}} & comp(adj3, ADJ_RE[e]))
+                | ({24{rot_src[1]}} & (24'($signed(m3_copy[M3_RE[e] +: 14])) <<< 4));
+        im = im | ({24{rot_src[0]}} & comp(adj4, ADJ_RE[e] + 1)) | ({24{rot_src[2]}} & comp(adj3, ADJ_RE[e] + 1))
+                | ({24{rot_src[1]}} & (24'($signed(m3_copy[M3_RE[e] + 14 +: 14])) <<< 4));
+      end
     end
-    rot_in = rot_slot[0] ? 25'(re) + 25'(im) : 25'(re) - 25'(im);
+    rot_in = 25'(re) + (rot_plus ? 25'(im) : -25'(im));
   end
 
   pmi_capacity_rotate u_rotate (
-    .clk (clk),
+    .clk (gclk),
     .v   (rot_in),
     .r   (rot_out)
   );
@@ -110,19 +138,48 @@ module pmi_capacity_forms (
   logic signed [24:0] rot4 [8];
   logic signed [24:0] rot3 [8];
   logic [8*19-1:0]    rotx;
+  logic               rot4_clk;
+  logic               rot3_clk;
+  logic               rotx_clk;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (at(live, ep, 22 + i)) begin
-        rot4[i] <= rot_out;
-      end
-      if (at(live, ep, 30 + i)) begin
-        rotx[19*i +: 19] <= rot_out[18:0];
-      end
-      if (at(live, ep, 38 + i)) begin
-        rot3[i] <= rot_out;
-      end
+  // Each group fills a shift register over its eight slots
+  pmi_clock_gate u_cg_rot4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|live) & ((ep >= 5'd22) | (ep <= 5'd5)))),
+    .scan_en (scan_en),
+    .gclk    (rot4_clk)
+  );
+
+  pmi_clock_gate u_cg_rotx (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|live) & (ep >= 5'd6) & (ep <= 5'd13))),
+    .scan_en (scan_en),
+    .gclk    (rotx_clk)
+  );
+
+  pmi_clock_gate u_cg_rot3 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|live) & (ep >= 5'd14) & (ep <= 5'd21))),
+    .scan_en (scan_en),
+    .gclk    (rot3_clk)
+  );
+
+  always_ff @(posedge rot4_clk) begin
+    for (int i = 0; i < 7; i++) begin
+      rot4[i] <= rot4[i+1];
     end
+    rot4[7] <= rot_out;
+  end
+
+  always_ff @(posedge rotx_clk) begin
+    rotx <= {rot_out[18:0], rotx[8*19-1:19]};
+  end
+
+  always_ff @(posedge rot3_clk) begin
+    for (int i = 0; i < 7; i++) begin
+      rot3[i] <= rot3[i+1];
+    end
+    rot3[7] <= rot_out;
   end
 
   // ==================================================================
@@ -132,6 +189,8 @@ module pmi_capacity_forms (
   logic signed [25:0] trace4;
   logic signed [25:0] trace3;
   logic signed [25:0] trace_sum;
+  logic               trace4_clk;
+  logic               trace3_clk;
 
   always_comb begin
     logic [16*24-1:0] a;
@@ -139,13 +198,26 @@ module pmi_capacity_forms (
     trace_sum = (26'(comp(a, 0)) + 26'(comp(a, 1))) + (26'(comp(a, 2)) + 26'(comp(a, 3)));
   end
 
-  always_ff @(posedge clk) begin
-    if (at(live, ep, 26)) begin
-      trace4 <= trace_sum;
-    end
-    if (at(live, ep, 38)) begin
-      trace3 <= trace_sum;
-    end
+  pmi_clock_gate u_cg_trace4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 26))),
+    .scan_en (scan_en),
+    .gclk    (trace4_clk)
+  );
+
+  pmi_clock_gate u_cg_trace3 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 38))),
+    .scan_en (scan_en),
+    .gclk    (trace3_clk)
+  );
+
+  always_ff @(posedge trace4_clk) begin
+    trace4 <= trace_sum;
+  end
+
+  always_ff @(posedge trace3_clk) begin
+    trace3 <= trace_sum;
   end
 
   // ==================================================================
@@ -157,72 +229,81 @@ module pmi_capacity_forms (
   //   V_0  02r + 13r;  V_1  -02i - 13i
   //   W_0  p 0: 03r + 12r   1: r03 + s12   2: -03i + 12i  3: -s03 - r12
   //   W_1  p 0: -03i - 12i  1: -s03 + r12  2: -03r + 12r  3: -r03 + s12
+  // The stage works at t 26, 30, 34, 40 (rank 4, p 0 2 1 3) and 38, 39,
+  // 46, 47 (rank 3, p 0 2 1 3).
 
   logic       uvw_go;
   logic       uvw_rank3;
-  logic [1:0] uvw_p;
+  logic [3:0] uvw_p;
 
-  always_comb begin
-    uvw_go    = 1'b1;
-    uvw_rank3 = 1'b0;
-    uvw_p     = 2'd0;
-    case (ep)
-      5'd2    : uvw_p = 2'd0;
-      5'd6    : uvw_p = 2'd2;
-      5'd10   : uvw_p = 2'd1;
-      5'd14   : begin uvw_p = 2'd0; uvw_rank3 = 1'b1; end
-      5'd15   : begin uvw_p = 2'd2; uvw_rank3 = 1'b1; end
-      5'd16   : uvw_p = 2'd3;
-      5'd22   : begin uvw_p = 2'd1; uvw_rank3 = 1'b1; end
-      5'd23   : begin uvw_p = 2'd3; uvw_rank3 = 1'b1; end
-      default : uvw_go = 1'b0;
+  always_ff @(posedge gclk) begin
+    uvw_go    <= live_next[1];
+    uvw_rank3 <= 1'b0;
+    uvw_p     <= 4'b0001;
+    case (ep_next)
+      5'd2    : uvw_p <= 4'b0001;
+      5'd6    : uvw_p <= 4'b0100;
+      5'd10   : uvw_p <= 4'b0010;
+      5'd14   : begin uvw_p <= 4'b0001; uvw_rank3 <= 1'b1; end
+      5'd15   : begin uvw_p <= 4'b0100; uvw_rank3 <= 1'b1; end
+      5'd16   : uvw_p <= 4'b1000;
+      5'd22   : begin uvw_p <= 4'b0010; uvw_rank3 <= 1'b1; end
+      5'd23   : begin uvw_p <= 4'b1000; uvw_rank3 <= 1'b1; end
+      default : uvw_go <= 1'b0;
     endcase
   end
 
+  // x + y with either term negated, as one adder
   function automatic logic signed [25:0] pair(input logic signed [24:0] x, input logic signed [24:0] y,
                                              input logic mx, input logic my);
-    pair = (mx ? -26'(x) : 26'(x)) + (my ? -26'(y) : 26'(y));
+    pair = (26'(x) ^ {26{mx}}) + (26'(y) ^ {26{my}}) + 26'({mx & my, mx ^ my});
   endfunction
 
+  function automatic logic signed [24:0] pick(input logic [3:0] p, input logic signed [24:0] x0,
+                                             input logic signed [24:0] x1, input logic signed [24:0] x2,
+                                             input logic signed [24:0] x3);
+    pick = ({25{p[0]}} & x0) | ({25{p[1]}} & x1) | ({25{p[2]}} & x2) | ({25{p[3]}} & x3);
+  endfunction
+
+  logic signed [24:0] c [16];
+  logic signed [24:0] r [8];
+  logic signed [25:0] u_sum;
+  logic signed [25:0] v_sum [2];
+  logic signed [25:0] w_sum [2];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      c[i] = 25'(uvw_rank3 ? comp(adj3, i) : comp(adj4, i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      r[i] = uvw_rank3 ? rot3[i] : rot4[i];
+    end
+    v_sum[0] = pair(c[6], c[12], 1'b0, 1'b0);
+    v_sum[1] = pair(c[7], c[13], 1'b1, 1'b1);
+    u_sum    = pair(pick(uvw_p, c[4], r[2], c[5], r[3]), pick(uvw_p, c[14], r[4], c[15], r[5]),
+                    uvw_p[2] | uvw_p[3], uvw_p[2] | uvw_p[3]);
+    w_sum[0] = pair(pick(uvw_p, c[8], r[0], c[9], r[1]), pick(uvw_p, c[10], r[7], c[11], r[6]),
+                    uvw_p[2] | uvw_p[3], uvw_p[3]);
+    w_sum[1] = pair(pick(uvw_p, c[9], r[1], c[8], r[0]), pick(uvw_p, c[11], r[6], c[10], r[7]),
+                    1'b1, uvw_p[0]);
+  end
+
+  logic               uvw_clk;
   logic signed [25:0] u;
   logic signed [25:0] v [2];
   logic signed [25:0] w [2];
 
-  always_ff @(posedge clk) begin
-    if (uvw_go) begin
-      logic [16*24-1:0]   a;
-      logic signed [24:0] r [8];
-      logic signed [24:0] c [16];
-      a = uvw_rank3 ? adj3 : adj4;
-      r = uvw_rank3 ? rot3 : rot4;
-      for (int i = 0; i < 16; i++) begin
-        c[i] = 25'(comp(a, i));
-      end
-      v[0] <= pair(c[6], c[12], 1'b0, 1'b0);
-      v[1] <= pair(c[7], c[13], 1'b1, 1'b1);
-      case (uvw_p)
-        2'd0 : begin
-          u    <= pair(c[4], c[14], 1'b0, 1'b0);
-          w[0] <= pair(c[8], c[10], 1'b0, 1'b0);
-          w[1] <= pair(c[9], c[11], 1'b1, 1'b1);
-        end
-        2'd1 : begin
-          u    <= pair(r[2], r[4], 1'b0, 1'b0);
-          w[0] <= pair(r[0], r[7], 1'b0, 1'b0);
-          w[1] <= pair(r[1], r[6], 1'b1, 1'b0);
-        end
-        2'd2 : begin
-          u    <= pair(c[5], c[15], 1'b1, 1'b1);
-          w[0] <= pair(c[9], c[11], 1'b1, 1'b0);
-          w[1] <= pair(c[8], c[10], 1'b1, 1'b0);
-        end
-        default : begin
-          u    <= pair(r[3], r[5], 1'b1, 1'b1);
-          w[0] <= pair(r[1], r[6], 1'b1, 1'b1);
-          w[1] <= pair(r[0], r[7], 1'b1, 1'b0);
-        end
-      endcase
-    end
+  pmi_clock_gate u_cg_uvw (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, uvw_go)),
+    .scan_en (scan_en),
+    .gclk    (uvw_clk)
+  );
+
+  always_ff @(posedge uvw_clk) begin
+    u <= u_sum;
+    v <= v_sum;
+    w <= w_sum;
   end
 
   // ==================================================================
@@ -233,29 +314,29 @@ module pmi_capacity_forms (
   // q0 (+ + +), q1 (- + -), q2 (+ - -), q3 (- - +). Rank 3: q3 of n = 0
   // and n = 1 in one cycle. Form 0 goes to log unit 0, form 1 to 1.
 
-  logic [1:0] f_step;
   logic       f_rank3;
   logic [2:0] f_sign [2];
   logic       f_n [2];
 
-  always_comb begin
-    f_rank3 = (ep == 5'd15) | (ep == 5'd16) | (ep == 5'd23) | (ep == 5'd0);
-    case (ep)
-      5'd3, 5'd7, 5'd11, 5'd17 : f_step = 2'd0;
-      5'd4, 5'd8, 5'd12, 5'd18 : f_step = 2'd1;
-      5'd5, 5'd9, 5'd13, 5'd19 : f_step = 2'd2;
-      default                  : f_step = 2'd3;
+  always_ff @(posedge gclk) begin
+    logic [1:0] step;
+    case (ep_next)
+      5'd3, 5'd7, 5'd11, 5'd17 : step = 2'd0;
+      5'd4, 5'd8, 5'd12, 5'd18 : step = 2'd1;
+      5'd5, 5'd9, 5'd13, 5'd19 : step = 2'd2;
+      default                  : step = 2'd3;
     endcase
-    if (f_rank3) begin
-      f_sign[0] = 3'b110;
-      f_sign[1] = 3'b110;
-      f_n[0]    = 1'b0;
-      f_n[1]    = 1'b1;
+    f_rank3 <= (ep_next == 5'd15) | (ep_next == 5'd16) | (ep_next == 5'd23) | (ep_next == 5'd0);
+    if ((ep_next == 5'd15) | (ep_next == 5'd16) | (ep_next == 5'd23) | (ep_next == 5'd0)) begin
+      f_sign[0] <= 3'b110;
+      f_sign[1] <= 3'b110;
+      f_n[0]    <= 1'b0;
+      f_n[1]    <= 1'b1;
     end else begin
-      f_sign[0] = f_step[0] ? 3'b011 : 3'b000;
-      f_sign[1] = f_step[0] ? 3'b110 : 3'b101;
-      f_n[0]    = f_step[1];
-      f_n[1]    = f_step[1];
+      f_sign[0] <= step[0] ? 3'b011 : 3'b000;
+      f_sign[1] <= step[0] ? 3'b110 : 3'b101;
+      f_n[0]    <= step[1];
+      f_n[1]    <= step[1];
     end
   end
 
@@ -291,9 +372,9 @@ module pmi_capacity_forms (
 
   logic signed [29:0] q [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     for (int f = 0; f < 2; f++) begin
-      q[f] <= form(f_rank3 ? trace3 : trace4, u, v[f_n[f]], w[f_n[f]], f_sign[f]);
+      q[f] <= form(f_rank3 ? trace3 : trace4, u, f_n[f] ? v[1] : v[0], f_n[f] ? w[1] : w[0], f_sign[f]);
     end
   end
 
@@ -301,25 +382,25 @@ module pmi_capacity_forms (
   // Logarithms
   // ==================================================================
 
+  logic               det_sel;
+  logic [1:0]         n_sel;
   logic signed [49:0] log_in0;
   logic signed [29:0] log_in1;
   logic [18:0]        l [2];
 
-  always_comb begin
-    log_in0 = at(live, ep, 26) ? det4 : 50'(q[0]);
-    if (at(live, ep, 22)) begin
-      log_in1 = 30'(n3_scaled);
-    end else if (at(live, ep, 23)) begin
-      log_in1 = 30'(n4_scaled);
-    end else begin
-      log_in1 = q[1];
-    end
+  always_ff @(posedge gclk) begin
+    det_sel  <= ep_next == 5'd2;
+    n_sel[0] <= ep_next == 5'd22;
+    n_sel[1] <= ep_next == 5'd23;
   end
+
+  assign log_in0 = det_sel ? det4 : 50'(q[0]);
+  assign log_in1 = n_sel[0] ? 30'(n3_scaled) : (n_sel[1] ? 30'(n4_scaled) : q[1]);
 
   pmi_log2 #(
     .W (50)
   ) u_log0 (
-    .clk (clk),
+    .clk (gclk),
     .x   (log_in0),
     .l   (l[0])
   );
@@ -327,7 +408,7 @@ module pmi_capacity_forms (
   pmi_log2 #(
     .W (30)
   ) u_log1 (
-    .clk (clk),
+    .clk (gclk),
     .x   (log_in1),
     .l   (l[1])
   );
@@ -339,20 +420,53 @@ module pmi_capacity_forms (
   logic [16:0]        ln4;
   logic signed [21:0] ld4;
   logic signed [21:0] k3;
+  logic               ln3_clk;
+  logic               ln4_clk;
+  logic               ld4_clk;
+  logic               k3_clk;
 
-  always_ff @(posedge clk) begin
-    if (at(live, ep, 25)) begin
-      ln3 <= 17'(l[1]);
-    end
-    if (at(live, ep, 26)) begin
-      ln4 <= 17'(l[1]);
-    end
-    if (at(live, ep, 29)) begin
-      ld4 <= 22'(l[0]) + 22'sd8192 - 22'({e_adj4, 12'd0}) - 22'(ln4);
-    end
-    if (at(live, ep, 30)) begin
-      k3 <= 22'({6'(e_adj3) + 6'd10, 12'd0}) - 22'(ln3);
-    end
+  pmi_clock_gate u_cg_ln3 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 25))),
+    .scan_en (scan_en),
+    .gclk    (ln3_clk)
+  );
+
+  pmi_clock_gate u_cg_ln4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 26))),
+    .scan_en (scan_en),
+    .gclk    (ln4_clk)
+  );
+
+  pmi_clock_gate u_cg_ld4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 29))),
+    .scan_en (scan_en),
+    .gclk    (ld4_clk)
+  );
+
+  pmi_clock_gate u_cg_k3 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 30))),
+    .scan_en (scan_en),
+    .gclk    (k3_clk)
+  );
+
+  always_ff @(posedge ln3_clk) begin
+    ln3 <= 17'(l[1]);
+  end
+
+  always_ff @(posedge ln4_clk) begin
+    ln4 <= 17'(l[1]);
+  end
+
+  always_ff @(posedge ld4_clk) begin
+    ld4 <= 22'(l[0]) + 22'sd8192 - 22'({e_adj4, 12'd0}) - 22'(ln4);
+  end
+
+  always_ff @(posedge k3_clk) begin
+    k3 <= 22'({6'(e_adj3) + 6'd10, 12'd0}) - 22'(ln3);
   end
 
   function automatic logic [15:0] clamp_q(input logic signed [21:0] x);
@@ -364,30 +478,36 @@ module pmi_capacity_forms (
   // ==================================================================
   // The logs of p are ready at t 31..34 (p 0), 35..38 (p 2), 39..42
   // (p 1) and 45..48 (p 3): two layers of n = 0, two more, then n = 1.
+  // Their capacities are registered; a cycle later step 1 holds the
+  // total of n = 0 and step 3 writes the best of p.
 
-  logic       c4_go;
-  logic [1:0] c4_step;
-  logic [1:0] c4_p;
+  logic [3:0] c4_step_log;
+  logic [3:0] c4_p_log;
+  logic [3:0] c4_step;
+  logic [3:0] c4_p;
 
-  always_comb begin
-    c4_go   = 1'b1;
-    c4_p    = 2'd0;
-    c4_step = 2'(ep - 5'd7);
-    if (at(live, ep, 31) || at(live, ep, 32) || at(live, ep, 33) || at(live, ep, 34)) begin
-      c4_p = 2'd0;
-    end else if (at(live, ep, 35) || at(live, ep, 36) || at(live, ep, 37) || at(live, ep, 38)) begin
-      c4_p = 2'd2;
-    end else if (at(live, ep, 39) || at(live, ep, 40) || at(live, ep, 41) || at(live, ep, 42)) begin
-      c4_p = 2'd1;
-    end else if (at(live, ep, 45) || at(live, ep, 46) || at(live, ep, 47) || at(live, ep, 48)) begin
-      c4_p    = 2'd3;
-      c4_step = 2'(ep - 5'd21);
-    end else begin
-      c4_go = 1'b0;
+  always_ff @(posedge gclk) begin
+    c4_step  <= c4_step_log;
+    c4_p     <= c4_p_log;
+  end
+
+  always_ff @(posedge gclk) begin
+    c4_step_log <= '0;
+    c4_p_log    <= '0;
+    if (ep_next >= 5'd7 && ep_next <= 5'd18) begin
+      c4_step_log[2'(ep_next - 5'd7)] <= 1'b1;
     end
+    if (ep_next >= 5'd21 || ep_next == 5'd0) begin
+      c4_step_log[2'(ep_next - 5'd21)] <= 1'b1;
+    end
+    c4_p_log[0] <= live_next[1] & (ep_next >= 5'd7) & (ep_next <= 5'd10);
+    c4_p_log[2] <= live_next[1] & (ep_next >= 5'd11) & (ep_next <= 5'd14);
+    c4_p_log[1] <= live_next[1] & (ep_next >= 5'd15) & (ep_next <= 5'd18);
+    c4_p_log[3] <= (live_next[1] & (ep_next >= 5'd21)) | (live_next[2] & (ep_next == 5'd0));
   end
 
   logic [15:0] cap4 [2];
+  logic [17:0] hyp4 [4];
   logic [16:0] pair4;
   logic [17:0] total4;
   logic [15:0] first4 [2];
@@ -395,37 +515,77 @@ module pmi_capacity_forms (
   logic [15:0] hold_cap4 [4];
   logic        pick4;
 
-  assign cap4[0] = clamp_q(ld4 - 22'(l[0]));
-  assign cap4[1] = clamp_q(ld4 - 22'(l[1]));
-  assign total4  = 18'(pair4) + 18'(cap4[0]) + 18'(cap4[1]);
+  always_ff @(posedge gclk) begin
+    cap4[0] <= clamp_q(ld4 - 22'(l[0]));
+    cap4[1] <= clamp_q(ld4 - 22'(l[1]));
+  end
+
+  assign total4 = 18'(pair4) + 18'(cap4[0]) + 18'(cap4[1]);
   assign pick4   = total4 > hold4;
 
-  always_ff @(posedge clk) begin
-    if (c4_go && !c4_step[0]) begin
-      pair4  <= 17'(cap4[0]) + 17'(cap4[1]);
-      first4 <= cap4;
+  logic pair4_clk;
+  logic hold4_clk;
+
+  pmi_clock_gate u_cg_pair4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|c4_p) & (c4_step[0] | c4_step[2]))),
+    .scan_en (scan_en),
+    .gclk    (pair4_clk)
+  );
+
+  pmi_clock_gate u_cg_hold4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|c4_p) & c4_step[1])),
+    .scan_en (scan_en),
+    .gclk    (hold4_clk)
+  );
+
+  always_ff @(posedge pair4_clk) begin
+    pair4  <= 17'(cap4[0]) + 17'(cap4[1]);
+    first4 <= cap4;
+  end
+
+  always_ff @(posedge hold4_clk) begin
+    hold4     <= total4;
+    hold_cap4 <= '{first4[0], first4[1], cap4[0], cap4[1]};
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_hyp4
+    logic hyp_clk;
+
+    pmi_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (load(unit_enable, rst_n_unit, c4_p[p] & c4_step[3])),
+      .scan_en (scan_en),
+      .gclk    (hyp_clk)
+    );
+
+    logic [17:0] value;
+
+    always_ff @(posedge hyp_clk) begin
+      value <= pick4 ? total4 : hold4;
     end
-    if (c4_go && c4_step == 2'd1) begin
-      hold4     <= total4;
-      hold_cap4 <= '{first4[0], first4[1], cap4[0], cap4[1]};
-    end
-    if (c4_go && c4_step == 2'd3) begin
-      hyp_total[4 + c4_p] <= pick4 ? total4 : hold4;
-    end
+
+    assign hyp4[p] = value;
   end
 
   // ==================================================================
   // Rank 3
   // ==================================================================
 
-  logic [17:0] hyp3 [4];
-  logic        win3_done;
-  logic        win3_i2;
-  logic [15:0] win3_cap [3];
+  logic [4*18-1:0] hyp3;
+  logic            win3_done;
+  logic            win3_i2;
+  logic [3*16-1:0] win3_cap;
 
   pmi_capacity_det2 u_det2 (
-    .clk       (clk),
-    .ep        (ep),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
+    .ep          (ep),
+    .ep_next     (ep_next),
     .live      (live),
     .m3_copy   (m3_copy),
     .rot       (rotx),
@@ -441,7 +601,8 @@ module pmi_capacity_forms (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      hyp_total[p] = hyp3[p];
+      hyp_total[p]     = hyp3[18*p +: 18];
+      hyp_total[4 + p] = hyp4[p];
     end
   end
 
@@ -449,30 +610,60 @@ module pmi_capacity_forms (
   // Winner in the re-evaluation
   // ==================================================================
 
-  logic win4_now;
-  logic win4_done;
+  logic [3:0]  c4_hyp;
+  logic        win4_now;
+  logic        win4_done;
+  logic        win_clk;
+  logic        win4_i2;
+  logic [15:0] win4_cap [4];
 
-  assign win4_now = c4_go & (c4_step == 2'd3) & (4'd9 + 4'(c4_p) == win_hyp);
-
-  always_ff @(posedge clk) begin
-    win4_done <= win4_now & reeval;
-    if (win4_now) begin
-      win_i2 <= pick4;
-      for (int k = 0; k < 4; k++) begin
-        win_cap[k] <= pick4 ? (k < 2 ? first4[k] : cap4[k - 2]) : hold_cap4[k];
+  always_comb begin
+    c4_hyp = 4'd9;
+    for (int p = 0; p < 4; p++) begin
+      if (c4_p[p]) begin
+        c4_hyp = 4'd9 + 4'(p);
       end
-    end
-    if (win3_done) begin
-      win_i2 <= win3_i2;
-      for (int k = 0; k < 3; k++) begin
-        win_cap[k] <= win3_cap[k];
-      end
-      win_cap[3] <= 16'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    win_done <= win4_done | win3_done;
+  assign win4_now = c4_step[3] & (|c4_p) & (c4_hyp == win_hyp);
+
+  pmi_clock_gate u_cg_win (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, win4_now)),
+    .scan_en (scan_en),
+    .gclk    (win_clk)
+  );
+
+  always_ff @(posedge win_clk) begin
+    win4_i2 <= pick4;
+    for (int k = 0; k < 4; k++) begin
+      win4_cap[k] <= pick4 ? (k < 2 ? first4[k] : cap4[k - 2]) : hold_cap4[k];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n_unit) begin
+      win4_done <= 1'b0;
+    end else begin
+      win4_done <= win4_now & reeval;
+    end
+  end
+
+  // The capacity unit takes the winner's figures with win_done
+  assign win_done = win4_done | win3_done;
+
+  always_comb begin
+    if (win3_done) begin
+      win_i2     = win3_i2;
+      win_cap[0] = win3_cap[15:0];
+      win_cap[1] = win3_cap[31:16];
+      win_cap[2] = win3_cap[47:32];
+      win_cap[3] = 16'd0;
+    end else begin
+      win_i2  = win4_i2;
+      win_cap = win4_cap;
+    end
   end
 
 endmodule

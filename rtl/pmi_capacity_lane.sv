@@ -19,17 +19,26 @@ module pmi_capacity_lane #(
   // A product issued in cycle t is in the accumulator rows from t + 2.
   // The lane runs every cycle: a sum starts with first, and its rows
   // are read in the cycle after its last product, before the next
-  // product replaces them.
+  // product replaces them. An idle cycle issues a zero factor.
 
-  logic [A_W-1:0] a_q;
+  localparam int DW = 3 * A_W / 2;
+
+  logic [DW-1:0]  d;
+  logic [DW-1:0]  d_q;
   logic [B_W-1:0] b_q;
-  logic           neg_q;
   logic           first_q;
 
+  pmi_capacity_digits #(
+    .A_W (A_W)
+  ) u_digits (
+    .a   (a),
+    .neg (neg),
+    .d   (d)
+  );
+
   always_ff @(posedge clk) begin
-    a_q     <= a;
+    d_q     <= d;
     b_q     <= b;
-    neg_q   <= neg;
     first_q <= first;
   end
 
@@ -44,9 +53,8 @@ module pmi_capacity_lane #(
     .W   (W),
     .R   (2)
   ) u_product (
-    .a     (a_q),
+    .d     (d_q),
     .b     (b_q),
-    .neg   (neg_q),
     .extra (first_q ? '0 : acc),
     .rows  (next)
   );

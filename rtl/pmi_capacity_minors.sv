@@ -4,8 +4,12 @@
 
 module pmi_capacity_minors (
   input  logic          clk,
+  input  logic          gclk,
+  input  logic          unit_enable,
+  input  logic          scan_en,
+  input  logic          rst_n_unit,
   input  logic          issue,
-  input  logic [3:0]    job,
+  input  logic [10:0]   job,
   input  logic [223:0]  ent,
   output logic [519:0]  minor
 );
@@ -15,8 +19,8 @@ module pmi_capacity_minors (
   // 1 T23, then re and im of T13, T12, T02, T03, S12, S23, S03, S02,
   // S13, 26 bits each. S refers to rows 0 and 1, T to rows 2 and 3.
   //
-  // A job forms one minor: products 0..2 sum to its real part, 3..5 to
-  // its imaginary part. Job 3 forms S01 and T23 instead. S23 takes two
+  // A job (one-hot) forms one minor: products 0..2 sum to its real
+  // part, 3..5 to its imaginary part. Job 3 forms S01 and T23 instead. S23 takes two
   // jobs: job 6 writes the sum of its first three products, and job 10
   // adds the fourth to the register. Each product is a x b, negated
   // where marked; index 16 is a zero factor.
@@ -58,32 +62,41 @@ module pmi_capacity_minors (
   logic [6*14-1:0] x;
   logic [6*14-1:0] y;
   logic [5:0]      n;
+  logic [6*21-1:0] dig;
 
   always_comb begin
     x = '0;
     y = '0;
     n = '0;
     for (int j = 0; j < 11; j++) begin
-      if (job == 4'(j)) begin
+      if (job[j]) begin
         for (int k = 0; k < 6; k++) begin
-          x[14*k +: 14] = e[XS[j][k]];
-          y[14*k +: 14] = e[YS[j][k]];
+          x[14*k +: 14] = x[14*k +: 14] | e[XS[j][k]];
+          y[14*k +: 14] = y[14*k +: 14] | e[YS[j][k]];
         end
-        n = NEG[j];
+        n = n | NEG[j];
       end
     end
   end
 
-  logic [6*14-1:0] x_q;
+  for (genvar k = 0; k < 6; k++) begin : g_digits
+    pmi_capacity_digits #(
+      .A_W (14)
+    ) u_digits (
+      .a   (x[14*k +: 14]),
+      .neg (n[k]),
+      .d   (dig[21*k +: 21])
+    );
+  end
+
+  logic [6*21-1:0] dig_q;
   logic [6*14-1:0] y_q;
-  logic [5:0]      n_q;
-  logic [3:0]      job_1;
+  logic [10:0]     job_1;
   logic            issue_1;
 
-  always_ff @(posedge clk) begin
-    x_q     <= x;
+  always_ff @(posedge gclk) begin
+    dig_q   <= dig;
     y_q     <= y;
-    n_q     <= n;
     job_1   <= job;
     issue_1 <= issue;
   end
@@ -98,7 +111,7 @@ module pmi_capacity_minors (
   logic [103:0] rows_a;
   logic [103:0] rows_b;
 
-  assign add_s23 = job_1 == 4'd10;
+  assign add_s23 = job_1[10];
 
   pmi_capacity_booth #(
     .N   (3),
@@ -108,9 +121,8 @@ module pmi_capacity_minors (
     .W   (26),
     .R   (4)
   ) u_real (
-    .a     (x_q[41:0]),
+    .d     (dig_q[62:0]),
     .b     (y_q[41:0]),
-    .neg   (n_q[2:0]),
     .extra (add_s23 ? s23_re : 26'd0),
     .rows  (rows_a)
   );
@@ -123,19 +135,18 @@ module pmi_capacity_minors (
     .W   (26),
     .R   (4)
   ) u_imag (
-    .a     (x_q[83:42]),
+    .d     (dig_q[125:63]),
     .b     (y_q[83:42]),
-    .neg   (n_q[5:3]),
     .extra (add_s23 ? s23_im : 26'd0),
     .rows  (rows_b)
   );
 
   logic [103:0] rows_a_q;
   logic [103:0] rows_b_q;
-  logic [3:0]   job_2;
+  logic [10:0]  job_2;
   logic         issue_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     rows_a_q <= rows_a;
     rows_b_q <= rows_b;
     job_2    <= job_1;
@@ -165,13 +176,30 @@ module pmi_capacity_minors (
   assign sum_a = add4(rows_a_q);
   assign sum_b = add4(rows_b_q);
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 11; j++) begin
-      if (issue_2 && job_2 == 4'(j)) begin
-        m[OUT_A[j]] <= sum_a;
-        m[OUT_B[j]] <= sum_b;
-      end
+  // One clock gate per minor; S23 is written by jobs 6 and 10
+  for (genvar j = 0; j < 10; j++) begin : g_write
+    logic write;
+    logic wclk;
+
+    assign write = issue_2 & (job_2[j] | ((j == 6) & job_2[10]));
+
+    pmi_clock_gate u_cg (
+      .clk     (clk),
+      .enable  (unit_enable & (write | ~rst_n_unit)),
+      .scan_en (scan_en),
+      .gclk    (wclk)
+    );
+
+    logic [25:0] value_a;
+    logic [25:0] value_b;
+
+    always_ff @(posedge wclk) begin
+      value_a <= sum_a;
+      value_b <= sum_b;
     end
+
+    assign m[OUT_A[j]] = value_a;
+    assign m[OUT_B[j]] = value_b;
   end
 
   assign s23_re = m[12];
