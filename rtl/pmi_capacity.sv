@@ -680,15 +680,19 @@ module pmi_capacity #(
   // ==================================================================
   // Both start with eng_go at tau 16; their cycle t is tau - 17.
 
-  logic [16*25-1:0] adj4;
-  logic [16*25-1:0] adj3;
-  logic [4:0]       e_adj4;
-  logic [4:0]       e_adj3;
-  logic [51:0]      det4;
+  logic [16*24-1:0]   adj4;
+  logic [16*24-1:0]   adj3;
+  logic [3:0]         e_adj4;
+  logic [3:0]         e_adj3;
+  logic [49:0]        det4;
+  logic [223:0]       m3_copy;
 
   pmi_capacity_adj u_adj (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
     .go         (eng_go),
     .m4_diag    (m_diag[1]),
     .m4_off     (m_off[1]),
@@ -698,7 +702,8 @@ module pmi_capacity #(
     .adj3       (adj3),
     .e_adj4     (e_adj4),
     .e_adj3     (e_adj3),
-    .det4       (det4)
+    .det4       (det4),
+    .m3_copy    (m3_copy)
   );
 
   logic [3:0] win_hyp;
@@ -718,11 +723,12 @@ module pmi_capacity #(
   logic [17:0] hyp34 [8];
 
   pmi_capacity_forms u_forms (
-    .clk        (gclk),
-    .rst_n_unit (rst_n_unit),
+    .clk         (clk),
+    .gclk        (gclk),
+    .unit_enable (unit_enable),
+    .scan_en     (scan_en),
+    .rst_n_unit  (rst_n_unit),
     .go         (eng_go),
-    .m3_diag    (m_diag[0]),
-    .m3_off     (m_off[0]),
     .n3_scaled  (n_scaled[0]),
     .n4_scaled  (n_scaled[1]),
     .adj4       (adj4),
@@ -730,6 +736,7 @@ module pmi_capacity #(
     .e_adj4     (e_adj4),
     .e_adj3     (e_adj3),
     .det4       (det4),
+    .m3_copy    (m3_copy),
     .reeval     (reeval),
     .win_hyp    (win_hyp),
     .hyp_total  (hyp34),

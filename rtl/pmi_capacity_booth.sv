@@ -1,123 +1,125 @@
 // ======================================================================
-// pmi_capacity_booth.sv : radix-8 Booth product as two carry-save rows
+// pmi_capacity_booth.sv : sum of Booth-coded products as carry-save rows
 // ======================================================================
 
 module pmi_capacity_booth #(
-  parameter int A_W = 26,
-  parameter int B_W = 26,
-  parameter int W   = 51
+  parameter int N = 1,
+  parameter int A_W = 14,
+  parameter int B_W = 14,
+  parameter int E = 0,
+  parameter int W = 28,
+  parameter int R = 2
 ) (
-  input  logic signed [A_W-1:0] a,
-  input  logic signed [A_W+1:0] a3,
-  input  logic signed [B_W-1:0] b,
-  input  logic                  negate,
-  output logic [W-1:0]          sum_row,
-  output logic [W-1:0]          carry_row
+  input  logic [N*3*A_W/2-1:0]         d,
+  input  logic [N*B_W-1:0]             b,
+  input  logic [(E > 0 ? E : 1)*W-1:0] extra,
+  output logic [R*W-1:0]               rows
 );
 
-  // a3 must be 3 a, formed by the caller in the cycle before. The top
-  // digit of b must not be negative after negate, which holds for b in
-  // -2^(B_W-4) .. 2^(B_W-1) - 1 without negate and for b in
-  // -2^(B_W-4) .. 2^(B_W-4) - 1 with it. Its correction bit has no free
-  // place in the rows, so it is left out.
+  // Each product is the sum of A_W/2 rows d_i b 4^i, where the digits
+  // d_i come decoded from pmi_capacity_digits. A negative row is the
+  // ones' complement of |d_i| b; its +1 sits in the free low bits of the
+  // next row, or in a row of its own for the last digit. The sign bit of
+  // every row is inverted and the weight this moves is one constant row.
+  // All rows are reduced together, modulo 2^W.
 
-  localparam int N  = (B_W + 2) / 3;
-  localparam int PW = A_W + 2;
-  localparam int BX = 3 * N + 1;
-
-  // ==================================================================
-  // Digits and partial products
-  // ==================================================================
-  // Digit i = -4 b[3i+2] + 2 b[3i+1] + b[3i] + b[3i-1] selects 0, a, 2a,
-  // 3a or 4a. Row i sits at bit 3i. Its sign is inverted and the sign
-  // extension becomes the constant prefix 1 1 (row 0: s s s), and the +1
-  // of a negative digit goes into the free bits below the next row.
-
-  logic [BX-1:0] bx;
-  logic [W-1:0]  rows [N];
-  logic [N-1:0]  sgn;
-
-  assign bx = {{(BX - B_W - 1){b[B_W-1]}}, b, 1'b0};
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      logic          low;
-      logic          b0;
-      logic          b1;
-      logic          b2;
-      logic          odd;
-      logic          m1;
-      logic          m2;
-      logic          m3;
-      logic          m4;
-      logic [PW-1:0] mag;
-      logic [PW-1:0] pp;
-      logic [W-1:0]  row;
-      low = bx[3*i];
-      b0  = bx[3*i + 1];
-      b1  = bx[3*i + 2];
-      b2  = bx[3*i + 3];
-      odd = b0 ^ low;
-      m1  = odd & ~(b1 ^ b2);
-      m3  = odd & (b1 ^ b2);
-      m2  = ~odd & (b1 ^ b0);
-      m4  = ~odd & ~(b1 ^ b0) & (b1 ^ b2);
-      sgn[i] = (b2 ^ negate) & (m1 | m2 | m3 | m4);
-      mag = ({PW{m1}} & PW'(a)) | ({PW{m2}} & (PW'(a) << 1)) | ({PW{m3}} & PW'(a3))
-          | ({PW{m4}} & (PW'(a) << 2));
-      pp  = mag ^ {PW{sgn[i]}};
-      row = '0;
-      row[PW-2:0] = pp[PW-2:0];
-      if (i == 0) begin
-        row[PW-1] = pp[PW-1];
-        row[PW]   = pp[PW-1];
-        row[PW+1] = pp[PW-1];
-        row[PW+2] = ~pp[PW-1];
-      end else begin
-        row[PW-1] = ~pp[PW-1];
-        row[PW]   = 1'b1;
-        row[PW+1] = 1'b1;
-      end
-      rows[i] = row << (3 * i);
-      if (i > 0) begin
-        rows[i][3*i-3] = sgn[i-1];
-      end
-    end
-  end
+  localparam int ND = A_W / 2;
+  localparam int NI = N * ND + N + 1 + E;
 
   // ==================================================================
-  // Reduction to two rows
+  // Row counts of the reduction
   // ==================================================================
 
-  function automatic int after(input int n);
-    after = (n / 3) * 2 + n % 3;
+  // A level applies 3:2 compressors to groups of three rows, only as
+  // many as bring the count down to R in the last level.
+
+  function automatic int groups(input int n);
+    groups = (n - R >= n / 3) ? n / 3 : ((n > R) ? n - R : 0);
   endfunction
 
   function automatic int count(input int n, input int l);
     count = n;
     for (int i = 0; i < l; i++) begin
-      count = after(count);
+      count = count - groups(count);
     end
   endfunction
 
   function automatic int levels(input int n);
     levels = 0;
     for (int i = 0; i < 16; i++) begin
-      if (count(n, i) > 2) levels = i + 1;
+      if (count(n, i) > R) levels = i + 1;
     end
   endfunction
 
-  localparam int L = levels(N);
+  localparam int L = levels(NI);
 
-  logic [W-1:0] level [L+1][N] /* verilator split_var */;
+  function automatic logic [W-1:0] constant_row();
+    logic [W-1:0] c;
+    c = '0;
+    for (int m = 0; m < N; m++) begin
+      for (int i = 0; i < ND; i++) begin
+        c = c - (W'(1) << (B_W + 2*i));
+      end
+    end
+    return c;
+  endfunction
 
-  for (genvar r = 0; r < N; r++) begin : g_in
-    assign level[0][r] = rows[r];
+  // ==================================================================
+  // Digit rows
+  // ==================================================================
+
+  logic [W-1:0] level [L+1][NI] /* verilator split_var */;
+
+  for (genvar m = 0; m < N; m++) begin : g_product
+    logic [B_W+1:0] bx;
+    logic [ND-1:0]  sgn;
+
+    assign bx = {b[B_W*m + B_W-1], b[B_W*m +: B_W], 1'b0};
+
+    for (genvar i = 0; i < ND; i++) begin : g_digit
+      logic           one;
+      logic           two;
+      logic [B_W+1:0] bf;
+      logic [B_W:0]   x;
+      logic [W-1:0]   row;
+
+      assign one    = d[3*(ND*m + i)];
+      assign two    = d[3*(ND*m + i) + 1];
+      assign sgn[i] = d[3*(ND*m + i) + 2];
+      assign bf     = bx ^ {(B_W+2){sgn[i]}};
+
+      for (genvar j = 0; j <= B_W; j++) begin : g_bit
+        assign x[j] = (one & bf[j+1]) | (two & bf[j]);
+      end
+
+      if (i == 0) begin : g_low
+        assign row = W'({~x[B_W], x[B_W-1:0]});
+      end else begin : g_high
+        always_comb begin
+          row          = W'({~x[B_W], x[B_W-1:0]}) << (2*i);
+          row[2*i - 2] = sgn[i-1];
+        end
+      end
+
+      assign level[0][m*ND + i] = row;
+    end
+
+    assign level[0][N*ND + m] = W'(sgn[ND-1]) << (2*ND - 2);
   end
 
+  assign level[0][N*ND + N] = constant_row();
+
+  for (genvar e = 0; e < E; e++) begin : g_extra
+    assign level[0][N*ND + N + 1 + e] = extra[W*e +: W];
+  end
+
+  // ==================================================================
+  // Carry-save reduction
+  // ==================================================================
+
   for (genvar l = 0; l < L; l++) begin : g_level
-    localparam int M = count(N, l);
-    localparam int G = M / 3;
+    localparam int M = count(NI, l);
+    localparam int G = groups(M);
 
     for (genvar g = 0; g < G; g++) begin : g_csa
       logic [W-1:0] x;
@@ -136,12 +138,13 @@ module pmi_capacity_booth #(
       assign level[l+1][r - G] = level[l][r];
     end
 
-    for (genvar r = M - G; r < N; r++) begin : g_idle
+    for (genvar r = M - G; r < NI; r++) begin : g_idle
       assign level[l+1][r] = '0;
     end
   end
 
-  assign sum_row   = level[L][0];
-  assign carry_row = level[L][1];
+  for (genvar r = 0; r < R; r++) begin : g_out
+    assign rows[W*r +: W] = level[L][r];
+  end
 
 endmodule

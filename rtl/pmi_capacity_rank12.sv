@@ -421,7 +421,7 @@ module pmi_capacity_rank12 (
     .gclk    (acc_clk)
   );
 
-  pmi_capacity_booth #(
+  pmi_capacity_radix8 #(
     .A_W (26),
     .B_W (26),
     .W   (51)
