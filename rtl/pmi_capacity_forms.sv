@@ -653,17 +653,35 @@ module pmi_capacity_forms (
   // The capacity unit takes the winner's figures with win_done
   assign win_done = win4_done | win3_done;
 
+  // The figures stay on the outputs after win_done, because the capacity
+  // unit adds the layer sums over two cycles.
+
+  logic        done_i2;
+  logic [15:0] done_cap [4];
+  logic        held_i2;
+  logic [15:0] held_cap [4];
+
   always_comb begin
     if (win3_done) begin
-      win_i2     = win3_i2;
-      win_cap[0] = win3_cap[15:0];
-      win_cap[1] = win3_cap[31:16];
-      win_cap[2] = win3_cap[47:32];
-      win_cap[3] = 16'd0;
+      done_i2     = win3_i2;
+      done_cap[0] = win3_cap[15:0];
+      done_cap[1] = win3_cap[31:16];
+      done_cap[2] = win3_cap[47:32];
+      done_cap[3] = 16'd0;
     end else begin
-      win_i2  = win4_i2;
-      win_cap = win4_cap;
+      done_i2  = win4_i2;
+      done_cap = win4_cap;
     end
   end
+
+  always_ff @(posedge gclk) begin
+    if (win_done) begin
+      held_i2  <= done_i2;
+      held_cap <= done_cap;
+    end
+  end
+
+  assign win_i2  = win_done ? done_i2 : held_i2;
+  assign win_cap = win_done ? done_cap : held_cap;
 
 endmodule
