@@ -6,13 +6,12 @@
     "rtl/pmi_capacity.sv",
     "rtl/pmi_capacity_adj.sv",
     "rtl/pmi_capacity_booth.sv",
-    "rtl/pmi_capacity_csa.sv",
     "rtl/pmi_capacity_det2.sv",
     "rtl/pmi_capacity_digits.sv",
     "rtl/pmi_capacity_forms.sv",
     "rtl/pmi_capacity_lane.sv",
     "rtl/pmi_capacity_minors.sv",
-    "rtl/pmi_capacity_product.sv",
+    "rtl/pmi_capacity_radix8.sv",
     "rtl/pmi_capacity_rank12.sv",
     "rtl/pmi_capacity_rotate.sv",
     "rtl/pmi_capacity_round.sv",
