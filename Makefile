@@ -21,7 +21,7 @@ SCRIPTS := flow/scripts
 RTL      := rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
 
-.PHONY: all flow synth floorplan scan-swap pdn gpl scan-stitch dpl place cts grt route final gds \
+.PHONY: all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
         flow-report layout-picture check-floorplan ci-flow ci clean-flow FORCE \
         check-generated model-test signoff-function signoff-early power-sources signoff check-clock
 
@@ -103,7 +103,8 @@ $(eval $(call openroad_stage,3_1_gpl,gpl,$(BUILD)/2_3_pdn.odb))
 $(eval $(call openroad_stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_gpl.odb))
 $(eval $(call openroad_stage,3_3_dpl,dpl,$(BUILD)/3_2_scan_stitch.odb))
 
-$(eval $(call openroad_stage,4_1_cts,cts,$(BUILD)/3_3_dpl.odb))
+$(eval $(call openroad_stage,3_4_gate_clusters,gate_clusters,$(BUILD)/3_3_dpl.odb))
+$(eval $(call openroad_stage,4_1_cts,cts,$(BUILD)/3_4_gate_clusters.odb))
 $(eval $(call openroad_stage,5_1_grt,grt,$(BUILD)/4_1_cts.odb))
 $(eval $(call openroad_stage,5_2_route,drt,$(BUILD)/5_1_grt.odb))
 $(eval $(call openroad_stage,6_final,final,$(BUILD)/5_2_route.odb))
@@ -125,6 +126,7 @@ pdn:         $(BUILD)/2_3_pdn.odb
 gpl:         $(BUILD)/3_1_gpl.odb
 scan-stitch: $(BUILD)/3_2_scan_stitch.odb
 dpl:         $(BUILD)/3_3_dpl.odb
+gate-clusters: $(BUILD)/3_4_gate_clusters.odb
 place:       dpl
 cts:         $(BUILD)/4_1_cts.odb
 grt:         $(BUILD)/5_1_grt.odb

@@ -5,7 +5,7 @@
 set corners {slow fast}
 source $::env(FLOW_DIR)/scripts/load.tcl
 
-read_db $build/3_3_dpl.odb
+read_db $build/3_4_gate_clusters.odb
 source $platform/setRC.tcl
 read_constraints $sdc_func
 
