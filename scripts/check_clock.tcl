@@ -23,9 +23,13 @@ report_worst_slack -max
 # Limits of the specification
 # --------------------------------------------------------------------------
 
-set limits {slow {skew 100 insertion 450} fast {skew 60 insertion 250}}
+set limits {
+    slow {skew 100 insertion 450 port 30}
+    fast {skew 60  insertion 250 port 30}
+}
 set max_skew      [dict get $limits $::env(CORNER) skew]
 set max_insertion [dict get $limits $::env(CORNER) insertion]
+set max_port      [dict get $limits $::env(CORNER) port]
 
 # --------------------------------------------------------------------------
 # Arrivals
@@ -155,6 +159,9 @@ puts [format "%-4s skew                 %.1f ps (at most %d)" [expr {$passed ? "
 incr failed [expr {!$passed}]
 set passed [expr {[lindex $late 0] <= $max_insertion}]
 puts [format "%-4s insertion delay      %.1f ps latest (at most %d)" [expr {$passed ? "PASS" : "FAIL"}] [lindex $late 0] $max_insertion]
+incr failed [expr {!$passed}]
+set passed [expr {$worst_port <= $max_port}]
+puts [format "%-4s port registers       %.1f ps from the mean (at most %d)" [expr {$passed ? "PASS" : "FAIL"}] $worst_port $max_port]
 incr failed [expr {!$passed}]
 
 if {$failed} {

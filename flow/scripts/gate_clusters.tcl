@@ -117,6 +117,7 @@ if {![llength $gates]} {
 
 set original_count [llength $gates]
 set clone_count    0
+set all_clusters   {}
 set sizes          {}
 set extents        {}
 
@@ -177,6 +178,7 @@ foreach gate $gates {
         # The gate stands at the centre of its registers; legalization
         # below finds it a free site nearby.
         lassign [centre $cluster] cx cy
+        lappend all_clusters [list $cx $cy [lmap sink $cluster {[lindex $sink 0] getInst}]]
         set x [expr {round(($cx - [um [$master getWidth]] / 2) * $dbu)}]
         set y [expr {round($cy * $dbu)}]
         $driver setLocation $x $y
@@ -197,6 +199,150 @@ puts [format "gate_clusters: %d gates became %d, %d to %d registers each, extent
 set small [llength [lmap size $sizes {expr {$size < $min_sinks ? 1 : [continue]}}]]
 set wide  [llength [lmap extent $extents {expr {$extent > $max_extent ? 1 : [continue]}}]]
 puts "gate_clusters: $small clusters under $min_sinks registers, $wide wider than $max_extent um"
+
+# --------------------------------------------------------------------------
+# Scan chains by cluster
+# --------------------------------------------------------------------------
+
+# A shift path between registers of two clusters crosses the tree from one
+# gate to another, and the clock skew and derating between them cost it a
+# hold buffer or two. The chains are therefore stitched again, cluster by
+# cluster, so that a chain leaves a cluster only once. Chain membership
+# still follows x: the clusters are cut into eight strips of equal register
+# count, and each strip runs north through its west half and back south
+# through its east half, so both chain ends stay near the south edge. The
+# registers on the free clock form clusters of one.
+set chains 8
+set clustered [dict create]
+foreach cluster $all_clusters {
+    foreach inst [lindex $cluster 2] {
+        dict set clustered $inst 1
+    }
+}
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr count
+    if {![dict exists $clustered $inst]} {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend all_clusters [list [um $x] [um $y] [list $inst]]
+    }
+}
+set on_clusters 0
+foreach cluster $all_clusters {
+    incr on_clusters [llength [lindex $cluster 2]]
+}
+if {$on_clusters != $count} {
+    error "gate_clusters: $count scan flip-flops, but $on_clusters in clusters"
+}
+
+# The registers of one cluster in the direction of the pass.
+proc by_height {flops direction} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend keyed [list $inst $y]
+    }
+    return [lmap entry [lsort -integer -$direction -index 1 $keyed] {lindex $entry 0}]
+}
+
+set order {}
+set strip {}
+set strip_count 0
+set sorted [lsort -real -index 0 $all_clusters]
+for {set i 0} {$i < [llength $sorted]} {incr i} {
+    set cluster [lindex $sorted $i]
+    lappend strip $cluster
+    incr strip_count [llength [lindex $cluster 2]]
+    if {$strip_count >= $count / $chains || $i == [llength $sorted] - 1} {
+        set half  [expr {[llength $strip] / 2}]
+        set north [lsort -real -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set south [lsort -real -decreasing -index 1 [lrange $strip $half end]]
+        foreach cluster $north {
+            lappend order {*}[by_height [lindex $cluster 2] increasing]
+        }
+        foreach cluster $south {
+            lappend order {*}[by_height [lindex $cluster 2] decreasing]
+        }
+        set strip {}
+        set strip_count 0
+    }
+}
+
+# Every SI pin and each scan-out buffer leaves its net, and buffers and nets
+# that served only the old chains go. The scan port buffers stay.
+foreach inst $order {
+    [$inst findITerm SI] disconnect
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    [[$block findInst scan_out_${chain}_buffer] findITerm A] disconnect
+}
+set removed 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match scan_*_buffer [[$driver getInst] getName]]} {
+            continue
+        }
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+            incr removed
+            set changed 1
+        }
+        if {$driver eq "NULL" || [string match scan_stage_* [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+file mkdir $build/reports
+set report [open $build/reports/scan_chains.txt w]
+set start 0
+set lengths {}
+set crossings 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set previous [[[$block findInst scan_in_${chain}_buffer] findITerm Y] getNet]
+    puts $report "chain $chain length $length from scan_in\[$chain\] to scan_out\[$chain\],\
+        each stage inverting from SI to QN"
+    set previous_clock ""
+    foreach inst [lrange $order $start [expr {$start + $length - 1}]] {
+        [$inst findITerm SI] connect $previous
+        set qn [$inst findITerm QN]
+        if {[$qn getNet] eq "NULL"} {
+            $qn connect [odb::dbNet_create $block scan_stage_[$inst getId]]
+        }
+        set previous [$qn getNet]
+        set clock [[$inst findITerm CLK] getNet]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            incr crossings
+        }
+        set previous_clock $clock
+        puts $report "  [$inst getName]"
+    }
+    [[$block findInst scan_out_${chain}_buffer] findITerm A] connect $previous
+    lappend lengths $length
+    incr start $length
+}
+close $report
+puts "gate_clusters: $count flip-flops in $chains chains of $lengths, $crossings shift paths\
+    between clock nets, $removed old chain buffers removed"
 
 # --------------------------------------------------------------------------
 # Enables and legalization
