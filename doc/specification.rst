@@ -153,8 +153,8 @@ The per-cycle rates of the covariance and capacity units do not depend on
 K, so K cannot bring the cell count down, and the datapaths must. The
 capacity unit retires two 4x4 Hermitian adjugates and 28 evaluations per
 candidate, about 500 products of 14 x 14 bits, in one candidate interval.
-Each unit is held to the synthesized cell count below at K = 8, measured
-out of context with the project's synthesis settings.
+Each unit is held to the synthesized cell count below at K = 8, counted
+with its submodules in the synthesis of the whole block.
 
 ===================================================  ===============
 Unit                                                 Cells at K = 8
