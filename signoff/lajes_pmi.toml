@@ -61,16 +61,6 @@ reason = "the scan flip-flop swap and chain stitching are done after synthesis; 
 # --------------------------------------------------------------------------
 
 [[coverage.exclude]]
-module = "pmi_capacity"
-text   = ["half = (k == 5'd0) ? 32'd0"]
-reason = "rne_u is called only with the shifts 2 s_c + 3 and 2, so its zero-shift arm is never taken"
-
-[[coverage.exclude]]
-module = "pmi_capacity"
-text   = ["rep_sinr[16*k +: 16] <= (mean > 23'd65535)"]
-reason = "the reported figure is the mean of per-subband layer capacities that stay below 14 bits (Q4.12 57,344), so it never reaches the 65,535 limit"
-
-[[coverage.exclude]]
 module = "pmi_capacity_rank12"
 text   = ["clamp_q = v < 0 ? 16'd0 : (v > 21'sd65535"]
 reason = "a rank-1 or rank-2 layer gives at most L(n + 32,768) - L(n) with n at least 4, because full coefficients stay below 256 after the shift, which is about 13 bits and below the 16-bit upper clamp"
