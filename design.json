@@ -5,6 +5,7 @@
     "rtl/lajes_pmi.sv",
     "rtl/pmi_capacity.sv",
     "rtl/pmi_capacity_adj.sv",
+    "rtl/pmi_capacity_booth.sv",
     "rtl/pmi_capacity_csa.sv",
     "rtl/pmi_capacity_forms.sv",
     "rtl/pmi_capacity_lane.sv",
