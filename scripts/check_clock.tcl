@@ -14,7 +14,7 @@ read_constraints $sdc_func
 if {[string match {[56]_*} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
 }
 report_worst_slack -max

@@ -31,7 +31,7 @@ global_route -verbose -congestion_report_file $build/reports/5_1_grt_congestion.
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------
 
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -58,9 +58,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # --------------------------------------------------------------------------
 
 # Signals stay on M1 to M7 and M8 and M9 carry power. M1 holds the cell pins
-# and rails, so routing starts on M2 as on the platform.
+# and rails, so routing starts on M2 as on the platform. The clock runs on
+# M6 and M7, the least resistive signal layers, because its tree spans the
+# die from a pin on one edge.
 set signal_layers {M2 M7}
-set clock_layers  {M4 M7}
+set clock_layers  {M6 M7}
 
 # --------------------------------------------------------------------------
 # Constraints

@@ -24,7 +24,7 @@ if {[string match 5_1_* $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set parasitics "extracted"
 } else {
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     set parasitics "placement estimates"
 }
