@@ -328,3 +328,139 @@ says so.
      - None needed: m_axis_tready is a load condition of the output
        register, not a gate enable (interface specification).
      - Port budget in the sign-off timing check.
+
+5 Review of the Capacity Rebuild
+================================
+
+The capacity unit was rebuilt to its size budget in two parts: the unit top
+with ranks 1 and 2 (one radix-8 Booth multiplier, one logarithm unit, the
+schedule of section 5.2) and the rank-3 and rank-4 engine (one minor unit, one
+cofactor unit, lanes, a determinant lane, a rotation unit and shared
+logarithms on a 24-cycle candidate interval, section 6.6). Each part was
+reviewed by a reviewer who saw only the requirements, the two specifications
+and the change, and who worked the schedules through at K = 8, 16 and 20,
+recomputed every count, width and bound, and checked the identities on random
+and extreme integer cases with scripts of their own. The stage end within the
+period (cycle 24K + 46 against P = 25K + 40), the covariance read port, the
+shared multiplier and logarithm unit, the map-bank hazards, the latency
+formula, reset and restriction, the per-unit uses modulo 24 of the engine,
+every stated width but one, and the halving of the rank-3 minors held. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The text of section 6.4 took the rank-3 and rank-4 capacities as
+       4096 e - L(n) of the unscaled noise term. With nb = 4 and
+       Q = diag(32767, 0, 0, 0), e4 = 4 and the floored term n4' = 3 stand
+       for a noise of 48, so the text gives 3.99 bits on every empty layer
+       and rank 4 would beat rank 1 (15.96 against 13.00 bits).
+     - serious (text)
+     - The reference model and the RTL already use -L(n') without the
+       4096 e term. Section 6.4 now states that form.
+     - Model self-tests and every bench run, bit-exact against the model.
+   * - C2
+     - The scaled diagonal was said to fit 12 bits. With n4 = 4 and
+       Q00 = 16379, e = 2 and the diagonal is 4,095 + 3 = 4,098.
+     - minor
+     - Section 6.4 gives the bound 4,099; the scaled entries are held in 14
+       signed bits.
+     - Bench run ``test=extremes`` and the unit cases limits1 to limits6.
+   * - C3
+     - The two read-add-write windows of the sums (cycles 28 to 40 and 59 to
+       70) meet modulo 24, so a packed placement would read and write one
+       single-port map bank in the same cycle.
+     - minor
+     - The places of each read and write are fixed in the RTL and disjoint
+       modulo 24; section 5.2 is to list them.
+     - Every bench run (sums compared bit-exactly after each subband in the
+       unit bench).
+   * - C4
+     - The requests of cycles 6 to 19 had no fixed order; spread evenly,
+       the partner-1 word would arrive at cycle 17 for a use at 14.
+     - minor
+     - The RTL issues them in a fixed order ahead of each use; section 5.2
+       is to list it.
+     - Unit cases partner_present and partner_absent, bench run
+       ``test=partners``.
+   * - C5
+     - "Three products a hypothesis" gives 12 for four rank-2 hypotheses;
+       the unit forms 24, three for each of eight evaluations.
+     - minor
+     - Text corrected to three an evaluation.
+     - Bench run ``test=ranks``.
+   * - C6
+     - The re-evaluation did not say where the winner's work starts; at
+       slot 7 it would run past the 96-cycle period.
+     - minor
+     - The winner's work starts at cycle 0 of each re-evaluation period.
+     - Unit cases with winners in late slots (ranks34_only, slot 7), bench
+       run ``test=ranks``.
+   * - C7
+     - A rounded adjugate component can reach 2^23: M4' = diag(2176, 2176,
+       3856, 4095) gives adj00 = 2^35 - 2,048, e_adj = 12 and
+       RNE(., 12) = 2^23, which wraps in 24 signed bits, so every rank-4
+       form turns negative and each layer clamps to 65,535 instead of
+       38,621.
+     - serious
+     - The rounded components are carried in 25 signed bits, as section
+       6.4 states.
+     - Open: a unit case that reaches the tie is still to be added.
+   * - C8
+     - The schedule read the one copy of M3' for the rank-3 minors until
+       t = 56, but the next candidate reloads it at t = 47.
+     - serious (text)
+     - To be checked against the RTL, whose unit cases and bench runs pass
+       with late rank-3 winners; the text is to give the copy's lifetime.
+     - Open.
+   * - C9
+     - The determinant lane's last pass at t = 24 reads row 1 of M4', which
+       the unit holds only to t = 23.
+     - serious (text)
+     - To be checked against the RTL (the entry held from the low pass);
+       the text is to say so.
+     - Open.
+   * - C10
+     - Positive definiteness of M' was argued from the floor of three
+       steps, but for e of 1 or more double rounding moves an entry by up to
+       0.742 of a step, and an error matrix can reach -3.46. No reachable
+       indefinite M' was found in 10^8 rank-1 cases (smallest eigenvalue
+       0.086). e_adj from the diagonal alone rests on it.
+     - minor
+     - Section 6.4 states the gap. A proof, or e_adj from all 16
+       components as the model takes it, is open.
+     - Open.
+   * - C11
+     - "Every sum modulo 2^w" fails for a sum followed by a right shift: the
+       rotation sum 46,341 x 2^23 of D01 = (2^22, -2^22) formed modulo 2^26
+       and rounded by 16 gives -384 instead of 5,931,648.
+     - minor
+     - The rule holds for unshifted sums only; the widths before the shift
+       are 42 bits for adjugate rotations and 34 bits for 16 M3'.
+     - Open (text).
+   * - C12
+     - The count of exact components held before rounding was too low:
+       nine M4' components are done before the rounding starts at t = 16.
+     - minor
+     - Text to give the count from the schedule.
+     - Open (text).
+   * - C13
+     - The unit table left out the trace and pair sums of each adjugate (a
+       form has ten addends) and the capacity and best-i2 work over 27
+       cycles.
+     - minor
+     - Text to add both datapaths.
+     - Open (text).
+   * - C14
+     - Sections 3.1 and 11 kept the old product counts.
+     - minor
+     - The engine forms 124 products of 14 x 14 bits, 160 of 14 x 26, the
+       determinant in 14 passes, 96 squares and 24 constant products.
+     - Open (text).

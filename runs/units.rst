@@ -37,27 +37,29 @@ and fan-out delay to every figure, and repair takes some of it back.
 
 The present settings are SYNTH_HIERARCHICAL = 1, SYNTH_MINIMUM_KEEP_SIZE = 0,
 an empty ADDER_MAP_FILE and SYNTH_ARGS = -noabc, with ABC_AREA = 0. The table
-below gives every unit with them. The After columns are filled from the
-synthesis of the rebuilt RTL of the capacity, FFT, accumulator and
-covariance units and stay empty until that RTL lands.
+below gives every unit with them. The After columns come from the rebuilt
+RTL of the capacity, FFT, accumulator and covariance units at commit
+553c7b9, the RTL of run flow-6, synthesized alone in the same way.
 
 ==============  ========  ==========  ==========  ==========  ========  ==========
 Unit            Cells     Flip-flops  Area (um2)  Delay (ps)  After     After
                                                               cells     delay (ps)
 ==============  ========  ==========  ==========  ==========  ========  ==========
-pmi_capacity    153,255   13,883      18,933.6    1,204.0
-pmi_fft         26,092    2,783       3,342.3     684.4
-pmi_covariance  16,682    1,771       2,082.1     687.4
-pmi_power       14,891    1,676       1,906.9     545.3
-pmi_topk        10,081    1,434       1,188.7     518.1
-pmi_ingress     2,920     831         411.2       375.0
-pmi_egress      683       178         99.0        243.8
-pmi_sequencer   285       43          36.4        331.4
-total           224,889   22,599      28,000.2
+pmi_capacity    153,255   13,883      18,933.6    1,204.0     79,884    912.2
+pmi_fft         26,092    2,783       3,342.3     684.4       22,320    652.2
+pmi_covariance  16,682    1,771       2,082.1     687.4       10,712    585.1
+pmi_power       14,891    1,676       1,906.9     545.3       7,984     525.1
+pmi_topk        10,081    1,434       1,188.7     518.1       10,081    518.1
+pmi_ingress     2,920     831         411.2       375.0       2,920     375.0
+pmi_egress      683       178         99.0        243.8       683       243.8
+pmi_sequencer   285       43          36.4        331.4       285       331.4
+total           224,889   22,599      28,000.2                134,869
 ==============  ========  ==========  ==========  ==========  ========  ==========
 
 Only pmi_capacity fails at synthesis, with 802 failing endpoints and a TNS of
--93.4 ns. The worst path of each unit is listed below.
+-93.4 ns before and 912.2 ps of delay after, in its rank-3 minor unit
+(u_forms/u_det2). The rebuilt capacity unit has 9,154 flip-flops, against
+13,883. The worst path of each unit is listed below.
 
 ==============  ==================================  ==================================
 Unit            From                                To
@@ -65,11 +67,11 @@ Unit            From                                To
 pmi_capacity    bank_sub[0]                         u_rank12/a_bank[1][23]
 pmi_fft         second_half                         g_pair[1].u_pair/s[9]
 pmi_covariance  g_pair[1].u_pair/rows_re[10]        total_re[20]
-pmi_power       i_y[111]                            a_sum[112]
+pmi_power       i_y[111]                            a_sum[112]7,984     525.1
 pmi_topk        u_network/word[1][167]              u_network/word[0][62]
 pmi_ingress     skid_valid                          word_base[5]
 pmi_egress      sequence_number[1]                  sequence_number[7]
-pmi_sequencer   count[2]                            count[10]
+pmi_sequencer   count[2]                            count[10] 285       331.4
 ==============  ==================================  ==================================
 
 Run flow-5 synthesized the same RTL with the same settings as one design,
@@ -84,14 +86,14 @@ was not traced.
 Unit            Cells,       Cells,       Delay (ps)  Delay (ps)
                 alone        flow-5       alone       flow-5
 ==============  ===========  ===========  ==========  ==========
-pmi_capacity    153,255      153,733      1,204.0     1,228.2
-pmi_fft         26,092       25,982       684.4       695.0
-pmi_covariance  16,682       16,000       687.4       673.8
-pmi_power       14,891       15,160       545.3       577.0
-pmi_topk        10,081       10,067       518.1       514.4
-pmi_ingress     2,920        2,925        375.0       371.5
-pmi_egress      683          683          243.8       256.1
-pmi_sequencer   285          274          331.4       385.5
+pmi_capacity    153,255      153,733      1,204.0     1,228.2 79,884    912.2
+pmi_fft         26,092       25,982       684.4       695.0   22,320    652.2
+pmi_covariance  16,682       16,000       687.4       673.8   10,712    585.1
+pmi_power       14,891       15,160       545.3       577.0   7,984     525.1
+pmi_topk        10,081       10,067       518.1       514.4   10,081    518.1
+pmi_ingress     2,920        2,925        375.0       371.5   2,920     375.0
+pmi_egress      683          683          243.8       256.1   683       243.8
+pmi_sequencer   285          274          331.4       385.5   285       331.4
 ==============  ===========  ===========  ==========  ==========
 
 In flow-5 the worst paths into pmi_egress and pmi_sequencer start in
@@ -122,10 +124,10 @@ covariance pairs.
 Unit            Cells,      Cells,      Delay (ps)  Delay (ps)
                 keep 0      keep 1,000  keep 0      keep 1,000
 ==============  ==========  ==========  ==========  ==========
-pmi_capacity    153,255     152,039     1,204.0     1,246.9
-pmi_fft         26,092      25,813      684.4       720.6
-pmi_covariance  16,682      16,261      687.4       710.1
-pmi_power       14,891      14,891      545.3       545.3
+pmi_capacity    153,255     152,039     1,204.0     1,246.9   79,884    912.2
+pmi_fft         26,092      25,813      684.4       720.6     22,320    652.2
+pmi_covariance  16,682      16,261      687.4       710.1     10,712    585.1
+pmi_power       14,891      14,891      545.3       545.3     7,984     525.1
 lajes_pmi       225,999     224,024     1,228.2     1,287.0
 ==============  ==========  ==========  ==========  ==========
 
@@ -143,10 +145,10 @@ HAxp5 before ABC, which then cannot restructure them.
 Unit            Cells,      Cells,      Delay (ps)  Delay (ps)
                 empty       stock       empty       stock
 ==============  ==========  ==========  ==========  ==========
-pmi_capacity    153,255     149,164     1,204.0     1,575.9
-pmi_fft         26,092      24,635      684.4       872.9
-pmi_covariance  16,682      15,030      687.4       540.0
-pmi_power       14,891      11,006      545.3       726.4
+pmi_capacity    153,255     149,164     1,204.0     1,575.9   79,884    912.2
+pmi_fft         26,092      24,635      684.4       872.9     22,320    652.2
+pmi_covariance  16,682      15,030      687.4       540.0     10,712    585.1
+pmi_power       14,891      11,006      545.3       726.4     7,984     525.1
 ==============  ==========  ==========  ==========  ==========
 
 The map saves 26% of pmi_power's cells and 10% of pmi_covariance's, but it
@@ -165,10 +167,10 @@ are mapped, and the mapping ABC pass then starts from its structure.
 Unit            Cells,      Cells,      Delay (ps)  Delay (ps)
                 -noabc      generic     -noabc      generic
 ==============  ==========  ==========  ==========  ==========
-pmi_capacity    153,255     150,493     1,204.0     1,234.3
-pmi_fft         26,092      24,189      684.4       757.1
-pmi_covariance  16,682      16,411      687.4       646.6
-pmi_power       14,891      15,100      545.3       562.0
+pmi_capacity    153,255     150,493     1,204.0     1,234.3   79,884    912.2
+pmi_fft         26,092      24,189      684.4       757.1     22,320    652.2
+pmi_covariance  16,682      16,411      687.4       646.6     10,712    585.1
+pmi_power       14,891      15,100      545.3       562.0     7,984     525.1
 ==============  ==========  ==========  ==========  ==========
 
 In pmi_capacity the generic pass slows u_forms from 975.8 to 1,094.9 ps
@@ -185,10 +187,10 @@ delay, in place of the speed script.
 Unit            Cells,      Cells,      Delay (ps)  Delay (ps)
                 speed       area        speed       area
 ==============  ==========  ==========  ==========  ==========
-pmi_capacity    153,255     198,114     1,204.0     940.4
-pmi_fft         26,092      33,410      684.4       594.4
-pmi_covariance  16,682      18,808      687.4       445.8
-pmi_power       14,891      14,664      545.3       582.1
+pmi_capacity    153,255     198,114     1,204.0     940.4     79,884    912.2
+pmi_fft         26,092      33,410      684.4       594.4     22,320    652.2
+pmi_covariance  16,682      18,808      687.4       445.8     10,712    585.1
+pmi_power       14,891      14,664      545.3       582.1     7,984     525.1
 ==============  ==========  ==========  ==========  ==========
 
 It is the only setting that shortens pmi_capacity's paths. That unit falls
@@ -206,18 +208,18 @@ the stock adder map for cells and the area script for delay.
 ==============  ====================  ========  ==========
 Unit            Settings              Cells     Delay (ps)
 ==============  ====================  ========  ==========
-pmi_capacity    present               153,255   1,204.0
-pmi_capacity    platform's defaults   140,605   1,757.6
-pmi_capacity    adder map and area    160,265   1,638.4
-pmi_fft         present               26,092    684.4
-pmi_fft         platform's defaults   22,486    1,045.3
-pmi_fft         adder map and area    26,153    794.4
-pmi_covariance  present               16,682    687.4
-pmi_covariance  platform's defaults   12,425    841.7
-pmi_covariance  adder map and area    19,111    597.5
-pmi_power       present               14,891    545.3
-pmi_power       platform's defaults   9,777     778.8
-pmi_power       adder map and area    11,148    726.4
+pmi_capacity    present               153,255   1,204.0       79,884    912.2
+pmi_capacity    platform's defaults   140,605   1,757.6       79,884    912.2
+pmi_capacity    adder map and area    160,265   1,638.4       79,884    912.2
+pmi_fft         present               26,092    684.4         22,320    652.2
+pmi_fft         platform's defaults   22,486    1,045.3       22,320    652.2
+pmi_fft         adder map and area    26,153    794.4         22,320    652.2
+pmi_covariance  present               16,682    687.4         10,712    585.1
+pmi_covariance  platform's defaults   12,425    841.7         10,712    585.1
+pmi_covariance  adder map and area    19,111    597.5         10,712    585.1
+pmi_power       present               14,891    545.3         7,984     525.1
+pmi_power       platform's defaults   9,777     778.8         7,984     525.1
+pmi_power       adder map and area    11,148    726.4         7,984     525.1
 ==============  ====================  ========  ==========
 
 The platform's defaults save 12% of the four units' cells (185,293 against
@@ -261,14 +263,14 @@ four runs at once on the shared machine. The timing report adds 9 s
 Unit            Present     Other settings
                 (s)         (s)
 ==============  ==========  ==================
-pmi_capacity    783         325 to 771
-pmi_fft         149         80 to 150
-pmi_covariance  97          51 to 95
-pmi_power       89          46 to 94
-pmi_topk        56
-pmi_ingress     29
-pmi_egress      23
-pmi_sequencer   26
+pmi_capacity    783         325 to 771                        79,884    912.2
+pmi_fft         149         80 to 150                         22,320    652.2
+pmi_covariance  97          51 to 95                          10,712    585.1
+pmi_power       89          46 to 94                          7,984     525.1
+pmi_topk        56                                            10,081    518.1
+pmi_ingress     29                                            2,920     375.0
+pmi_egress      23                                            683       243.8
+pmi_sequencer   26                                            285       331.4
 lajes_pmi                   1,048 (keep 1,000)
 ==============  ==========  ==================
 
