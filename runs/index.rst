@@ -31,6 +31,9 @@ flow-5     frozen RTL, 2527c72       detailed       -177.7    -142.4    +25.4   
                                      global route   -349.7    n/m       -75.2      0         n/m    251,889   32,356
                                      (before
                                      repair)
+flow-6     rebuilt units, 553c7b9    detailed       -4.1      -0.03     +25.3      n/m       n/m    135,435   19,301
+                                     placement
+                                     clock tree     -9.3      -0.05     +6.6       n/m       n/m    139,223   19,854
 =========  ========================  =============  ========  ========  =========  ========  =====  ========  ==========
 
 The cell counts exclude the nine macros (9,520 um2). Area is standard-cell
