@@ -41,7 +41,7 @@ with the clock ideal before the tree and propagated after it.
 | Report interval, back to back, 18 subbands | | 16,703 cycles | same run |
 | Bench runs | all pass | 12 of 12 pass | same run |
 | Coverage | 90% of lines and branches | 99.84% of lines, 99.80% of branches | sign-off coverage run, 553c7b9 |
-| Mutants | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | sign-off mutant run, 553c7b9 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | sign-off mutant run, 553c7b9 |
 | K | 8 to 20, nearest 50,000 cells | 8 | synth-1 |
 | Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215 | flow-6, 553c7b9 |
 | Unit budgets (specification 3.1) | capacity 45,000, FFT 16,000, covariance 12,000, accumulator 8,000, selector 10,000, rest 6,000 | 81,093, 22,236, 10,429, 8,122, 10,068, 4,258 | flow-6, 553c7b9 |
