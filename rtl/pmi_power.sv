@@ -280,12 +280,10 @@ module pmi_power (
     end
   end
 
-  // per-stage valid and beam within the block
+  // per-stage valid and pick select
   logic        d_valid;
-  logic [3:0]  d_index;
   logic [12:0] d_select;
   logic        s_valid;
-  logic [3:0]  s_index;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -298,9 +296,7 @@ module pmi_power (
   end
 
   always_ff @(posedge gclk) begin
-    d_index  <= q_index;
     d_select <= 13'd1 << source(int'(q_index));
-    s_index  <= d_index;
   end
 
   // read data straight into flip-flops, beside the block sum it meets
@@ -364,8 +360,16 @@ module pmi_power (
 
   always_ff @(posedge gclk) begin
     if (s_valid) begin
-      w_index <= s_index;
       w_total <= {1'b0, pick} + {1'b0, old};
+    end
+  end
+
+  // The beam of stage W counts on its own and wraps to 0 on sum 0.
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      w_index <= 4'd15;
+    end else if (s_valid) begin
+      w_index <= w_index + 4'd1;
     end
   end
 
