@@ -267,7 +267,8 @@ module pmi_power_tb;
     $display("DONE %s n_sb=%0d keys=%0d saturated=%0d", name, n_sb, key_count, saturated);
   endtask
 
-  // beam values: 0 random, 1 zero, 2 full scale, 3 near half scale
+  // beam values: 0 random, 1 zero, 2 full scale, 3 near half scale,
+  // 4 the most negative part, whose block sum reaches 2^34
   task automatic fill(input int mode);
     for (int s = 0; s < NSB_MAX; s++) begin
       for (int v = 0; v < 8; v++) begin
@@ -277,8 +278,9 @@ module pmi_power_tb;
             1:       beam_value[s][v][b] = 32'd0;
             2:       beam_value[s][v][b] = {($urandom_range(0, 1) != 0) ? 16'sd32767 : -16'sd32767,
                                             ($urandom_range(0, 1) != 0) ? 16'sd32767 : -16'sd32767};
-            default: beam_value[s][v][b] = {16'(15000 + $urandom_range(0, 1000)),
+            3:       beam_value[s][v][b] = {16'(15000 + $urandom_range(0, 1000)),
                                             16'(-15000 - $urandom_range(0, 1000))};
+            default: beam_value[s][v][b] = 32'h8000_8000;
           endcase
         end
       end
@@ -313,6 +315,7 @@ module pmi_power_tb;
     scenario("zero_2", 2, 1, 0);
     scenario("full_scale", 3, 2, 0);
     scenario("map_saturation", 10, 3, 0);
+    scenario("most_negative", 2, 4, 0);
     scenario("block_gaps", 2, 0, 3);
     scenario("random_18", 18, 0, 0);
 
