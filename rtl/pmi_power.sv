@@ -236,8 +236,9 @@ module pmi_power (
   // The block, its bank and its place in the pass are taken from the first
   // beat of the last vector and stay for the whole update, which ends
   // well before the next block's last vector. use_old names the bank that
-  // is read, none in subband 0. The requests start one cycle later, so
-  // that sum 0 is read in the cycle that picks it.
+  // is read, none in subband 0. The same beat starts the requests from
+  // stage I, so that the old sum 0 arrives in the cycle that picks the
+  // new one from stage B.
   logic       latch;
   logic [3:0] block;
   logic       bank;

@@ -207,6 +207,17 @@ module pmi_power_tb;
     idle(2);
   endtask
 
+  // Here the phase ends with the cycle that takes the reset, so the unit
+  // gate is shut and only the reset stage's own term opens it.
+  task automatic reset_shut_gate(input int cycles);
+    ph_pass1 <= 1'b0;
+    p1_start <= 1'b0;
+    clear_stream();
+    idle(cycles);
+    rst_n_q <= 1'b1;
+    idle(2);
+  endtask
+
   // One pass 1 of n_sb subbands. gap idle cycles follow every block. With
   // cut_at >= 0, rst_n_q falls at that beat and the stream stops one beat
   // later, when the unit's reset stage has taken it.
@@ -326,6 +337,14 @@ module pmi_power_tb;
     run_pass(0, 700);
     reset_unit(2);
     scenario("after_reset", 2, 0, 0);
+
+    // reset during a map update, with the phase ending at once
+    n_sb = 2;
+    fill(0);
+    reference();
+    run_pass(0, 40);
+    reset_shut_gate(3);
+    scenario("after_shut_reset", 2, 0, 0);
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL %0d errors", errors);
