@@ -405,7 +405,7 @@ module pmi_power (
   // Checks
   // ----------------------------------------------------------------------
 
-  // the ring and the early read both rely on a gap-free block
+  // gap-free blocks, which the ring, the reads and the hold rely on
   logic beat_due;
 
   always_ff @(posedge clk) beat_due <= in_valid & ~(beam_vec == 3'd7 && beam_base[3:2] == 2'd3);

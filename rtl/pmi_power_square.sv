@@ -5,12 +5,12 @@
 module pmi_power_square #(
   parameter int CHUNK = 12
 ) (
-  input  logic        input_clk,
-  input  logic        square_clk,
-  input  logic        total_clk,
-  input  logic        tail_clk,
-  input  logic [31:0] beam_y,
-  input  logic        first,
+  input  logic                   input_clk,
+  input  logic                   square_clk,
+  input  logic                   total_clk,
+  input  logic                   tail_clk,
+  input  logic [31:0]            beam_y,
+  input  logic                   first,
   output logic [31+(34/CHUNK):0] held_n
 );
 
@@ -299,8 +299,9 @@ module pmi_power_square #(
     end
   end
 
-  // The block sum goes to the hold as its complement, three bits dropped,
-  // which is the flip-flops' own output and needs no inverter.
+  // The block sum and its chunk carries go to the hold as complements,
+  // three bits dropped, which is the flip-flops' own output and needs no
+  // inverter.
   assign held_n = ~{b_carry, b_total[34:3]};
 
   // ----------------------------------------------------------------------
