@@ -236,8 +236,9 @@ module pmi_power (
   // The block, its bank and its place in the pass are taken from the first
   // beat of the last vector and stay for the whole update, which ends
   // well before the next block's last vector. use_old names the bank that
-  // is read, none in subband 0. The requests start one cycle later, so
-  // that sum 0 is read in the cycle that picks it.
+  // is read, none in subband 0. The same beat starts the requests from
+  // stage I, so that the old sum 0 arrives in the cycle that picks the
+  // new one from stage B.
   logic       latch;
   logic [3:0] block;
   logic       bank;
@@ -280,12 +281,10 @@ module pmi_power (
     end
   end
 
-  // per-stage valid and beam within the block
+  // per-stage valid and pick select
   logic        d_valid;
-  logic [3:0]  d_index;
   logic [12:0] d_select;
   logic        s_valid;
-  logic [3:0]  s_index;
 
   always_ff @(posedge gclk) begin
     if (!rst_n_unit) begin
@@ -298,9 +297,7 @@ module pmi_power (
   end
 
   always_ff @(posedge gclk) begin
-    d_index  <= q_index;
     d_select <= 13'd1 << source(int'(q_index));
-    s_index  <= d_index;
   end
 
   // read data straight into flip-flops, beside the block sum it meets
@@ -364,8 +361,16 @@ module pmi_power (
 
   always_ff @(posedge gclk) begin
     if (s_valid) begin
-      w_index <= s_index;
       w_total <= {1'b0, pick} + {1'b0, old};
+    end
+  end
+
+  // The beam of stage W counts on its own and wraps to 0 on sum 0.
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      w_index <= 4'd15;
+    end else if (s_valid) begin
+      w_index <= w_index + 4'd1;
     end
   end
 
@@ -400,7 +405,7 @@ module pmi_power (
   // Checks
   // ----------------------------------------------------------------------
 
-  // the ring and the early read both rely on a gap-free block
+  // gap-free blocks, which the ring, the reads and the hold rely on
   logic beat_due;
 
   always_ff @(posedge clk) beat_due <= in_valid & ~(beam_vec == 3'd7 && beam_base[3:2] == 2'd3);

@@ -207,6 +207,17 @@ module pmi_power_tb;
     idle(2);
   endtask
 
+  // Here the phase ends with the cycle that takes the reset, so the unit
+  // gate is shut and only the reset stage's own term opens it.
+  task automatic reset_shut_gate(input int cycles);
+    ph_pass1 <= 1'b0;
+    p1_start <= 1'b0;
+    clear_stream();
+    idle(cycles);
+    rst_n_q <= 1'b1;
+    idle(2);
+  endtask
+
   // One pass 1 of n_sb subbands. gap idle cycles follow every block. With
   // cut_at >= 0, rst_n_q falls at that beat and the stream stops one beat
   // later, when the unit's reset stage has taken it.
@@ -267,7 +278,8 @@ module pmi_power_tb;
     $display("DONE %s n_sb=%0d keys=%0d saturated=%0d", name, n_sb, key_count, saturated);
   endtask
 
-  // beam values: 0 random, 1 zero, 2 full scale, 3 near half scale
+  // beam values: 0 random, 1 zero, 2 full scale, 3 near half scale,
+  // 4 the most negative part, whose block sum reaches 2^34
   task automatic fill(input int mode);
     for (int s = 0; s < NSB_MAX; s++) begin
       for (int v = 0; v < 8; v++) begin
@@ -277,8 +289,9 @@ module pmi_power_tb;
             1:       beam_value[s][v][b] = 32'd0;
             2:       beam_value[s][v][b] = {($urandom_range(0, 1) != 0) ? 16'sd32767 : -16'sd32767,
                                             ($urandom_range(0, 1) != 0) ? 16'sd32767 : -16'sd32767};
-            default: beam_value[s][v][b] = {16'(15000 + $urandom_range(0, 1000)),
+            3:       beam_value[s][v][b] = {16'(15000 + $urandom_range(0, 1000)),
                                             16'(-15000 - $urandom_range(0, 1000))};
+            default: beam_value[s][v][b] = 32'h8000_8000;
           endcase
         end
       end
@@ -313,6 +326,7 @@ module pmi_power_tb;
     scenario("zero_2", 2, 1, 0);
     scenario("full_scale", 3, 2, 0);
     scenario("map_saturation", 10, 3, 0);
+    scenario("most_negative", 2, 4, 0);
     scenario("block_gaps", 2, 0, 3);
     scenario("random_18", 18, 0, 0);
 
@@ -323,6 +337,14 @@ module pmi_power_tb;
     run_pass(0, 700);
     reset_unit(2);
     scenario("after_reset", 2, 0, 0);
+
+    // reset during a map update, with the phase ending at once
+    n_sb = 2;
+    fill(0);
+    reference();
+    run_pass(0, 40);
+    reset_shut_gate(3);
+    scenario("after_shut_reset", 2, 0, 0);
 
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL %0d errors", errors);
