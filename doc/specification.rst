@@ -300,6 +300,15 @@ The covariance stage sets the period, since its four MACs are busy 25 cycles
 a candidate. The 40 extra cycles cover the pipeline latency of the slowest
 stage, so a bank is never written and read in the same period.
 
+The four MACs are two antenna pairs, each with the operand registers of its
+coefficient word. A pair registers the two operands of an entry, the right
+one as radix-4 Booth digits, and in the next cycle reduces the Booth rows of
+its eight real products to two rows in one Dadda tree for each of re and im.
+Pair 1 runs one cycle behind pair 0 and takes pair 0's two rows into its own
+trees, so a single carry-propagate add and the rounding of section 4.5 end
+each entry, and the entry reaches its word register three cycles after pair 1
+takes it.
+
 Stage C has no work in periods 0 and 1. In period 0 it reads the seven
 restriction bits of each candidate from the bitmap (its own beam, the
 partners of i1,3 = 1 to 3 and the three beams of ṽ), one bit a cycle over 7K
