@@ -28,8 +28,8 @@ module pmi_covariance_tree #(
   // ------------------------------------------------------------------
   // Column heights
   // ------------------------------------------------------------------
-  // Bits of a column, in order: row bits by term and digit, carries by
-  // term, chain rows, then the constant bit.
+  // Bits of a column, in order of arrival: the constant bit, the chain
+  // rows, the carries by term, then the row bits by term and digit.
 
   function automatic int first_digit(input int c);
     return (c > 10) ? (c - 9) / 2 : 0;
@@ -167,29 +167,30 @@ module pmi_covariance_tree #(
   for (genvar c = 0; c < W; c++) begin : g_column
     localparam int DIGITS = digits_at(c);
     localparam int FIRST  = first_digit(c);
-    localparam int BASE   = TERMS * DIGITS;
+    localparam int ONE    = int'(CONSTANT[c]);
+    localparam int BASE   = ONE + EXTRA + carries_at(c);
+
+    if (CONSTANT[c]) begin : g_one
+      assign heap[c][0] = 1'b1;
+    end
+
+    for (genvar r = 0; r < EXTRA; r++) begin : g_chained
+      assign heap[c][ONE + r] = chain_q[r][c];
+    end
 
     for (genvar t = 0; t < TERMS; t++) begin : g_term
+      if (carries_at(c) > 0) begin : g_carry
+        assign heap[c][ONE + EXTRA + t] = carries[t][c/2];
+      end
       for (genvar d = 0; d < DIGITS; d++) begin : g_digit
         localparam int K = FIRST + d;
         localparam int I = c - 2 * K;
         if (I == 10) begin : g_sign
-          assign heap[c][t*DIGITS + d] = ~rows[t][K][I];
+          assign heap[c][BASE + t*DIGITS + d] = ~rows[t][K][I];
         end else begin : g_bit
-          assign heap[c][t*DIGITS + d] = rows[t][K][I];
+          assign heap[c][BASE + t*DIGITS + d] = rows[t][K][I];
         end
       end
-      if (carries_at(c) > 0) begin : g_carry
-        assign heap[c][BASE + t] = carries[t][c/2];
-      end
-    end
-
-    for (genvar r = 0; r < EXTRA; r++) begin : g_chained
-      assign heap[c][BASE + carries_at(c) + r] = chain_q[r][c];
-    end
-
-    if (CONSTANT[c]) begin : g_one
-      assign heap[c][initial_height(c) - 1] = 1'b1;
     end
 
     for (genvar j = initial_height(c); j < HEIGHT; j++) begin : g_empty
@@ -200,8 +201,11 @@ module pmi_covariance_tree #(
   // ------------------------------------------------------------------
   // Stages
   // ------------------------------------------------------------------
-  // A column's next bits are its full adder sums, its half adder sums,
-  // the bits passed through and then the carries from the column below.
+  // Adders take a column's bits from the front and the rest pass
+  // through, so the next bits are placed in order of arrival: the bits
+  // passed through, the carries from the column below, the half adder
+  // sums and the full adder sums. The latest bits then skip a stage
+  // where a column has bits to spare.
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic [W-1:0][HEIGHT-1:0] source;
@@ -218,20 +222,11 @@ module pmi_covariance_tree #(
       localparam int HALF       = half_of(s, c);
       localparam int PASS       = height_of(s, c) - 3 * FULL - 2 * HALF;
       localparam int ARRIVING   = full_of(s, c - 1) + half_of(s, c - 1);
-      localparam int ABOVE_KEPT = full_of(s, c + 1) + half_of(s, c + 1) + height_of(s, c + 1)
-                                  - 3 * full_of(s, c + 1) - 2 * half_of(s, c + 1);
+      localparam int ABOVE_PASS = height_of(s, c + 1) - 3 * full_of(s, c + 1) - 2 * half_of(s, c + 1);
+      localparam int SUMS       = PASS + ARRIVING;
 
-      for (genvar f = 0; f < FULL; f++) begin : g_full
-        logic x;
-        logic y;
-        logic z;
-        assign x                 = source[c][3*f];
-        assign y                 = source[c][3*f + 1];
-        assign z                 = source[c][3*f + 2];
-        assign result[c][f]      = x ^ y ^ z;
-        if (c + 1 < W) begin : g_up
-          assign result[c+1][ABOVE_KEPT + f] = (x & y) | (x & z) | (y & z);
-        end
+      for (genvar p = 0; p < PASS; p++) begin : g_pass
+        assign result[c][p] = source[c][3*FULL + 2*HALF + p];
       end
 
       for (genvar f = 0; f < HALF; f++) begin : g_half
@@ -239,17 +234,26 @@ module pmi_covariance_tree #(
         logic y;
         assign x                   = source[c][3*FULL + 2*f];
         assign y                   = source[c][3*FULL + 2*f + 1];
-        assign result[c][FULL + f] = x ^ y;
+        assign result[c][SUMS + f] = x ^ y;
         if (c + 1 < W) begin : g_up
-          assign result[c+1][ABOVE_KEPT + FULL + f] = x & y;
+          assign result[c+1][ABOVE_PASS + FULL + f] = x & y;
         end
       end
 
-      for (genvar p = 0; p < PASS; p++) begin : g_pass
-        assign result[c][FULL + HALF + p] = source[c][3*FULL + 2*HALF + p];
+      for (genvar f = 0; f < FULL; f++) begin : g_full
+        logic x;
+        logic y;
+        logic z;
+        assign x                          = source[c][3*f];
+        assign y                          = source[c][3*f + 1];
+        assign z                          = source[c][3*f + 2];
+        assign result[c][SUMS + HALF + f] = x ^ y ^ z;
+        if (c + 1 < W) begin : g_up
+          assign result[c+1][ABOVE_PASS + f] = (x & y) | (x & z) | (y & z);
+        end
       end
 
-      for (genvar j = FULL + HALF + PASS + ARRIVING; j < HEIGHT; j++) begin : g_empty
+      for (genvar j = PASS + ARRIVING + HALF + FULL; j < HEIGHT; j++) begin : g_empty
         assign result[c][j] = 1'b0;
       end
     end
