@@ -117,7 +117,6 @@ module pmi_fft #(
   logic [1:0] cw_offset;
   logic [2:0] cw_vector;
   logic [8:0] cw_job;
-  logic       cw_next_active;
   logic [1:0] cw_next_offset;
   logic [2:0] cw_next_vector;
   logic [8:0] cw_next_job;
@@ -126,7 +125,6 @@ module pmi_fft #(
   logic [2:0] yw_vector;
   logic [8:0] yw_job;
   logic [1:0] yw_next_offset;
-  logic [8:0] yw_next_job;
 
   pmi_fft_walk u_read_walk (
     .clk         (gclk),
@@ -154,7 +152,7 @@ module pmi_fft #(
     .offset      (cw_offset),
     .vector      (cw_vector),
     .job         (cw_job),
-    .next_active (cw_next_active),
+    .next_active (),
     .next_offset (cw_next_offset),
     .next_vector (cw_next_vector),
     .next_job    (cw_next_job)
@@ -235,8 +233,12 @@ module pmi_fft #(
   // Beam index l of the slot: pass 1 takes 2k in phases 0, 1 and 2k + 1
   // in phases 2, 3; stage A takes l1 of the candidate, with lh = l1 & ~1.
   // Stage-A phase 2 serves half 1 of both n2.
-  logic [4:0]       next_slot;
-  logic [7:0]       next_beam;
+  logic [4:0]       first_slot;
+  logic [7:0]       first_beam;
+  logic [8:0]       cw_job_following;
+  logic [4:0]       cw_slot_following;
+  logic [7:0]       cw_beam_following;
+  logic             cw_advance;
   logic [4:0]       next_l;
   logic             next_second_half;
   logic [3:0][1:0]  next_rot;
@@ -245,10 +247,34 @@ module pmi_fft #(
   logic [4:0]       l;
   logic             second_half;
 
-  assign next_slot        = run_reeval ? (cw_next_job[0] ? win_partner_slot : win_slot) : cw_next_job[4:0];
-  assign next_beam        = cand_beam[8*next_slot +: 8];
-  assign next_l           = run_pass1 ? {cw_next_job[3:0], cw_next_offset[1]} : next_beam[7:3];
-  assign next_second_half = cw_next_active & ~run_pass1 & (cw_next_offset == 2'd2);
+  // The beam of the slot that follows the current one is looked up a
+  // cycle ahead, because the lookup does not fit the cycle in which the
+  // walker steps to that slot.
+  assign first_slot        = run_reeval ? win_slot : 5'd0;
+  assign first_beam        = cand_beam[8*first_slot +: 8];
+  assign cw_job_following  = cw_job + 9'd1;
+  assign cw_slot_following = run_reeval ? (cw_job_following[0] ? win_partner_slot : win_slot)
+                                        : cw_job_following[4:0];
+  assign cw_advance        = cw_active & (cw_offset == (run_pass1 ? 2'd3 : 2'd2)) & (cw_vector == 3'd7);
+
+  always_ff @(posedge gclk) begin
+    cw_beam_following <= cand_beam[8*cw_slot_following +: 8];
+  end
+
+  always_comb begin
+    if (run_pass1) begin
+      next_l = {cw_next_job[3:0], cw_next_offset[1]};
+    end else if (start_d[4]) begin
+      next_l = first_beam[7:3];
+    end else if (cw_advance) begin
+      next_l = cw_beam_following[7:3];
+    end else begin
+      next_l = l;
+    end
+  end
+
+  // offset 2 follows offset 1 of the same slot
+  assign next_second_half = cw_active & ~run_pass1 & (cw_offset == 2'd1);
 
   // pairs (1, 7), (2, 6), (3, 5) take partner rotation j^l; the half
   // pairs take j^(lh / 2)
@@ -628,17 +654,27 @@ module pmi_fft #(
     .gclk    (hold_b1_clk)
   );
 
+  // The holds are copies of z, kept inverted, because the kit's flip-flop
+  // has an inverted output alone, so a copy needs no inverter.
+  logic [31:0] hold_a_n;
+  logic [31:0] hold_b_n;
+  logic [31:0] hold_b1_n;
+
   always_ff @(posedge hold_a_clk) begin
-    hold_a <= zq_a;
+    hold_a_n <= ~zq_a;
   end
 
   always_ff @(posedge hold_b_clk) begin
-    hold_b <= zq_b;
+    hold_b_n <= ~zq_b;
   end
 
   always_ff @(posedge hold_b1_clk) begin
-    hold_b1 <= zq_b;
+    hold_b1_n <= ~zq_b;
   end
+
+  assign hold_a  = ~hold_a_n;
+  assign hold_b  = ~hold_b_n;
+  assign hold_b1 = ~hold_b1_n;
 
   // The pair selects are registered one cycle ahead, one copy for each
   // half of each side, because they steer 64 bits straight into the beam
@@ -670,9 +706,10 @@ module pmi_fft #(
   // ----------------------------------------------------------------------
 
   logic [4:0] yw_slot;
+  logic [8:0] yw_next_job;
   logic [4:0] yw_next_slot;
   logic [7:0] yw_next_beam;
-  logic       flip;
+  logic [3:0] flip;
   logic [1:0] beam_lane;
   logic       pair_taken;
   logic       y1_clk;
@@ -684,10 +721,17 @@ module pmi_fft #(
   assign yw_next_beam = cand_beam[8*yw_next_slot +: 8];
 
   // flip is run_pass1 ? yw_offset[0] : the candidate's m / 4, loaded from
-  // the beam walker's next state, because it sets the sign of every lane
-  // adder and a mux in front of that fanout misses the beam stage
+  // the beam walker's next state, one copy for each lane, because it sets
+  // the sign of every lane adder and a mux in front of that fanout misses
+  // the beam stage
+  for (genvar lane = 0; lane < 4; lane++) begin : g_flip
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      flip[lane] <= run_pass1 ? yw_next_offset[0] : yw_next_beam[2];
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    flip      <= run_pass1 ? yw_next_offset[0] : yw_next_beam[2];
     beam_lane <= yw_next_beam[1:0];
   end
 
@@ -888,7 +932,7 @@ module pmi_fft #(
       assert (l == (run_pass1 ? {cw_job[3:0], cw_offset[1]} : cw_beam[7:3]));
     end
     if (rst_n_unit && yw_active) begin
-      assert (flip == (run_pass1 ? yw_offset[0] : yw_beam[2]));
+      assert (flip == {4{run_pass1 ? yw_offset[0] : yw_beam[2]}});
     end
   end
 

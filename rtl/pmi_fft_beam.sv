@@ -10,7 +10,7 @@ module pmi_fft_beam (
   input  logic [15:0]  z0_im,
   input  logic [15:0]  z1_re,
   input  logic [15:0]  z1_im,
-  input  logic         flip,
+  input  logic [3:0]   flip,
   output logic [127:0] y
 );
 
@@ -109,14 +109,14 @@ module pmi_fft_beam (
   logic [127:0] y_n;
 
   always_ff @(posedge y3_clk) begin
-    y_n[15:0]    <= ~near(z0p_re, h_re, flip);
-    y_n[31:16]   <= ~near(z0p_im, h_im, flip);
-    y_n[47:32]   <= ~far(z0p_re, u181, u_whole, flip);
-    y_n[63:48]   <= ~far(z0p_im, w181, w_whole, flip);
-    y_n[79:64]   <= ~near(z0p_re, h_im, ~flip);
-    y_n[95:80]   <= ~near(z0p_im, h_re, flip);
-    y_n[111:96]  <= ~far(z0p_re, w181, w_whole, ~flip);
-    y_n[127:112] <= ~far(z0p_im, u181, u_whole, flip);
+    y_n[15:0]    <= ~near(z0p_re, h_re, flip[0]);
+    y_n[31:16]   <= ~near(z0p_im, h_im, flip[0]);
+    y_n[47:32]   <= ~far(z0p_re, u181, u_whole, flip[1]);
+    y_n[63:48]   <= ~far(z0p_im, w181, w_whole, flip[1]);
+    y_n[79:64]   <= ~near(z0p_re, h_im, ~flip[2]);
+    y_n[95:80]   <= ~near(z0p_im, h_re, flip[2]);
+    y_n[111:96]  <= ~far(z0p_re, w181, w_whole, ~flip[3]);
+    y_n[127:112] <= ~far(z0p_im, u181, u_whole, flip[3]);
   end
 
   assign y = ~y_n;

@@ -72,20 +72,38 @@ module pmi_fft_pair (
   assign neg_re = rot[0] ^ rot[1];
   assign neg_im = rot[1];
 
+  // The operands and digits are held inverted, because the kit's
+  // flip-flop has an inverted output alone, so they leave the pair
+  // without an inverter.
+  logic [12:0] p_n;
+  logic [12:0] q_n;
+  logic [12:0] r_n;
+  logic [12:0] s_n;
+  logic [14:0] digits_c_n;
+  logic [14:0] digits_s_n;
+
   always_ff @(posedge clk) begin
-    p <= add_sub(x[11:0],  u, neg_re);
-    s <= add_sub(x[11:0],  u, ~neg_re);
-    r <= add_sub(x[23:12], w, neg_im);
-    q <= add_sub(x[23:12], w, ~neg_im);
+    p_n <= ~add_sub(x[11:0],  u, neg_re);
+    s_n <= ~add_sub(x[11:0],  u, ~neg_re);
+    r_n <= ~add_sub(x[23:12], w, neg_im);
+    q_n <= ~add_sub(x[23:12], w, ~neg_im);
   end
+
+  assign p = ~p_n;
+  assign q = ~q_n;
+  assign r = ~r_n;
+  assign s = ~s_n;
 
   // ----------------------------------------------------------------------
   // Twiddle digits
   // ----------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    digits_c <= zero ? 15'd0 : booth(pmi_pkg::tw_re(index));
-    digits_s <= zero ? 15'd0 : booth(pmi_pkg::tw_im(index));
+    digits_c_n <= ~(zero ? 15'd0 : booth(pmi_pkg::tw_re(index)));
+    digits_s_n <= ~(zero ? 15'd0 : booth(pmi_pkg::tw_im(index)));
   end
+
+  assign digits_c = ~digits_c_n;
+  assign digits_s = ~digits_s_n;
 
 endmodule

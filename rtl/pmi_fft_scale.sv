@@ -50,12 +50,20 @@ module pmi_fft_scale (
   assign first_im = (step[0] | quarter[0]) ? a : b;
   assign second   = step[0] ? b : 12'd0;
 
+  // The operands are held inverted, because the kit's flip-flop has an
+  // inverted output alone, so they leave the unit without an inverter.
+  logic [12:0] op_re_n;
+  logic [12:0] op_im_n;
+
   always_ff @(posedge clk) begin
-    op_re  <= add_sub(first_re, second, ~quarter[0]);
-    op_im  <= add_sub(first_im, second, quarter[0]);
-    odd    <= step[0];
-    neg_re <= quarter[0] ^ quarter[1];
-    neg_im <= quarter[1];
+    op_re_n <= ~add_sub(first_re, second, ~quarter[0]);
+    op_im_n <= ~add_sub(first_im, second, quarter[0]);
+    odd     <= step[0];
+    neg_re  <= quarter[0] ^ quarter[1];
+    neg_im  <= quarter[1];
   end
+
+  assign op_re = ~op_re_n;
+  assign op_im = ~op_im_n;
 
 endmodule
