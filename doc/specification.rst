@@ -255,8 +255,8 @@ Rank   Term                                  Reason
 The FFT walks the beams in 16 blocks of 16 (block k holds beams 16k to
 16k + 15, that is l = 2k and 2k+1 for all m). For each block it takes the
 eight vectors of the subband in turn, four cycles each, and computes the four
-sums z(l, n2) with eight of its 16 complex multipliers, so four beams a cycle
-on average. The accumulator sums the 16 beam powers over the eight vectors in
+sums z(l, n2), one a cycle over the eight ports of its n2, so four beams a
+cycle on average. The accumulator sums the 16 beam powers over the eight vectors in
 registers, then reads the 16 old sums from map bank s mod 2 and writes the
 new sums to the other bank, one per cycle. In subband 0 it writes without
 reading. The banks swap every subband. In
@@ -287,8 +287,8 @@ stage B on j-1 and stage C on j-2, for N + 2 periods.
 Stage  Unit             Work per subband
 =====  ===============  ======================================================
 A      pmi_fft          three coefficients per antenna and polarization for
-                        each candidate (256 complex products), 16 cycles a
-                        candidate on 16 complex multipliers, to coef bank
+                        each candidate (256 complex products), 24 cycles a
+                        candidate (three a vector), to coef bank
 B      pmi_covariance   44 entries per candidate, 25 cycles a candidate, to
                         cov bank
 C      pmi_capacity     28 evaluations per candidate, best i2 per wideband
