@@ -30,7 +30,7 @@ module pmi_capacity_det2 (
   //   x values of minor i          t 27 + i
   //   products, det2, log input    t 28 + i .. t 30 + i, log at t 33 + i
   //   logs of item j read          t 44 45 46 47 52 53 54 56
-  //   capacities, then best i2      the two cycles after
+  //   capacities, compare, best i2  the three cycles after
   // L(q_3) + k3 of each p comes from the forms, n = 0 on lq0 and n = 1
   // on lq1, at t 43 (p 0), 44 (p 2), 51 (p 1) and 52 (p 3). A log waits
   // in the delay line until its item is read: up to 11 cycles. rot
@@ -429,7 +429,8 @@ module pmi_capacity_det2 (
   endfunction
 
   // Stage 1 takes the three logs and L(q_3) of the item read, stage 2
-  // forms the capacities and their total, stage 3 keeps the best i2.
+  // forms the capacities and their total; stage 3 below keeps the best
+  // i2.
 
   logic [7:0]  c_item;
   logic [5:0]  c_base;
@@ -503,10 +504,7 @@ module pmi_capacity_det2 (
 
   logic [17:0] hold;
   logic [15:0] hold_cap [3];
-  logic        pick;
   logic        hold_clk;
-
-  assign pick = s2_total > hold;
 
   pmi_clock_gate u_cg_hold (
     .clk     (clk),
@@ -520,38 +518,54 @@ module pmi_capacity_det2 (
     hold_cap <= s2_cap;
   end
 
+  // Stage 3 compares the total of n = 1 with the held n = 0
+
+  logic        s3_pick;
+  logic [17:0] s3_total;
+  logic [15:0] s3_cap [3];
+  logic [3:0]  s3_p;
+  logic        s3_go;
+
+  always_ff @(posedge gclk) begin
+    s3_pick  <= s2_total > hold;
+    s3_total <= s2_total;
+    s3_cap   <= s2_cap;
+    s3_p     <= s2_p;
+    s3_go    <= s2_go & s2_n;
+  end
+
   for (genvar p = 0; p < 4; p++) begin : g_hyp
     logic        hyp_clk;
     logic [17:0] value;
 
     pmi_clock_gate u_cg (
       .clk     (clk),
-      .enable  (load(unit_enable, rst_n_unit, s2_go & s2_n & s2_p[p])),
+      .enable  (load(unit_enable, rst_n_unit, s3_go & s3_p[p])),
       .scan_en (scan_en),
       .gclk    (hyp_clk)
     );
 
     always_ff @(posedge hyp_clk) begin
-      value <= pick ? s2_total : hold;
+      value <= s3_pick ? s3_total : hold;
     end
 
     assign hyp_total[18*p +: 18] = value;
   end
 
-  logic [3:0] s2_hyp;
+  logic [3:0] s3_hyp;
   logic       win_now;
   logic       win_clk;
 
   always_comb begin
-    s2_hyp = 4'd5;
+    s3_hyp = 4'd5;
     for (int p = 0; p < 4; p++) begin
-      if (s2_p[p]) begin
-        s2_hyp = 4'd5 + 4'(p);
+      if (s3_p[p]) begin
+        s3_hyp = 4'd5 + 4'(p);
       end
     end
   end
 
-  assign win_now = s2_go & s2_n & (s2_hyp == win_hyp);
+  assign win_now = s3_go & (s3_hyp == win_hyp);
 
   pmi_clock_gate u_cg_win (
     .clk     (clk),
@@ -561,9 +575,9 @@ module pmi_capacity_det2 (
   );
 
   always_ff @(posedge win_clk) begin
-    win_i2 <= pick;
+    win_i2 <= s3_pick;
     for (int k = 0; k < 3; k++) begin
-      win_cap[16*k +: 16] <= pick ? s2_cap[k] : hold_cap[k];
+      win_cap[16*k +: 16] <= s3_pick ? s3_cap[k] : hold_cap[k];
     end
   end
 

@@ -35,8 +35,9 @@ module pmi_capacity_forms (
   //                 a p (n 0, then n 1), rank 3 one cycle a p (n 0, n 1)
   //   logs          forms one cycle after their q; n3' t 22, n4' t 23,
   //                 det4 t 26; each log ready 3 cycles later
-  //   rank 4        capacities t 31..42 and 45..48, registered; total of
-  //                 p a cycle after its fourth
+  //   rank 4        logs ready t 31..42 and 45..48; capacities and
+  //                 totals registered; best of p two cycles after its
+  //                 fourth log
   //   rank 3        L(q_3) + k3 at t 43 44 51 52, to the rank-3 minors
   // hyp_total: 0..3 rank 3 p = 0..3, 4..7 rank 4 p = 0..3. The capacity
   // unit reads them at t 55..61. Adjugate components: D00, D11, D22,
@@ -478,35 +479,34 @@ module pmi_capacity_forms (
   // ==================================================================
   // The logs of p are ready at t 31..34 (p 0), 35..38 (p 2), 39..42
   // (p 1) and 45..48 (p 3): two layers of n = 0, two more, then n = 1.
-  // Their capacities are registered; a cycle later step 1 holds the
-  // total of n = 0 and step 3 writes the best of p.
+  // The capacities are registered, then the totals; two cycles after
+  // its logs, step 1 holds the total of n = 0 and step 3 writes the
+  // best of p.
 
-  logic [3:0] c4_step_log;
-  logic [3:0] c4_p_log;
-  logic [3:0] c4_step;
-  logic [3:0] c4_p;
-
-  always_ff @(posedge gclk) begin
-    c4_step  <= c4_step_log;
-    c4_p     <= c4_p_log;
-  end
+  logic [3:0] c4_step [3];
+  logic [3:0] c4_p [3];
 
   always_ff @(posedge gclk) begin
-    c4_step_log <= '0;
-    c4_p_log    <= '0;
+    c4_step[0] <= '0;
+    c4_p[0]    <= '0;
     if (ep_next >= 5'd7 && ep_next <= 5'd18) begin
-      c4_step_log[2'(ep_next - 5'd7)] <= 1'b1;
+      c4_step[0][2'(ep_next - 5'd7)] <= 1'b1;
     end
     if (ep_next >= 5'd21 || ep_next == 5'd0) begin
-      c4_step_log[2'(ep_next - 5'd21)] <= 1'b1;
+      c4_step[0][2'(ep_next - 5'd21)] <= 1'b1;
     end
-    c4_p_log[0] <= live_next[1] & (ep_next >= 5'd7) & (ep_next <= 5'd10);
-    c4_p_log[2] <= live_next[1] & (ep_next >= 5'd11) & (ep_next <= 5'd14);
-    c4_p_log[1] <= live_next[1] & (ep_next >= 5'd15) & (ep_next <= 5'd18);
-    c4_p_log[3] <= (live_next[1] & (ep_next >= 5'd21)) | (live_next[2] & (ep_next == 5'd0));
+    c4_p[0][0] <= live_next[1] & (ep_next >= 5'd7) & (ep_next <= 5'd10);
+    c4_p[0][2] <= live_next[1] & (ep_next >= 5'd11) & (ep_next <= 5'd14);
+    c4_p[0][1] <= live_next[1] & (ep_next >= 5'd15) & (ep_next <= 5'd18);
+    c4_p[0][3] <= (live_next[1] & (ep_next >= 5'd21)) | (live_next[2] & (ep_next == 5'd0));
+    for (int i = 1; i < 3; i++) begin
+      c4_step[i] <= c4_step[i-1];
+      c4_p[i]    <= c4_p[i-1];
+    end
   end
 
   logic [15:0] cap4 [2];
+  logic [15:0] cap4_q [2];
   logic [17:0] hyp4 [4];
   logic [16:0] pair4;
   logic [17:0] total4;
@@ -514,30 +514,21 @@ module pmi_capacity_forms (
   logic [17:0] hold4;
   logic [15:0] hold_cap4 [4];
   logic        pick4;
+  logic        pair4_clk;
+  logic        hold4_clk;
 
   always_ff @(posedge gclk) begin
     cap4[0] <= clamp_q(ld4 - 22'(l[0]));
     cap4[1] <= clamp_q(ld4 - 22'(l[1]));
+    total4  <= 18'(pair4) + 18'(cap4[0]) + 18'(cap4[1]);
+    cap4_q  <= cap4;
   end
-
-  assign total4 = 18'(pair4) + 18'(cap4[0]) + 18'(cap4[1]);
-  assign pick4   = total4 > hold4;
-
-  logic pair4_clk;
-  logic hold4_clk;
 
   pmi_clock_gate u_cg_pair4 (
     .clk     (clk),
-    .enable  (load(unit_enable, rst_n_unit, (|c4_p) & (c4_step[0] | c4_step[2]))),
+    .enable  (load(unit_enable, rst_n_unit, (|c4_p[1]) & (c4_step[1][0] | c4_step[1][2]))),
     .scan_en (scan_en),
     .gclk    (pair4_clk)
-  );
-
-  pmi_clock_gate u_cg_hold4 (
-    .clk     (clk),
-    .enable  (load(unit_enable, rst_n_unit, (|c4_p) & c4_step[1])),
-    .scan_en (scan_en),
-    .gclk    (hold4_clk)
   );
 
   always_ff @(posedge pair4_clk) begin
@@ -545,22 +536,30 @@ module pmi_capacity_forms (
     first4 <= cap4;
   end
 
+  pmi_clock_gate u_cg_hold4 (
+    .clk     (clk),
+    .enable  (load(unit_enable, rst_n_unit, (|c4_p[2]) & c4_step[2][1])),
+    .scan_en (scan_en),
+    .gclk    (hold4_clk)
+  );
+
   always_ff @(posedge hold4_clk) begin
     hold4     <= total4;
-    hold_cap4 <= '{first4[0], first4[1], cap4[0], cap4[1]};
+    hold_cap4 <= '{first4[0], first4[1], cap4_q[0], cap4_q[1]};
   end
 
+  assign pick4 = total4 > hold4;
+
   for (genvar p = 0; p < 4; p++) begin : g_hyp4
-    logic hyp_clk;
+    logic        hyp_clk;
+    logic [17:0] value;
 
     pmi_clock_gate u_cg (
       .clk     (clk),
-      .enable  (load(unit_enable, rst_n_unit, c4_p[p] & c4_step[3])),
+      .enable  (load(unit_enable, rst_n_unit, c4_p[2][p] & c4_step[2][3])),
       .scan_en (scan_en),
       .gclk    (hyp_clk)
     );
-
-    logic [17:0] value;
 
     always_ff @(posedge hyp_clk) begin
       value <= pick4 ? total4 : hold4;
@@ -620,13 +619,13 @@ module pmi_capacity_forms (
   always_comb begin
     c4_hyp = 4'd9;
     for (int p = 0; p < 4; p++) begin
-      if (c4_p[p]) begin
+      if (c4_p[2][p]) begin
         c4_hyp = 4'd9 + 4'(p);
       end
     end
   end
 
-  assign win4_now = c4_step[3] & (|c4_p) & (c4_hyp == win_hyp);
+  assign win4_now = c4_step[2][3] & (|c4_p[2]) & (c4_hyp == win_hyp);
 
   pmi_clock_gate u_cg_win (
     .clk     (clk),
@@ -638,7 +637,7 @@ module pmi_capacity_forms (
   always_ff @(posedge win_clk) begin
     win4_i2 <= pick4;
     for (int k = 0; k < 4; k++) begin
-      win4_cap[k] <= pick4 ? (k < 2 ? first4[k] : cap4[k - 2]) : hold_cap4[k];
+      win4_cap[k] <= pick4 ? (k < 2 ? first4[k] : cap4_q[k - 2]) : hold_cap4[k];
     end
   end
 
