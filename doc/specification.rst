@@ -496,15 +496,11 @@ two rounding units                        one component a cycle each
 rotation unit          constant 46,341    one rotated term a cycle: 8 of each
                                           adjugate and 8 of 16 M3'
 form stage             two 4-input sums   two forms q a cycle
-rank-3 minor unit      four squares       one det2_k a cycle as
-                                          a^2 - b^2 - c^2 - d^2
+rank-3 minor unit      three 22 x 22      one det2_k a cycle as
+                                          x_ii x_jj - x_ij.re^2 - x_ij.im^2
 log units                                 three: forms, det(M4') and noise
                                           terms on two; det2_k on the third
 =====================  =================  ====================================
-
-The rank-3 minor unit uses x_ii x_jj = ((x_ii + x_jj)/2)^2 - ((x_ii -
-x_jj)/2)^2, so det2_k = a^2 - b^2 - x_ij.re^2 - x_ij.im^2, where a and b are
-sums of three or four rotated entries.
 
 The schedule of one candidate is given below.
 
@@ -525,7 +521,7 @@ Cycles t       Work
                41, 48, 49)
 26 to 56       rank-3 minors from the copy of M3'; det2_k logarithms at 33
                to 56, each held up to 11 cycles until L(q_3) is known
-31 to 57       capacities and best i2; the eight hypothesis totals are ready
+31 to 58       capacities and best i2; the eight hypothesis totals are ready
                before the capacity unit reads them at t = 55 to 61
 =============  ==============================================================
 

@@ -225,13 +225,9 @@ module pmi_capacity_forms (
   // U, V and W of a p
   // ==================================================================
   // U = Re(P01 + P23), V_n = Re(P02 + P13), W_n = Re(P03 + P12) of the
-  // rotated adjugate at i2 = n, with r and s the rotated terms:
-  //   U    p 0: 01r + 23r   1: r01 + r23   2: -01i - 23i  3: -s01 - s23
-  //   V_0  02r + 13r;  V_1  -02i - 13i
-  //   W_0  p 0: 03r + 12r   1: r03 + s12   2: -03i + 12i  3: -s03 - r12
-  //   W_1  p 0: -03i - 12i  1: -s03 + r12  2: -03r + 12r  3: -r03 + s12
-  // The stage works at t 26, 30, 34, 40 (rank 4, p 0 2 1 3) and 38, 39,
-  // 46, 47 (rank 3, p 0 2 1 3).
+  // rotated adjugate at i2 = n, with r and s the rotated terms, as
+  // listed below. The stage works at t 26, 30, 34, 40 (rank 4, p 0 2 1
+  // 3) and 38, 39, 46, 47 (rank 3, p 0 2 1 3).
 
   logic       uvw_go;
   logic       uvw_rank3;
@@ -254,10 +250,12 @@ module pmi_capacity_forms (
     endcase
   end
 
-  // x + y with either term negated, as one adder
-  function automatic logic signed [25:0] pair(input logic signed [24:0] x, input logic signed [24:0] y,
-                                             input logic mx, input logic my);
-    pair = (26'(x) ^ {26{mx}}) + (26'(y) ^ {26{my}}) + 26'({mx & my, mx ^ my});
+  // Each sum is x + y or x - y in one adder; a sum whose two terms are
+  // both negative is kept positive with a minus flag, which the forms
+  // apply. Picks are one-hot in p.
+  function automatic logic signed [25:0] add_sub(input logic signed [24:0] x, input logic signed [24:0] y,
+                                                input logic sub);
+    add_sub = 26'(x) + (26'(y) ^ {26{sub}}) + 26'(sub);
   endfunction
 
   function automatic logic signed [24:0] pick(input logic [3:0] p, input logic signed [24:0] x0,
@@ -272,6 +270,10 @@ module pmi_capacity_forms (
   logic signed [25:0] v_sum [2];
   logic signed [25:0] w_sum [2];
 
+  //   U    p 0: 01r + 23r   1: r01 + r23   2: -(01i + 23i)  3: -(s01 + s23)
+  //   V_0  02r + 13r;  V_1  -(02i + 13i)
+  //   W_0  p 0: 03r + 12r   1: r03 + s12   2: 12i - 03i     3: -(s03 + r12)
+  //   W_1  p 0: -(03i + 12i)  1: r12 - s03  2: 12r - 03r     3: s12 - r03
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       c[i] = 25'(uvw_rank3 ? comp(adj3, i) : comp(adj4, i));
@@ -279,20 +281,20 @@ module pmi_capacity_forms (
     for (int i = 0; i < 8; i++) begin
       r[i] = uvw_rank3 ? rot3[i] : rot4[i];
     end
-    v_sum[0] = pair(c[6], c[12], 1'b0, 1'b0);
-    v_sum[1] = pair(c[7], c[13], 1'b1, 1'b1);
-    u_sum    = pair(pick(uvw_p, c[4], r[2], c[5], r[3]), pick(uvw_p, c[14], r[4], c[15], r[5]),
-                    uvw_p[2] | uvw_p[3], uvw_p[2] | uvw_p[3]);
-    w_sum[0] = pair(pick(uvw_p, c[8], r[0], c[9], r[1]), pick(uvw_p, c[10], r[7], c[11], r[6]),
-                    uvw_p[2] | uvw_p[3], uvw_p[3]);
-    w_sum[1] = pair(pick(uvw_p, c[9], r[1], c[8], r[0]), pick(uvw_p, c[11], r[6], c[10], r[7]),
-                    1'b1, uvw_p[0]);
+    v_sum[0] = add_sub(c[6], c[12], 1'b0);
+    v_sum[1] = add_sub(c[7], c[13], 1'b0);
+    u_sum    = add_sub(pick(uvw_p, c[4], r[2], c[5], r[3]), pick(uvw_p, c[14], r[4], c[15], r[5]), 1'b0);
+    w_sum[0] = add_sub(pick(uvw_p, c[8], r[0], c[11], r[1]), pick(uvw_p, c[10], r[7], c[9], r[6]), uvw_p[2]);
+    w_sum[1] = add_sub(pick(uvw_p, c[9], r[6], c[10], r[7]), pick(uvw_p, c[11], r[1], c[8], r[0]),
+                       ~uvw_p[0]);
   end
 
   logic               uvw_clk;
   logic signed [25:0] u;
   logic signed [25:0] v [2];
   logic signed [25:0] w [2];
+  logic               u_minus;
+  logic [1:0]         w_minus;
 
   pmi_clock_gate u_cg_uvw (
     .clk     (clk),
@@ -302,9 +304,11 @@ module pmi_capacity_forms (
   );
 
   always_ff @(posedge uvw_clk) begin
-    u <= u_sum;
-    v <= v_sum;
-    w <= w_sum;
+    u       <= u_sum;
+    v       <= v_sum;
+    w       <= w_sum;
+    u_minus <= uvw_p[2] | uvw_p[3];
+    w_minus <= {uvw_p[0], uvw_p[3]};
   end
 
   // ==================================================================
@@ -375,7 +379,8 @@ module pmi_capacity_forms (
 
   always_ff @(posedge gclk) begin
     for (int f = 0; f < 2; f++) begin
-      q[f] <= form(f_rank3 ? trace3 : trace4, u, f_n[f] ? v[1] : v[0], f_n[f] ? w[1] : w[0], f_sign[f]);
+      q[f] <= form(f_rank3 ? trace3 : trace4, u, f_n[f] ? v[1] : v[0], f_n[f] ? w[1] : w[0],
+                   f_sign[f] ^ {u_minus, f_n[f], w_minus[f_n[f]]});
     end
   end
 
