@@ -680,8 +680,8 @@ module pmi_capacity #(
   // ==================================================================
   // Both start with eng_go at tau 16; their cycle t is tau - 17.
 
-  logic [16*24-1:0]   adj4;
-  logic [16*24-1:0]   adj3;
+  logic [16*25-1:0]   adj4;
+  logic [16*25-1:0]   adj3;
   logic [3:0]         e_adj4;
   logic [3:0]         e_adj3;
   logic [49:0]        det4;

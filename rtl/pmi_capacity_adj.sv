@@ -13,8 +13,8 @@ module pmi_capacity_adj (
   input  logic [167:0]      m4_off,
   input  logic [55:0]       m3_diag,
   input  logic [167:0]      m3_off,
-  output logic [16*24-1:0]  adj4,
-  output logic [16*24-1:0]  adj3,
+  output logic [16*25-1:0]  adj4,
+  output logic [16*25-1:0]  adj3,
   output logic [3:0]        e_adj4,
   output logic [3:0]        e_adj3,
   output logic [49:0]       det4,
@@ -499,8 +499,8 @@ module pmi_capacity_adj (
   logic [13:0] r_half;
   logic [13:0] r_below;
   logic [37:0] r2_in;
-  logic [23:0] r1_out;
-  logic [23:0] r2_out;
+  logic [24:0] r1_out;
+  logic [24:0] r2_out;
 
   // The controls of the rounding units are decoded a cycle ahead, so
   // that the rounding has the whole cycle. M3' is rounded at ep 4..13
@@ -575,8 +575,8 @@ module pmi_capacity_adj (
       .gclk    (clk3)
     );
 
-    logic [23:0] value4;
-    logic [23:0] value3;
+    logic [24:0] value4;
+    logic [24:0] value3;
 
     always_ff @(posedge clk4) begin
       value4 <= (ADJ_UNIT[c] == 1) ? r1_out : r2_out;
@@ -586,8 +586,8 @@ module pmi_capacity_adj (
       value3 <= (ADJ_UNIT[c] == 1) ? r1_out : r2_out;
     end
 
-    assign adj4[24*c +: 24] = value4;
-    assign adj3[24*c +: 24] = value3;
+    assign adj4[25*c +: 25] = value4;
+    assign adj3[25*c +: 25] = value3;
   end
 
 endmodule

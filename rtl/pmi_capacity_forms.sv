@@ -11,8 +11,8 @@ module pmi_capacity_forms (
   input  logic               go,
   input  logic [12:0]        n3_scaled,
   input  logic [12:0]        n4_scaled,
-  input  logic [16*24-1:0]   adj4,
-  input  logic [16*24-1:0]   adj3,
+  input  logic [16*25-1:0]   adj4,
+  input  logic [16*25-1:0]   adj3,
   input  logic [3:0]         e_adj4,
   input  logic [3:0]         e_adj3,
   input  logic [49:0]        det4,
@@ -78,8 +78,8 @@ module pmi_capacity_forms (
     load = unit_en & (cond | ~rst_n);
   endfunction
 
-  function automatic logic signed [23:0] comp(input logic [16*24-1:0] a, input int i);
-    comp = a[24*i +: 24];
+  function automatic logic signed [24:0] comp(input logic [16*25-1:0] a, input int i);
+    comp = a[25*i +: 25];
   endfunction
 
   // ==================================================================
@@ -96,7 +96,7 @@ module pmi_capacity_forms (
   logic [3:0]  rot_entry;
   logic [2:0]  rot_src;
   logic        rot_plus;
-  logic [24:0] rot_in;
+  logic [25:0] rot_in;
   logic [24:0] rot_out;
 
   always_ff @(posedge gclk) begin
@@ -112,19 +112,19 @@ module pmi_capacity_forms (
   end
 
   always_comb begin
-    logic signed [23:0] re;
-    logic signed [23:0] im;
+    logic signed [24:0] re;
+    logic signed [24:0] im;
     re = '0;
     im = '0;
     for (int e = 0; e < 4; e++) begin
       if (rot_entry[e]) begin
-        re = re | ({24{rot_src[0]}} & comp(adj4, ADJ_RE[e])) | ({24{rot_src[2]}} & comp(adj3, ADJ_RE[e]))
-                | ({24{rot_src[1]}} & (24'($signed(m3_copy[M3_RE[e] +: 14])) <<< 4));
-        im = im | ({24{rot_src[0]}} & comp(adj4, ADJ_RE[e] + 1)) | ({24{rot_src[2]}} & comp(adj3, ADJ_RE[e] + 1))
-                | ({24{rot_src[1]}} & (24'($signed(m3_copy[M3_RE[e] + 14 +: 14])) <<< 4));
+        re = re | ({25{rot_src[0]}} & comp(adj4, ADJ_RE[e])) | ({25{rot_src[2]}} & comp(adj3, ADJ_RE[e]))
+                | ({25{rot_src[1]}} & (25'($signed(m3_copy[M3_RE[e] +: 14])) <<< 4));
+        im = im | ({25{rot_src[0]}} & comp(adj4, ADJ_RE[e] + 1)) | ({25{rot_src[2]}} & comp(adj3, ADJ_RE[e] + 1))
+                | ({25{rot_src[1]}} & (25'($signed(m3_copy[M3_RE[e] + 14 +: 14])) <<< 4));
       end
     end
-    rot_in = 25'(re) + (rot_plus ? 25'(im) : -25'(im));
+    rot_in = 26'(re) + (rot_plus ? 26'(im) : -26'(im));
   end
 
   pmi_capacity_rotate u_rotate (
@@ -187,16 +187,16 @@ module pmi_capacity_forms (
   // Trace of each adjugate
   // ==================================================================
 
-  logic signed [25:0] trace4;
-  logic signed [25:0] trace3;
-  logic signed [25:0] trace_sum;
+  logic signed [26:0] trace4;
+  logic signed [26:0] trace3;
+  logic signed [26:0] trace_sum;
   logic               trace4_clk;
   logic               trace3_clk;
 
   always_comb begin
-    logic [16*24-1:0] a;
+    logic [16*25-1:0] a;
     a = (ep == 5'd2) ? adj4 : adj3;
-    trace_sum = (26'(comp(a, 0)) + 26'(comp(a, 1))) + (26'(comp(a, 2)) + 26'(comp(a, 3)));
+    trace_sum = (27'(comp(a, 0)) + 27'(comp(a, 1))) + (27'(comp(a, 2)) + 27'(comp(a, 3)));
   end
 
   pmi_clock_gate u_cg_trace4 (
@@ -276,7 +276,7 @@ module pmi_capacity_forms (
   //   W_1  p 0: -(03i + 12i)  1: r12 - s03  2: 12r - 03r     3: s12 - r03
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      c[i] = 25'(uvw_rank3 ? comp(adj3, i) : comp(adj4, i));
+      c[i] = uvw_rank3 ? comp(adj3, i) : comp(adj4, i);
     end
     for (int i = 0; i < 8; i++) begin
       r[i] = uvw_rank3 ? rot3[i] : rot4[i];
@@ -347,7 +347,7 @@ module pmi_capacity_forms (
 
   // Sign bits: 2 U, 1 V, 0 W, set for minus. A minus enters as the
   // complement, and its two ones come with the constant.
-  function automatic logic signed [29:0] form(input logic signed [25:0] t, input logic signed [25:0] uu,
+  function automatic logic signed [29:0] form(input logic signed [26:0] t, input logic signed [25:0] uu,
                                              input logic signed [25:0] vv, input logic signed [25:0] ww,
                                              input logic [2:0] minus);
     logic [29:0] r0;

@@ -1,5 +1,5 @@
 // ======================================================================
-// pmi_capacity_round.sv : adjugate component rounded to 24 bits
+// pmi_capacity_round.sv : adjugate component rounded to 25 bits
 // ======================================================================
 
 module pmi_capacity_round (
@@ -7,7 +7,7 @@ module pmi_capacity_round (
   input  logic [3:0]  shift,
   input  logic [13:0] half,
   input  logic [13:0] below,
-  output logic [23:0] y
+  output logic [24:0] y
 );
 
   // RNE(x, shift) for shift 0..14. The masks of the round bit and of the
@@ -21,6 +21,6 @@ module pmi_capacity_round (
   assign q         = $signed(x) >>> shift;
   assign round_bit = |(x[13:0] & half);
   assign sticky    = |(x[13:0] & below);
-  assign y         = q[23:0] + {23'd0, round_bit & (sticky | q[0])};
+  assign y         = q[24:0] + {24'd0, round_bit & (sticky | q[0])};
 
 endmodule
