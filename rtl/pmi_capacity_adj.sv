@@ -546,6 +546,12 @@ module pmi_capacity_adj (
     .y     (r2_out)
   );
 
+  function automatic logic in_range(input logic [37:0] x, input logic [3:0] shift);
+    logic signed [38:0] limit;
+    limit    = 39'sd1 <<< (23 + shift);
+    in_range = ($signed(39'($signed(x))) < limit) && ($signed(39'($signed(x))) > -limit);
+  endfunction
+
   // ==================================================================
   // Rounded adjugates
   // ==================================================================
@@ -580,6 +586,16 @@ module pmi_capacity_adj (
 
     always_ff @(posedge clk4) begin
       value4 <= (ADJ_UNIT[c] == 1) ? r1_out : r2_out;
+    end
+
+    // The shift comes from the diagonal alone. Flag a negative diagonal
+    // or any component that a shift taken over all 16 would round further.
+    always_ff @(posedge clk) begin
+      if (rst_n_unit && (at(live, ep, T4) || at(live, ep, T4 + 12))) begin
+        assert (in_range((ADJ_UNIT[c] == 1) ? cf_res : r2_in, r_shift)
+                && (c >= 4 || !((ADJ_UNIT[c] == 1) ? cf_res[37] : r2_in[37])))
+          else $error("adjugate component %0d beyond its diagonal's shift", c);
+      end
     end
 
     always_ff @(posedge clk3) begin
