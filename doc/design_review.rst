@@ -328,3 +328,144 @@ says so.
      - None needed: m_axis_tready is a load condition of the output
        register, not a gate enable (interface specification).
      - Port budget in the sign-off timing check.
+
+5 Review of the Rebuilt Capacity Unit
+=====================================
+
+The capacity unit was rebuilt around exact adjugates of the scaled rank-3 and
+rank-4 matrices (Block Specification, sections 6.4 and 6.6). Two reviews of
+that change worked through the specification and the RTL and gave the cases
+below. Unit cases are those of the capacity unit's testbench, each compared
+bit-exact with the reference model over every sum, the winner and the report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With nb = 4 and Q = diag(32767, 0, 0, 0), forms that subtract L(n) of
+       the unscaled noise term and add 4096 e give rank 4 15.96 bits on
+       three empty layers (1.66 exact), above rank 1 at 13.00.
+     - serious
+     - None needed: the model and the RTL subtract L(n') of the scaled
+       noise term and add no 4096 e (section 6.4). For this case the model
+       gives 1.65 bits at rank 4 and 1.74 at rank 3.
+     - Unit case ``empty_layers``.
+   * - C2
+     - The scaled diagonal reaches 4,098 (Q00 = 16379, e = 2), which is 13
+       bits, not 12.
+     - minor
+     - Section 6.4 gives the bound 4,099 and section 6.6 the 14-bit entries
+       that the RTL holds.
+     - Unit cases ``limits1`` to ``limits6``.
+   * - C3
+     - The read-add-write windows of the sums, given only as ranges, overlap
+       modulo 24, so consecutive candidates could meet on the map pins.
+     - minor
+     - Section 5.2 lists the read and write cycle of every pair of sums and
+       their places modulo 24, which never meet. They are the cycles of the
+       RTL, seen at the bank pins.
+     - Every unit case (sums bit-exact after each subband), bench run
+       ``test=workload``.
+   * - C4
+     - The order of the requests in cycles 6 to 19 was not given. Spread as
+       6, 8, 10, 13, 16 and 19, the word of partner 1 arrives at 17 and is
+       needed at 14.
+     - minor
+     - Section 5.2 lists every request by cycle (P1 at 7, P2 at 13, P3 at
+       19), as the RTL issues them.
+     - Unit cases ``partner_present`` and ``partner_absent``, bench run
+       ``test=partners``.
+   * - C5
+     - The rank-2 products were given as three a hypothesis, but eight
+       evaluations take 24.
+     - minor
+     - Section 5.2 gives three an evaluation.
+     - Text only.
+   * - C6
+     - If the winner's work kept its slot's place in the re-evaluation,
+       slot 7 would run in cycles 168 to 238 of a 96-cycle period.
+     - minor
+     - Section 5.3 states that stage C starts the winner at cycle 0 of every
+       period and where its record and partner words lie.
+     - Every unit case (report i2 and layer figures), bench run
+       ``test=ranks``.
+   * - C7
+     - M4' = diag(2176, 2176, 3856, 4095): the exact D00 is 2^35 - 2048,
+       e_adj is 12 and the tie rounds to 2^23, which wraps in a 24-bit bus.
+       Every rank-4 form of the candidate turns negative and each layer
+       clamps to 65,535 instead of 38,710.
+     - serious
+     - The rounded components are carried in 25 signed bits, the rotation
+       input in 26 and the trace in 27 (section 6.6).
+     - Unit case ``adjugate_tie``, which failed before the fix (16 rank-4
+       sums a subband wrong) and passes after it. All 12 bench runs pass.
+   * - C8
+     - The rank-3 minors would read the single copy of M3' up to t = 56,
+       after the next candidate reloads it at t = 47.
+     - serious if true
+     - None needed: the RTL reads the copy only up to t = 47. The diagonal
+       sums are registered at t = 26 and the six rotated entries of item j
+       at t = 26 + 3j, and the minors use only those registers after that.
+       Section 6.6 now states it.
+     - Every unit case, with candidates back to back on different matrices
+       (``adjugate_tie`` alternates fixed and random ones).
+   * - C9
+     - The determinant lane would read row 1 of M4' in a pass at t = 24,
+       after the unit releases the matrix.
+     - serious if true
+     - None needed: the lane takes one product a cycle at t = 11, 12, 13,
+       17, 19, 21 and 23. Its last entry (m12.re) is read at t = 23 and
+       held in the lane's digit register from the end of that cycle.
+       Section 6.6 now states it.
+     - As C8.
+   * - C10
+     - The rounding shift taken from the four diagonal components equals
+       the model's only while M' is positive semidefinite, which is not
+       proved for e of 1 or more.
+     - minor
+     - Open. No bound is proved, and the RTL still takes the shift from the
+       diagonal. The shift over all 16 components would need every exact
+       component before the first rounding, which moves the rounding, the
+       forms and the totals later than the capacity unit reads them. The
+       engine asserts in simulation that its shift equals the model's, and
+       the assertion fired on an indefinite probe.
+     - The assertion, in every unit case and bench run. No reachable case
+       is known to break it.
+   * - C11
+     - Sums formed modulo their width are wrong before a right shift:
+       D01 = (2^22, -2^22) gives a rotation sum 46,341 x 2^23, which modulo
+       2^26 rounds to -384 instead of 5,931,648.
+     - minor
+     - Section 6.6 lists the widths before the shifts (the 42-bit rotation
+       product and the 38-bit exact component), which the RTL uses.
+     - Unit cases ``limits1`` to ``limits6`` and ``adjugate_tie``.
+   * - C12
+     - The count of exact registers was given as six, without the
+       components and cycles they cover.
+     - minor
+     - Section 6.6 states the six 38-bit registers, the components they
+       hold (the diagonal and D01, t = 10 to 25) and their reuse for M3',
+       and that the other ten components and the determinant lane's inputs
+       are taken as they end.
+     - Every unit case.
+   * - C13
+     - The unit table left out the trace and pair sums of the forms, and
+       one capacity and best-i2 stage would span 27 cycles.
+     - minor
+     - Section 6.6 lists the trace sum, the pair stage and the form stage,
+       and the rank-4 (t = 31 to 50) and rank-3 (t = 44 to 59) capacity
+       stages, each shorter than 24 cycles.
+     - Every unit case.
+   * - C14
+     - Sections 3.1 and 11 still gave about 500 products of 14 x 14 bits
+       and an open cheaper formulation.
+     - minor
+     - Section 3.1 lists the products of a candidate by size, and section
+       11 the 291 that the adjugates and the determinant take.
+     - Text only.

@@ -152,7 +152,20 @@ its slot, so every count depends only on K and the subband count.
 The per-cycle rates of the covariance and capacity units do not depend on
 K, so K cannot bring the cell count down, and the datapaths must. The
 capacity unit retires two 4x4 Hermitian adjugates and 28 evaluations per
-candidate, about 500 products of 14 x 14 bits, in one candidate interval.
+candidate in one candidate interval. The products of one candidate are
+listed below.
+
+============================  ===========  ======================
+Work                          Products     Size (bits)
+============================  ===========  ======================
+2x2 minors of M4' and M3'     124          14 x 14
+cofactors of M4' and M3'      160          14 x 26
+det(M4')                      7            14 x 38
+rank-3 minors det2_k          72           22 x 22
+rank-2 determinants           24           26 x 26
+rotations by theta_p          24           constant 46,341
+============================  ===========  ======================
+
 Each unit is held to the synthesized cell count below at K = 8, counted
 with its submodules in the synthesis of the whole block.
 
@@ -340,27 +353,57 @@ the cycle that uses it.
 =========  ====================================================================
 Cycles     Work
 =========  ====================================================================
-0 to 19    requests of record words 0, 2, 3, 4 and 5 and of the partner words
-           (word 0 of the partner slots of i1,3 = 1 to 3) at 0, 3, 6, 12, 18
-           and 7, 13, 19; words 1, 2 and 0 again for the scaled matrices at
-           2, 4, 5, 8, 9, 10 and 11
+0 to 19    requests of covariance words, listed in the next table
 3 to 5     largest diagonal of word 0, then the shifts e3 and e4
 6 to 16    scaled entries of M3 and M4, two a cycle, and the noise terms,
            taken by the adjugate engine and the rank-3 and rank-4 forms at
            cycle 16
-6 to 29    rank-2 products, three a hypothesis
+6 to 29    rank-2 products, three an evaluation
 7 to 38    rank-1 and rank-2 logarithms, capacities and best i2
-30 to 41   read-add-write of the sums of hypotheses 0 to 4
-67 to 78   read-add-write of the sums of hypotheses 5 to 12
+31 to 41   read-add-write of the sums of hypotheses 0 to 4
+68 to 78   read-add-write of the sums of hypotheses 5 to 12
 =========  ====================================================================
 
-Each capacity sum is read three cycles before it is written, and two sums
-of consecutive g (one in each map bank) share a read and a write. The
-places of the two windows repeat every 24 cycles without meeting on the
-map pins. The sums of hypotheses 5 to 12 follow the engine start rather
+The covariance requests of a candidate are listed below. Words 0 to 5 are
+those of the candidate's own record, at address 6c + w of slot c, and P1 to
+P3 are word 0 of the partner slots of i1,3 = 1 to 3. No request is made in
+cycles 1 and 14 to 17.
+
+=========  ==========================  =========  ==========================
+Cycle      Word                        Cycle      Word
+=========  ==========================  =========  ==========================
+0          0 (ranks 1, 2, shifts)      8          1 (scaling)
+2          1 (scaling)                 9          2 (scaling)
+3          2 (ranks 1 and 2)           10         0 (scaling)
+4          1 (scaling)                 11         0 (scaling)
+5          1 (scaling)                 12         4 (ranks 1 and 2)
+6          3 (ranks 1 and 2)           13         P2
+7          P1                          18         5 (ranks 1 and 2)
+                                       19         P3
+=========  ==========================  =========  ==========================
+
+Two sums of consecutive g (one in each map bank) share a read and a write,
+and each sum is written three cycles after its read. The map accesses of a
+candidate are listed below, in the cycles in which the banks are enabled.
+
+==================  ===========  ===========
+Hypotheses          Read         Write
+==================  ===========  ===========
+0 and 1             31           34
+2 and 3             33           36
+4                   38           41
+9 and 10            68           71
+11 and 12           70           73
+5 and 6             74           77
+7 and 8             75           78
+==================  ===========  ===========
+
+Modulo 24 the first window takes cycles 7, 9, 10, 12, 14 and 17, and the
+second 20, 22, 23, 1, 2, 3, 5 and 6, so consecutive candidates never meet on
+the map pins. The sums of hypotheses 5 to 12 follow the engine start rather
 than the period, so those of the last slot are written at cycle 24K + 54,
 which is 14 - K cycles into the next period (6 at K = 8) and well before
-that period's first sum access at its cycle 30. In the last subband they
+that period's first sum access at its cycle 31. In the last subband they
 fall into DECIDE. All reads and the sums of hypotheses 0 to 4 end within
 the period.
 
@@ -378,9 +421,11 @@ DECIDE.
 The winner is then run again through stages A to C for all subbands, with
 a period of 96 cycles. Stage A computes the candidate and, at rank 2, its
 partner, and stage B computes the records of both, since a rank-2 winner
-needs its partner's own block. Stage C runs the schedule of section 5.2 for
-the winner's slot alone and keeps the best i2 of the winner's hypothesis in
-each subband. Its per-layer figures are added into four per-layer sums,
+needs its partner's own block. Stage B writes them at the addresses they
+have in the pipeline (6c + w for the winner's slot c, 6c' for word 0 of a
+partner slot c'). Stage C runs the schedule of section 5.2 for the winner's
+slot alone, starting at cycle 0 of every 96-cycle period, and keeps the best
+i2 of the winner's hypothesis in each subband. Its per-layer figures are added into four per-layer sums,
 which lie in the map banks, free by then, at g = 0 to 3. After the last
 subband the four sums are read back and the means of section 6.5 are formed
 on the rank-2 multiplier, one a cycle, by cycle 95 of the last period.
@@ -443,16 +488,16 @@ magnitude), so its correction bit is left out, and the operand register
 checks this in simulation. The operands are formed from the record words as
 they arrive, and each is held only until its last product.
 
-=============  ======================================================  ===========
-Operand        Source                                                  Width
-=============  ======================================================  ===========
-a, i2 = 0, 1   n2 + E00 + E11 + 2 E01.re, n2 + E00 + E11 - 2 E01.im   26 bits
-b, i2 = 0, 1   n2 + E'00 + E'11 - 2 E'01.re, n2 + E'00 + E'11          26 bits
+=============  ========================================================  ===========
+Operand        Source                                                    Width
+=============  ========================================================  ===========
+a, i2 = 0, 1   n2 + E00 + E11 + 2 E01.re, n2 + E00 + E11 - 2 E01.im      26 bits
+b, i2 = 0, 1   n2 + E'00 + E'11 - 2 E'01.re, n2 + E'00 + E'11            26 bits
                + 2 E'01.im, from the partner's word 0
-c              c.re and c.im of section 6.3, from the two words that   18 bits
+c              c.re and c.im of section 6.3, from the two words that     18 bits
                hold X of the partner slot; E00 - E11 and 2 E01 at
                i1,3 = 0, where the signs do not matter
-=============  ======================================================  ===========
+=============  ========================================================  ===========
 
 6.4 Ranks 3 and 4
 -----------------
@@ -470,7 +515,7 @@ term is 1 + SINR_k = det(B) / (n3 det(B without k)). The numerator is the
 quadratic form a_3^H adj(M3) a_3 / 4 and the denominator follows from the
 2x2 minors of the rotated matrix.
 
-Each M is first scaled so that its largest diagonal fits 12 bits:
+Each M is first scaled so that n + max Q_ii fits 12 bits before rounding,
 e = max(0, bitlen(n + max Q_ii) - 12) with n the rank's noise term. Every
 entry of Q is rounded by RNE(., e), the noise term becomes
 n' = max(RNE(n, e), 3), and the scaled diagonal is RNE(Q_ii, e) + n', at
@@ -478,13 +523,17 @@ most 4,099. The adjugate and the determinant of the scaled matrix M' are
 exact integers, which makes them independent of the order of computation.
 The adjugate is then rounded with one shift e_adj per matrix,
 e_adj = max(0, bitlen(largest component) - 23), before any quadratic form.
-A rounded component can reach 2^23, so it needs 25 signed bits. For a
-positive definite M' no adjugate component exceeds its largest diagonal
-entry, so e_adj follows from the four diagonal entries. The floor of three
-steps keeps M' positive definite for e = 0. For e of 1 or more, double
-rounding can move an entry by up to 0.742 of a step, and no bound proves
-the floor enough; M' stayed positive definite in 10^8 random rank-1 cases
-(smallest eigenvalue 0.086). The largest adjugate entry exceeds a form by at
+A rounded component can reach 2^23 (for M4' = diag(2176, 2176, 3856, 4095)
+the exact D00 is 2^35 - 2048, e_adj is 12 and the tie rounds up), so it
+needs 25 signed bits. For a positive semidefinite M' no adjugate component
+exceeds its largest diagonal entry in magnitude, so the engine takes e_adj
+from the four diagonal entries alone. The floor of three steps keeps M'
+positive definite for e = 0. For e of 1 or more, double rounding can move an
+entry by up to 0.742 of a step, and no bound proves the floor enough. M'
+stayed positive definite in 10^8 random rank-1 cases (smallest eigenvalue
+0.086). The engine asserts in simulation that every diagonal component is
+non-negative and every component lies below 2^(23 + e_adj) in magnitude,
+which is exactly the condition for its e_adj to equal that of the model. The largest adjugate entry exceeds a form by at
 most the condition number of M over 4, so the forms keep 11 or more
 significant bits and lose under 0.002 bit, while their adders shrink from 57
 to 28 bits. The rank-3 minors are formed from 16 M3', four guard bits that
@@ -556,9 +605,10 @@ never meet on a unit.
 
 The formats are listed below. The bounds follow from section 6.4: a 2x2
 minor of M' is at most the product of two diagonal entries, a 3x3 minor the
-product of three and the determinant the product of four. Every sum is
-formed modulo 2^w of its width w, which is exact because the final value
-fits.
+product of three and the determinant the product of four. A sum whose
+result is kept whole is formed modulo 2^w of its width w, which is exact
+because the final value fits. A sum that is shifted right afterwards must
+hold its whole value before the shift, so those widths are listed too.
 
 =============================  ===========  ==========================
 Quantity                       Bits         Bound of the magnitude
@@ -567,8 +617,12 @@ scaled entry, re or im         14 signed    4,099
 2x2 minor, re or im            26 signed    4,099^2 < 2^24.01
 adjugate component, exact      38 signed    4,099^3 < 2^36.01
 det(M4')                       50 signed    4,099^4 < 2^48.01
-adjugate component, rounded    24 signed    2^23
-rotated term of the adjugate   26 signed    2^23.5
+adjugate component, rounded    25 signed    2^23
+rotation input re +- im        26 signed    2^24
+rotation product, before >>16  42 signed    2^39.5
+rotated term of the adjugate   25 signed    2^23.5
+trace of an adjugate           27 signed    2^25
+U, V or W                      26 signed    2^24.5
 form q                         30 signed    2^27.6
 rank-3 minor entry x           22 signed    2^20.1
 det2_k                         44 signed    2^40.2
@@ -596,11 +650,25 @@ determinant lane       one 14 x 38        det(M4') along row 1, seven products,
 two rounding units                        one component a cycle each
 rotation unit          constant 46,341    one rotated term a cycle: 8 of each
                                           adjugate and 8 of 16 M3'
-form stage             two 4-input sums   two forms q a cycle
+trace sum              one 4-input sum    the trace T of each adjugate, at
+                                          t = 26 (M4') and 38 (M3')
+pair stage             five 2-input sums  U, V_0, V_1, W_0 and W_1 of one p
+                                          in a cycle, from two components or
+                                          two rotated terms each; eight p
+                                          steps a candidate
+form stage             two 4-input sums   two forms q = T + 2 (sU U + sV V_n
+                                          + sW W_n) a cycle
 rank-3 minor unit      three 22 x 22      one det2_k a cycle as
                                           x_ii x_jj - x_ij.re^2 - x_ij.im^2
 log units                                 three: forms, det(M4') and noise
                                           terms on two; det2_k on the third
+rank-4 capacities                         two layers a cycle from the two
+                                          form logs, then the total and best
+                                          i2 of each p, t = 31 to 50
+rank-3 capacities                         the three layers of one p and n a
+                                          cycle from the det2_k logs, then
+                                          the total and best i2 of each p,
+                                          t = 44 to 59
 =====================  =================  ====================================
 
 The schedule of one candidate is given below.
@@ -620,24 +688,40 @@ Cycles t       Work
 22 to 49       logarithms of the noise terms (22, 23), det(M4') (26), the 32
                rank-4 forms (28 to 39, 42 to 45) and the 8 rank-3 forms (40,
                41, 48, 49)
-26 to 56       rank-3 minors from the copy of M3'; det2_k logarithms at 33
-               to 56, each held up to 11 cycles until L(q_3) is known
-31 to 58       capacities and best i2; the eight hypothesis totals are ready
-               before the capacity unit reads them at t = 55 to 61
+26 to 47       entries of 16 M3' read from the copy: diagonal sums at 26,
+               the six rotated entries of item j (p, n) at 26 + 3j into item
+               registers, j = 0 to 7
+27 to 50       x values of the 24 rank-3 minors from the item registers and
+               diagonal sums; det2_k logarithms at 33 to 56, each held up to
+               11 cycles until L(q_3) is known
+31 to 50       rank-4 capacities and best i2
+44 to 59       rank-3 capacities and best i2; the capacity unit takes the
+               totals at t = 53, 55 (rank 4) and 59, 60 (rank 3)
 =============  ==============================================================
 
-Three hazards of the schedule are closed as follows.
+Four hazards of the schedule are closed as follows.
 
 * A minor of M3' overwrites the register of the same minor of M4'. Every
   read of an M4' minor falls within the 12 cycles between the two writes,
   so one register set serves both matrices.
 * The rounding shift needs the four diagonal components. The cofactor
-  unit forms them first, and the six components finished before the shift
-  is known are held exactly until they are rounded.
-* The capacity unit holds M3' only until t = 23, so the engine copies it
-  at t = 23. The cofactor unit and the lanes read M3' from the capacity
-  unit until t = 23 and from the copy after it, and the rank-3 minors read
-  the copy.
+  unit forms them first, with D01, at t = 10 to 15, and six exact
+  registers of 38 bits hold them until the second rounding unit takes them
+  at t = 16 to 25. The same six registers take the M3' components at t = 22
+  to 27, each after its M4' component has been rounded. The other ten
+  components are rounded in the cycle they end, from the cofactor unit's
+  result register or the lane result register.
+* The capacity unit holds M4' and M3' for t = 0 to 23 only. The
+  determinant lane reads its last entry of M4' (m12.re) at t = 23, and its
+  digits are registered in the lane at the end of that cycle.
+* The engine copies M3' at t = 23, into a register that holds it for
+  t = 24 to 47. The cofactor unit and the lanes read M3' from the capacity
+  unit until t = 23 and from the copy after it. The rank-3 minors take the
+  diagonal sums at t = 26 and the rotated entries of item j at t = 26 + 3j
+  into their own registers, the last at t = 47, so no read of the copy
+  falls after the next candidate replaces it. The rotated terms of 16 M3'
+  that odd p needs are written at t = 30 to 37 and read by t = 47, before
+  the next candidate rewrites them at t = 54.
 
 A candidate's hypothesis totals are held until the capacity unit has read
 them, so the schedule of stage C and the latency of section 8 are
@@ -870,5 +954,6 @@ K = 8. The first synthesis counted 265,349 cells at K = 16, against a plan of
 tables, so the smallest permitted K comes nearest the plan (LAJES-PMI Runs,
 run synth-1).
 At K = 8 the latency margin is 877 cycles (5.2%) of the 17,000-cycle bound.
-The capacity unit's exact adjugates need about 480 products of 14 x 14 bits a
-candidate, which sets its size; a cheaper formulation is open.
+The exact adjugates and the determinant take 291 of the capacity unit's
+products a candidate (section 3.1) and set its size. No cheaper formulation
+has been found, and the block is over its cell limit (run flow-5).
