@@ -23,7 +23,7 @@ SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
 
 .PHONY: unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
         flow-report layout-picture check-floorplan ci-flow ci clean-flow FORCE \
-        check-generated model-test signoff-function signoff-early power-sources signoff check-clock
+        check-generated model-test capacity-cases signoff-function signoff-early power-sources signoff check-clock
 
 all: flow
 
@@ -243,6 +243,19 @@ check-generated:
 
 model-test:
 	python3 -m pytest model -q
+
+# Every case of the capacity unit's testbench; a case without BENCH PASS fails.
+CAPACITY_TB := build/sim/pmi_capacity_tb/Vpmi_capacity_tb
+
+capacity-cases:
+	$(MAKE) -f sim/Makefile bench BENCH=tests/unit/pmi_capacity_tb.sv
+	fail=0; \
+	for f in tests/cases/capacity/*.hex; do \
+	  name=$$(basename $$f .hex); \
+	  if $(CAPACITY_TB) +case=$$name | grep -q '^BENCH PASS$$'; then echo "PASS $$name"; \
+	  else echo "FAIL $$name"; fail=1; fi; \
+	done; \
+	exit $$fail
 
 # RTL checks of the sign-off command: lock, design, bench, coverage and mutants.
 signoff-function:
