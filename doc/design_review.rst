@@ -329,23 +329,14 @@ says so.
        register, not a gate enable (interface specification).
      - Port budget in the sign-off timing check.
 
-5 Review of the Capacity Rebuild
-================================
+5 Review of the Rebuilt Capacity Unit
+=====================================
 
-The capacity unit was rebuilt to its size budget in two parts: the unit top
-with ranks 1 and 2 (one radix-8 Booth multiplier, one logarithm unit, the
-schedule of section 5.2) and the rank-3 and rank-4 engine (one minor unit, one
-cofactor unit, lanes, a determinant lane, a rotation unit and shared
-logarithms on a 24-cycle candidate interval, section 6.6). Each part was
-reviewed by a reviewer who saw only the requirements, the two specifications
-and the change, and who worked the schedules through at K = 8, 16 and 20,
-recomputed every count, width and bound, and checked the identities on random
-and extreme integer cases with scripts of their own. The stage end within the
-period (cycle 24K + 46 against P = 25K + 40), the covariance read port, the
-shared multiplier and logarithm unit, the map-bank hazards, the latency
-formula, reset and restriction, the per-unit uses modulo 24 of the engine,
-every stated width but one, and the halving of the rank-3 minors held. The
-findings are listed below.
+The capacity unit was rebuilt around exact adjugates of the scaled rank-3 and
+rank-4 matrices (Block Specification, sections 6.4 and 6.6). Two reviews of
+that change worked through the specification and the RTL and gave the cases
+below. Unit cases are those of the capacity unit's testbench, each compared
+bit-exact with the reference model over every sum, the winner and the report.
 
 .. list-table::
    :header-rows: 1
@@ -357,110 +348,124 @@ findings are listed below.
      - Fix
      - Covered by
    * - C1
-     - The text of section 6.4 took the rank-3 and rank-4 capacities as
-       4096 e - L(n) of the unscaled noise term. With nb = 4 and
-       Q = diag(32767, 0, 0, 0), e4 = 4 and the floored term n4' = 3 stand
-       for a noise of 48, so the text gives 3.99 bits on every empty layer
-       and rank 4 would beat rank 1 (15.96 against 13.00 bits).
-     - serious (text)
-     - The reference model and the RTL already use -L(n') without the
-       4096 e term. Section 6.4 now states that form.
-     - Model self-tests and every bench run, bit-exact against the model.
+     - With nb = 4 and Q = diag(32767, 0, 0, 0), forms that subtract L(n) of
+       the unscaled noise term and add 4096 e give rank 4 15.96 bits on
+       three empty layers (1.66 exact), above rank 1 at 13.00.
+     - serious
+     - None needed: the model and the RTL subtract L(n') of the scaled
+       noise term and add no 4096 e (section 6.4). For this case the model
+       gives 1.65 bits at rank 4 and 1.74 at rank 3.
+     - Unit case ``empty_layers``.
    * - C2
-     - The scaled diagonal was said to fit 12 bits. With n4 = 4 and
-       Q00 = 16379, e = 2 and the diagonal is 4,095 + 3 = 4,098.
+     - The scaled diagonal reaches 4,098 (Q00 = 16379, e = 2), which is 13
+       bits, not 12.
      - minor
-     - Section 6.4 gives the bound 4,099; the scaled entries are held in 14
-       signed bits.
-     - Bench run ``test=extremes`` and the unit cases limits1 to limits6.
+     - Section 6.4 gives the bound 4,099 and section 6.6 the 14-bit entries
+       that the RTL holds.
+     - Unit cases ``limits1`` to ``limits6``.
    * - C3
-     - The two read-add-write windows of the sums (cycles 28 to 40 and 59 to
-       70) meet modulo 24, so a packed placement would read and write one
-       single-port map bank in the same cycle.
+     - The read-add-write windows of the sums, given only as ranges, overlap
+       modulo 24, so consecutive candidates could meet on the map pins.
      - minor
-     - The places of each read and write are fixed in the RTL and disjoint
-       modulo 24; section 5.2 is to list them.
-     - Every bench run (sums compared bit-exactly after each subband in the
-       unit bench).
+     - Section 5.2 lists the read and write cycle of every pair of sums and
+       their places modulo 24, which never meet. They are the cycles of the
+       RTL, seen at the bank pins.
+     - Every unit case (sums bit-exact after each subband), bench run
+       ``test=workload``.
    * - C4
-     - The requests of cycles 6 to 19 had no fixed order; spread evenly,
-       the partner-1 word would arrive at cycle 17 for a use at 14.
+     - The order of the requests in cycles 6 to 19 was not given. Spread as
+       6, 8, 10, 13, 16 and 19, the word of partner 1 arrives at 17 and is
+       needed at 14.
      - minor
-     - The RTL issues them in a fixed order ahead of each use; section 5.2
-       is to list it.
-     - Unit cases partner_present and partner_absent, bench run
+     - Section 5.2 lists every request by cycle (P1 at 7, P2 at 13, P3 at
+       19), as the RTL issues them.
+     - Unit cases ``partner_present`` and ``partner_absent``, bench run
        ``test=partners``.
    * - C5
-     - "Three products a hypothesis" gives 12 for four rank-2 hypotheses;
-       the unit forms 24, three for each of eight evaluations.
+     - The rank-2 products were given as three a hypothesis, but eight
+       evaluations take 24.
      - minor
-     - Text corrected to three an evaluation.
-     - Bench run ``test=ranks``.
+     - Section 5.2 gives three an evaluation.
+     - Text only.
    * - C6
-     - The re-evaluation did not say where the winner's work starts; at
-       slot 7 it would run past the 96-cycle period.
+     - If the winner's work kept its slot's place in the re-evaluation,
+       slot 7 would run in cycles 168 to 238 of a 96-cycle period.
      - minor
-     - The winner's work starts at cycle 0 of each re-evaluation period.
-     - Unit cases with winners in late slots (ranks34_only, slot 7), bench
-       run ``test=ranks``.
+     - Section 5.3 states that stage C starts the winner at cycle 0 of every
+       period and where its record and partner words lie.
+     - Every unit case (report i2 and layer figures), bench run
+       ``test=ranks``.
    * - C7
-     - A rounded adjugate component can reach 2^23: M4' = diag(2176, 2176,
-       3856, 4095) gives adj00 = 2^35 - 2,048, e_adj = 12 and
-       RNE(., 12) = 2^23, which wraps in 24 signed bits, so every rank-4
-       form turns negative and each layer clamps to 65,535 instead of
-       38,621.
+     - M4' = diag(2176, 2176, 3856, 4095): the exact D00 is 2^35 - 2048,
+       e_adj is 12 and the tie rounds to 2^23, which wraps in a 24-bit bus.
+       Every rank-4 form of the candidate turns negative and each layer
+       clamps to 65,535 instead of 38,710.
      - serious
-     - The rounded components are carried in 25 signed bits, as section
-       6.4 states.
-     - Open: a unit case that reaches the tie is still to be added.
+     - The rounded components are carried in 25 signed bits, the rotation
+       input in 26 and the trace in 27 (section 6.6).
+     - Unit case ``adjugate_tie``, which failed before the fix (16 rank-4
+       sums a subband wrong) and passes after it. All 12 bench runs pass.
    * - C8
-     - The schedule read the one copy of M3' for the rank-3 minors until
-       t = 56, but the next candidate reloads it at t = 47.
-     - serious (text)
-     - To be checked against the RTL, whose unit cases and bench runs pass
-       with late rank-3 winners; the text is to give the copy's lifetime.
-     - Open.
+     - The rank-3 minors would read the single copy of M3' up to t = 56,
+       after the next candidate reloads it at t = 47.
+     - serious if true
+     - None needed: the RTL reads the copy only up to t = 47. The diagonal
+       sums are registered at t = 26 and the six rotated entries of item j
+       at t = 26 + 3j, and the minors use only those registers after that.
+       Section 6.6 now states it.
+     - Every unit case, with candidates back to back on different matrices
+       (``adjugate_tie`` alternates fixed and random ones).
    * - C9
-     - The determinant lane's last pass at t = 24 reads row 1 of M4', which
-       the unit holds only to t = 23.
-     - serious (text)
-     - To be checked against the RTL (the entry held from the low pass);
-       the text is to say so.
-     - Open.
+     - The determinant lane would read row 1 of M4' in a pass at t = 24,
+       after the unit releases the matrix.
+     - serious if true
+     - None needed: the lane takes one product a cycle at t = 11, 12, 13,
+       17, 19, 21 and 23. Its last entry (m12.re) is read at t = 23 and
+       held in the lane's digit register from the end of that cycle.
+       Section 6.6 now states it.
+     - As C8.
    * - C10
-     - Positive definiteness of M' was argued from the floor of three
-       steps, but for e of 1 or more double rounding moves an entry by up to
-       0.742 of a step, and an error matrix can reach -3.46. No reachable
-       indefinite M' was found in 10^8 rank-1 cases (smallest eigenvalue
-       0.086). e_adj from the diagonal alone rests on it.
+     - The rounding shift taken from the four diagonal components equals
+       the model's only while M' is positive semidefinite, which is not
+       proved for e of 1 or more.
      - minor
-     - Section 6.4 states the gap. A proof, or e_adj from all 16
-       components as the model takes it, is open.
-     - Open.
+     - Open. No bound is proved, and the RTL still takes the shift from the
+       diagonal. The shift over all 16 components would need every exact
+       component before the first rounding, which moves the rounding, the
+       forms and the totals later than the capacity unit reads them. The
+       engine asserts in simulation that its shift equals the model's, and
+       the assertion fired on an indefinite probe.
+     - The assertion, in every unit case and bench run. No reachable case
+       is known to break it.
    * - C11
-     - "Every sum modulo 2^w" fails for a sum followed by a right shift: the
-       rotation sum 46,341 x 2^23 of D01 = (2^22, -2^22) formed modulo 2^26
-       and rounded by 16 gives -384 instead of 5,931,648.
+     - Sums formed modulo their width are wrong before a right shift:
+       D01 = (2^22, -2^22) gives a rotation sum 46,341 x 2^23, which modulo
+       2^26 rounds to -384 instead of 5,931,648.
      - minor
-     - The rule holds for unshifted sums only; the widths before the shift
-       are 42 bits for adjugate rotations and 34 bits for 16 M3'.
-     - Open (text).
+     - Section 6.6 lists the widths before the shifts (the 42-bit rotation
+       product and the 38-bit exact component), which the RTL uses.
+     - Unit cases ``limits1`` to ``limits6`` and ``adjugate_tie``.
    * - C12
-     - The count of exact components held before rounding was too low:
-       nine M4' components are done before the rounding starts at t = 16.
+     - The count of exact registers was given as six, without the
+       components and cycles they cover.
      - minor
-     - Text to give the count from the schedule.
-     - Open (text).
+     - Section 6.6 states the six 38-bit registers, the components they
+       hold (the diagonal and D01, t = 10 to 25) and their reuse for M3',
+       and that the other ten components and the determinant lane's inputs
+       are taken as they end.
+     - Every unit case.
    * - C13
-     - The unit table left out the trace and pair sums of each adjugate (a
-       form has ten addends) and the capacity and best-i2 work over 27
-       cycles.
+     - The unit table left out the trace and pair sums of the forms, and
+       one capacity and best-i2 stage would span 27 cycles.
      - minor
-     - Text to add both datapaths.
-     - Open (text).
+     - Section 6.6 lists the trace sum, the pair stage and the form stage,
+       and the rank-4 (t = 31 to 50) and rank-3 (t = 44 to 59) capacity
+       stages, each shorter than 24 cycles.
+     - Every unit case.
    * - C14
-     - Sections 3.1 and 11 kept the old product counts.
+     - Sections 3.1 and 11 still gave about 500 products of 14 x 14 bits
+       and an open cheaper formulation.
      - minor
-     - The engine forms 124 products of 14 x 14 bits, 160 of 14 x 26, the
-       determinant in 14 passes, 96 squares and 24 constant products.
-     - Open (text).
+     - Section 3.1 lists the products of a candidate by size, and section
+       11 the 291 that the adjugates and the determinant take.
+     - Text only.
