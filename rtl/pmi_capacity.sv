@@ -564,6 +564,7 @@ module pmi_capacity #(
   logic signed [15:0] sh_y     [2];
   logic               sh_inc3  [2];
   logic               sh_inc4  [2];
+  logic               sh_small [2];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -591,6 +592,7 @@ module pmi_capacity #(
       s     = |(sh_x[j][12:0] & below);
       sh_y[j]    <= y;
       sh_inc3[j] <= r & (s | y[0]);
+      sh_small[j] <= (y < 16'sd2) | ((y == 16'sd2) & ~(r & s));
       sh_inc4[j] <= y[0] & (r | s | y[1]);
     end
   end
@@ -643,13 +645,13 @@ module pmi_capacity #(
   );
 
   // The noise terms leave the rounders as M3 values of the two lanes,
-  // floored at 3.
+  // floored at 3; whether the floor applies is known in the shift stage.
 
   always_ff @(posedge nstage_clk) begin
     for (int j = 0; j < 2; j++) begin
       logic [12:0] v;
       v = rounded[0][14*j +: 13];
-      n_stage[j] <= (v < 13'd3) ? 13'd3 : v;
+      n_stage[j] <= sh_small[j] ? 13'd3 : v;
     end
   end
 
@@ -949,7 +951,7 @@ module pmi_capacity #(
   logic [3:0] w_hyp;
   logic [4:0] w_slot;
   logic [8:0] w_g;
-  logic [8:0] w_tsel;
+  logic [9:0] w_tsel;
   logic       w_first;
   logic       w_last;
   logic       w_msk [2];
@@ -967,6 +969,7 @@ module pmi_capacity #(
     logic       single;
     logic [3:0] hyp;
     logic [3:0] tsel;
+    logic       tsum;
     logic       in_b;
     logic [4:0] slot;
     logic [3:0] pres;
@@ -976,6 +979,7 @@ module pmi_capacity #(
     single = 1'b0;
     hyp    = 4'd0;
     tsel   = 4'd0;
+    tsum   = 1'b1;
     in_b   = 1'b0;
     if (live1 && !reeval) begin
       case (step)
@@ -1001,12 +1005,14 @@ module pmi_capacity #(
         default : ;
       endcase
     end
-    // layer sums 0, 1 at g = 0 and 2, 3 at g = 2, in the re-evaluation
+    // layer sums 0, 1 at g = 0 and 2, 3 at g = 2, in the re-evaluation;
+    // a rank-1/2 winner adds nothing to layers 2 and 3
     if (rv_read || rv_write) begin
       rd   = rv_read;
       wr   = rv_write;
       hyp  = rv_upper ? 4'd2 : 4'd0;
-      tsel = rv_upper ? 4'd8 : 4'd7;
+      tsel = win_r12 ? 4'd7 : (rv_upper ? 4'd9 : 4'd8);
+      tsum = ~(win_r12 & rv_upper);
     end
     slot = in_b ? b_slot[2] : ((rv_read || rv_write) ? 5'd0 : slot1);
     pres = cut_parts(part_present, cand_valid, slot);
@@ -1022,7 +1028,7 @@ module pmi_capacity #(
     w_hyp    <= hyp;
     w_slot   <= slot;
     w_g      <= times13(slot) + 9'(hyp);
-    w_tsel   <= 9'(wr) << tsel;
+    w_tsel   <= 10'(wr & tsum) << tsel;
     w_first  <= in_b ? b_first[2] : ((rv_read || rv_write) ? rv_first : first_sub);
     w_last   <= in_b ? b_last[2] : (last_sub & ~reeval);
     for (int j = 0; j < 2; j++) begin
@@ -1039,12 +1045,12 @@ module pmi_capacity #(
   always_comb begin
     w_tot[0] = ({18{w_tsel[0]}} & hyp12[0]) | ({18{w_tsel[1]}} & hyp12[2]) | ({18{w_tsel[2]}} & hyp12[4])
              | ({18{w_tsel[3]}} & hyp34[4]) | ({18{w_tsel[4]}} & hyp34[6]) | ({18{w_tsel[5]}} & hyp34[0])
-             | ({18{w_tsel[6]}} & hyp34[2]) | ({18{w_tsel[7]}} & 18'(got_cap[0]))
-             | ({18{w_tsel[8]}} & 18'(got_cap[2]));
+             | ({18{w_tsel[6]}} & hyp34[2]) | ({18{w_tsel[7]}} & 18'(r_cap[0]))
+             | ({18{w_tsel[8]}} & 18'(f_cap[0])) | ({18{w_tsel[9]}} & 18'(f_cap[2]));
     w_tot[1] = ({18{w_tsel[0]}} & hyp12[1]) | ({18{w_tsel[1]}} & hyp12[3])
              | ({18{w_tsel[3]}} & hyp34[5]) | ({18{w_tsel[4]}} & hyp34[7]) | ({18{w_tsel[5]}} & hyp34[1])
-             | ({18{w_tsel[6]}} & hyp34[3]) | ({18{w_tsel[7]}} & 18'(got_cap[1]))
-             | ({18{w_tsel[8]}} & 18'(got_cap[3]));
+             | ({18{w_tsel[6]}} & hyp34[3]) | ({18{w_tsel[7]}} & 18'(r_cap[1]))
+             | ({18{w_tsel[8]}} & 18'(f_cap[1])) | ({18{w_tsel[9]}} & 18'(f_cap[3]));
   end
 
   // g = 13c + h; the even g of the pair goes to bank 0
