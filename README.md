@@ -33,15 +33,20 @@ below.
 
 The figures below come from the runs named in the last column. Timing is at
 the slow corner with 5% OCV and 27 ps uncertainty, on placement parasitics,
-with the clock ideal before the tree and propagated after it.
+with the clock ideal before the tree and propagated after it. Run flow-6 took
+the RTL of commit 553c7b9 through the flow. The RTL of 69cae0c adds later
+work on the same units (the 25-bit rounded adjugate of review row C7, the
+covariance trees ordered by arrival, the accumulator's twelve-slot hold, the
+FFT registers held inverted); its bench, coverage and mutant figures are
+given, and it has not been through the flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Report latency, 18 subbands, K = 8 | at most 17,000 cycles (21,000 at K = 16) | 16,123 cycles, identical in every run | sign-off bench run, 553c7b9 |
+| Report latency, 18 subbands, K = 8 | at most 17,000 cycles (21,000 at K = 16) | 16,123 cycles, identical in every run | sign-off function run, 69cae0c |
 | Report interval, back to back, 18 subbands | | 16,703 cycles | same run |
 | Bench runs | all pass | 12 of 12 pass | same run |
-| Coverage | 90% of lines and branches | 99.84% of lines, 99.80% of branches | sign-off coverage run, 553c7b9 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | sign-off mutant run, 553c7b9 |
+| Coverage | 90% of lines and branches | 99.85% of lines, 99.80% of branches | same run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | same run |
 | K | 8 to 20, nearest 50,000 cells | 8 | synth-1 |
 | Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215 | flow-6, 553c7b9 |
 | Unit budgets (specification 3.1) | capacity 45,000, FFT 16,000, covariance 12,000, accumulator 8,000, selector 10,000, rest 6,000 | 81,093, 22,236, 10,429, 8,122, 10,068, 4,258 | flow-6, 553c7b9 |
