@@ -332,11 +332,17 @@ says so.
 5 Review of the Rebuilt Capacity Unit
 =====================================
 
-The capacity unit was rebuilt around exact adjugates of the scaled rank-3 and
-rank-4 matrices (Block Specification, sections 6.4 and 6.6). Two reviews of
-that change worked through the specification and the RTL and gave the cases
-below. Unit cases are those of the capacity unit's testbench, each compared
-bit-exact with the reference model over every sum, the winner and the report.
+The capacity unit was rebuilt to its size budget in two parts: the unit top
+with ranks 1 and 2 (one radix-8 Booth multiplier, one logarithm unit, the
+schedule of section 5.2) and the rank-3 and rank-4 engine around exact
+adjugates of the scaled matrices (sections 6.4 and 6.6). Each part was
+reviewed by a reviewer who saw only the requirements, the two specifications
+and the change, worked its schedule through at K = 8, 16 and 20, recomputed
+every count, width and bound, and checked the identities on random and
+extreme integer cases with scripts of their own. The findings below were then
+checked against the RTL. Unit cases are those of the capacity unit's
+testbench, each compared bit-exact with the reference model over every sum,
+the winner and the report.
 
 .. list-table::
    :header-rows: 1
