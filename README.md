@@ -102,7 +102,7 @@ Open:
 - Size: 136,215 synthesized cells against the 100,000 ceiling (run flow-6). The capacity unit takes 81,093 against 45,000, most of it in its rank-3/4 engine, and the FFT 22,236 against 16,000; the FFT's 16 general products a cycle set its floor near 20,000 at the present period.
 - RTL freeze and the fixed outline: not declared, because of the size misses.
 - The whole sign-off run (`make signoff`) has not been run; detailed routing, the GDS and the final database have not been reached with the rebuilt RTL. Every sign-off check that needs them is listed in signoff/pending.
-- Design review row C10: the rank-3/4 engine takes its adjugate rounding shift from the four diagonal components, which is right only while the scaled matrix is positive definite; that is not proved for a scaling shift of 1 or more. A simulation assertion checks the condition in every run (it held in all 28 unit cases and 12 bench runs, and fired on an indefinite probe).
+- Design review row C10: the rank-3/4 engine takes its adjugate rounding shift from the four diagonal components, which is right only while the scaled matrix is positive definite; that is not proved for a scaling shift of 1 or more. A simulation assertion checks the condition in every run (it held in all 27 unit cases and 12 bench runs, and fired on an indefinite probe).
 - Setup at placement and after the tree is 4 to 10 ps short on 15 to 20 endpoints in the capacity unit's rank-3 minor unit and the FFT, and 31 slew violations remain before global route (run flow-6).
 - Mutant survivors within the bars are listed by the sign-off mutant run; the control survivors of earlier runs (the accumulator gate's reset term, the capacity unit's period-0 look-up) are not re-examined on the rebuilt RTL.
 
