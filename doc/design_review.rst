@@ -465,7 +465,7 @@ the winner and the report.
        one capacity and best-i2 stage would span 27 cycles.
      - minor
      - Section 6.6 lists the trace sum, the pair stage and the form stage,
-       and the rank-4 (t = 31 to 50) and rank-3 (t = 44 to 59) capacity
+       and the rank-4 (t = 32 to 51) and rank-3 (t = 45 to 59) capacity
        stages, each shorter than 24 cycles.
      - Every unit case.
    * - C14

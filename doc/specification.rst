@@ -659,25 +659,30 @@ determinant lane       one 14 x 38        det(M4') along row 1, seven products,
 two rounding units                        one component a cycle each
 rotation unit          constant 46,341    one rotated term a cycle: 8 of each
                                           adjugate and 8 of 16 M3'
-trace sum              one 4-input sum    the trace T of each adjugate, at
-                                          t = 26 (M4') and 38 (M3')
+trace sum              one 4-input sum    the trace T of each adjugate in one
+                                          carry-save sum, at t = 26 (M4') and
+                                          38 (M3')
 pair stage             five 2-input sums  U, V_0, V_1, W_0 and W_1 of one p
                                           in a cycle, from two components or
                                           two rotated terms each; eight p
                                           steps a candidate
 form stage             two 4-input sums   two forms q = T + 2 (sU U + sV V_n
-                                          + sW W_n) a cycle
+                                          + sW W_n) a cycle, reduced to
+                                          carry-save form in one cycle and
+                                          added in the next
 rank-3 minor unit      three 22 x 22      one det2_k a cycle as
-                                          x_ii x_jj - x_ij.re^2 - x_ij.im^2
+                                          x_ii x_jj - x_ij.re^2 - x_ij.im^2,
+                                          its x values summed in carry-save
+                                          form a cycle ahead
 log units                                 three: forms, det(M4') and noise
                                           terms on two; det2_k on the third
 rank-4 capacities                         two layers a cycle from the two
                                           form logs, then the total and best
-                                          i2 of each p, t = 31 to 50
+                                          i2 of each p, t = 32 to 51
 rank-3 capacities                         the three layers of one p and n a
                                           cycle from the det2_k logs, then
                                           the total and best i2 of each p,
-                                          t = 44 to 59
+                                          t = 45 to 59
 =====================  =================  ====================================
 
 The schedule of one candidate is given below.
@@ -694,17 +699,18 @@ Cycles t       Work
 16 to 25       rounding of the M4' adjugate; 28 to 37 of the M3' adjugate
 20 to 43       rotations: M4' terms at 20 to 27, 16 M3' at 28 to 35, M3'
                terms at 36 to 43
-22 to 49       logarithms of the noise terms (22, 23), det(M4') (26), the 32
-               rank-4 forms (28 to 39, 42 to 45) and the 8 rank-3 forms (40,
-               41, 48, 49)
+23 to 50       logarithms of the noise terms (23), det(M4') (27), the 32
+               rank-4 forms (29 to 40, 43 to 46) and the 8 rank-3 forms (41,
+               42, 49, 50)
 26 to 47       entries of 16 M3' read from the copy: diagonal sums at 26,
                the six rotated entries of item j (p, n) at 26 + 3j into item
                registers, j = 0 to 7
-27 to 50       x values of the 24 rank-3 minors from the item registers and
-               diagonal sums; det2_k logarithms at 33 to 56, each held up to
-               11 cycles until L(q_3) is known
-31 to 50       rank-4 capacities and best i2
-44 to 59       rank-3 capacities and best i2; the capacity unit takes the
+27 to 51       x values of the 24 rank-3 minors from the item registers and
+               diagonal sums, in carry-save form at 27 + i and added at
+               28 + i; det2_k logarithms at 34 to 57, each held up to 11
+               cycles until L(q_3) is known
+32 to 51       rank-4 capacities and best i2
+45 to 59       rank-3 capacities and best i2; the capacity unit takes the
                totals at t = 53, 55 (rank 4) and 59, 60 (rank 3)
 =============  ==============================================================
 

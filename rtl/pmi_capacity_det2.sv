@@ -27,12 +27,12 @@ module pmi_capacity_det2 (
   // (2,0) (2,1) (1,0) (1,1) (3,0) (3,1), and minor i = 3j + k is det2_k
   // of item j:
   //   rotated entries of item j    t 26 + 3j
-  //   x values of minor i          t 27 + i
-  //   products, det2, log input    t 28 + i .. t 30 + i, log at t 33 + i
-  //   logs of item j read          t 44 45 46 47 52 53 54 56
-  //   capacities, compare, best i2  the three cycles after
+  //   x values of minor i          t 27 + i (carry-save), t 28 + i
+  //   products, det2, log input    t 29 + i .. t 31 + i, log at t 34 + i
+  //   logs of item j read          t 45 46 47 48 53 54 55 57
+  //   capacities, best i2          the three cycles after
   // L(q_3) + k3 of each p comes from the forms, n = 0 on lq0 and n = 1
-  // on lq1, at t 43 (p 0), 44 (p 2), 51 (p 1) and 52 (p 3). A log waits
+  // on lq1, at t 44 (p 0), 45 (p 2), 52 (p 1) and 53 (p 3). A log waits
   // in the delay line until its item is read: up to 11 cycles. rot
   // holds RNE(16 (re -+ im) 46,341, 16) of m01, m03, m12, m23. Registers
   // with a load condition have a clock gate of their own.
@@ -182,9 +182,10 @@ module pmi_capacity_det2 (
     end
   end
 
-  // Sum of a base and eight terms, each complemented where its minus bit
-  // is set; the ones of the complements come with the constant.
-  function automatic logic signed [21:0] sum8(input logic signed [21:0] base, input logic signed [21:0] t [8],
+  // Sum of a base and eight terms in carry-save form, each term
+  // complemented where its minus bit is set; the ones of the complements
+  // come with the constant.
+  function automatic logic [43:0] sum8(input logic signed [21:0] base, input logic signed [21:0] t [8],
                                              input logic [7:0] minus);
     logic [21:0] row [10];
     logic [21:0] s1;
@@ -227,13 +228,14 @@ module pmi_capacity_det2 (
     c7 = ((s6 & c6) | (s6 & c5) | (c6 & c5)) << 1;
     s8 = s7 ^ c7 ^ row[9];
     c8 = ((s7 & c7) | (s7 & row[9]) | (c7 & row[9])) << 1;
-    sum8 = s8 + c8;
+    sum8 = {c8, s8};
   endfunction
 
   // Minus bits of the six real parts, doubled, in x_ii for each k
   localparam logic [7:0] XA_MINUS [3] = '{8'b00101101, 8'b00000000, 8'b00000000};
   localparam logic [7:0] XB_MINUS [3] = '{8'b00011110, 8'b00011110, 8'b00101101};
 
+  logic [43:0]        x_pair [4];
   logic signed [21:0] xa;
   logic signed [21:0] xb;
   logic signed [21:0] xr;
@@ -295,10 +297,17 @@ module pmi_capacity_det2 (
       ti[3] = 22'(pi[5]) <<< 1;
       mi    = 8'b00001110;
     end
-    xa <= sum8(22'(dsum[0]) <<< 4, p2, ma);
-    xb <= sum8(22'(dsum[0]) <<< 4, p2, mb);
-    xr <= sum8(ar, tr, 8'b00000010);
-    xi <= sum8('0, ti, mi);
+    x_pair[0] <= sum8(22'(dsum[0]) <<< 4, p2, ma);
+    x_pair[1] <= sum8(22'(dsum[0]) <<< 4, p2, mb);
+    x_pair[2] <= sum8(ar, tr, 8'b00000010);
+    x_pair[3] <= sum8('0, ti, mi);
+  end
+
+  always_ff @(posedge gclk) begin
+    xa <= x_pair[0][21:0] + x_pair[0][43:22];
+    xb <= x_pair[1][21:0] + x_pair[1][43:22];
+    xr <= x_pair[2][21:0] + x_pair[2][43:22];
+    xi <= x_pair[3][21:0] + x_pair[3][43:22];
   end
 
   // ==================================================================
@@ -379,7 +388,7 @@ module pmi_capacity_det2 (
   // Delay line and capacities
   // ==================================================================
 
-  localparam int DEPTH = 12;
+  localparam int DEPTH = 11;
 
   logic [17:0] line [DEPTH];
 
@@ -390,11 +399,11 @@ module pmi_capacity_det2 (
     end
   end
 
-  // The log of minor i is readable at t 33 + i as l, then in line[d - 1]
-  // at t 33 + i + d. Capacity slot j reads its item's three logs at the
+  // The log of minor i is readable at t 34 + i as l, then in line[d - 1]
+  // at t 34 + i + d. Capacity slot j reads its item's three logs at the
   // depths TAPS[b] - k of its base b.
 
-  localparam int CAP_T [8] = '{44, 45, 46, 47, 52, 53, 54, 56};
+  localparam int CAP_T [8] = '{45, 46, 47, 48, 53, 54, 55, 57};
 
   function automatic logic [17:0] tap(input logic [18:0] now, input logic [17:0] ln [DEPTH], input int depth);
     tap = (depth == 0) ? 18'(now) : ln[depth - 1];
@@ -407,7 +416,7 @@ module pmi_capacity_det2 (
 
     pmi_clock_gate u_cg (
       .clk     (clk),
-      .enable  (load(unit_enable, rst_n_unit, at(live, ep, 43 + a) | at(live, ep, 51 + a))),
+      .enable  (load(unit_enable, rst_n_unit, at(live, ep, 44 + a) | at(live, ep, 52 + a))),
       .scan_en (scan_en),
       .gclk    (pair_clk)
     );
@@ -425,19 +434,20 @@ module pmi_capacity_det2 (
   end
 
   function automatic logic [15:0] clamp_q(input logic signed [21:0] v);
-    clamp_q = v < 0 ? 16'd0 : (v > 22'sd65535 ? 16'hFFFF : v[15:0]);
+    clamp_q = v[21] ? 16'd0 : (|v[20:16] ? 16'hFFFF : v[15:0]);
   endfunction
 
-  // Stage 1 takes the three logs and L(q_3) of the item read, stage 2
-  // forms the capacities and their total; stage 3 below keeps the best
-  // i2.
+  // Stage 1 takes L(q_3) less each of the three logs of the item read,
+  // stage 2 forms the capacities and their total, and the hypothesis
+  // stage below keeps the best i2.
 
   logic [7:0]  c_item;
   logic [5:0]  c_base;
 
+  // Decoded in cycle t - 1, so the age is the one of t - 1
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 8; j++) begin
-      c_item[j] <= (ep_next == 5'(CAP_T[j] % 24)) & live[CAP_T[j] / 24];
+      c_item[j] <= (ep_next == 5'(CAP_T[j] % 24)) & live[(CAP_T[j] - 1) / 24];
     end
   end
 
@@ -452,11 +462,15 @@ module pmi_capacity_det2 (
 
   localparam int TAPS [6] = '{11, 9, 7, 5, 3, 2};
 
-  logic [17:0] s1_log [3];
-  logic [21:0] s1_lq;
+  logic [21:0] lq_item;
+  logic [21:0] s1_diff [3];
   logic [3:0]  s1_p;
   logic        s1_n;
   logic        s1_go;
+
+  assign lq_item = (c_item[2] | c_item[3] | c_item[6] | c_item[7])
+                   ? ((c_item[2] | c_item[6]) ? lq_pair[1][0] : lq_pair[1][1])
+                   : ((c_item[0] | c_item[4]) ? lq_pair[0][0] : lq_pair[0][1]);
 
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 3; k++) begin
@@ -467,11 +481,8 @@ module pmi_capacity_det2 (
           v = v | tap(l, line, TAPS[b] - k);
         end
       end
-      s1_log[k] <= v;
+      s1_diff[k] <= lq_item - 22'(v);
     end
-    s1_lq <= (c_item[2] | c_item[3] | c_item[6] | c_item[7])
-             ? ((c_item[2] | c_item[6]) ? lq_pair[1][0] : lq_pair[1][1])
-             : ((c_item[0] | c_item[4]) ? lq_pair[0][0] : lq_pair[0][1]);
     s1_p  <= {c_item[6] | c_item[7], c_item[2] | c_item[3], c_item[4] | c_item[5], c_item[0] | c_item[1]};
     s1_n  <= c_item[1] | c_item[3] | c_item[5] | c_item[7];
     s1_go <= |c_item;
@@ -486,7 +497,7 @@ module pmi_capacity_det2 (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      cap[k] = clamp_q(s1_lq - 22'(s1_log[k]));
+      cap[k] = clamp_q(s1_diff[k]);
     end
   end
 
@@ -518,21 +529,16 @@ module pmi_capacity_det2 (
     hold_cap <= s2_cap;
   end
 
-  // Stage 3 compares the total of n = 1 with the held n = 0
+  // The total of n = 1 is compared with the held n = 0
 
-  logic        s3_pick;
-  logic [17:0] s3_total;
-  logic [15:0] s3_cap [3];
-  logic [3:0]  s3_p;
-  logic        s3_go;
+  logic       pick;
+  logic       hyp_go;
+  logic [3:0] s2_hyp;
+  logic       win_now;
+  logic       win_clk;
 
-  always_ff @(posedge gclk) begin
-    s3_pick  <= s2_total > hold;
-    s3_total <= s2_total;
-    s3_cap   <= s2_cap;
-    s3_p     <= s2_p;
-    s3_go    <= s2_go & s2_n;
-  end
+  assign pick   = s2_total > hold;
+  assign hyp_go = s2_go & s2_n;
 
   for (genvar p = 0; p < 4; p++) begin : g_hyp
     logic        hyp_clk;
@@ -540,32 +546,28 @@ module pmi_capacity_det2 (
 
     pmi_clock_gate u_cg (
       .clk     (clk),
-      .enable  (load(unit_enable, rst_n_unit, s3_go & s3_p[p])),
+      .enable  (load(unit_enable, rst_n_unit, hyp_go & s2_p[p])),
       .scan_en (scan_en),
       .gclk    (hyp_clk)
     );
 
     always_ff @(posedge hyp_clk) begin
-      value <= s3_pick ? s3_total : hold;
+      value <= pick ? s2_total : hold;
     end
 
     assign hyp_total[18*p +: 18] = value;
   end
 
-  logic [3:0] s3_hyp;
-  logic       win_now;
-  logic       win_clk;
-
   always_comb begin
-    s3_hyp = 4'd5;
+    s2_hyp = 4'd5;
     for (int p = 0; p < 4; p++) begin
-      if (s3_p[p]) begin
-        s3_hyp = 4'd5 + 4'(p);
+      if (s2_p[p]) begin
+        s2_hyp = 4'd5 + 4'(p);
       end
     end
   end
 
-  assign win_now = s3_go & (s3_hyp == win_hyp);
+  assign win_now = hyp_go & (s2_hyp == win_hyp);
 
   pmi_clock_gate u_cg_win (
     .clk     (clk),
@@ -575,9 +577,9 @@ module pmi_capacity_det2 (
   );
 
   always_ff @(posedge win_clk) begin
-    win_i2 <= s3_pick;
+    win_i2 <= pick;
     for (int k = 0; k < 3; k++) begin
-      win_cap[16*k +: 16] <= s3_pick ? s3_cap[k] : hold_cap[k];
+      win_cap[16*k +: 16] <= pick ? s2_cap[k] : hold_cap[k];
     end
   end
 

@@ -31,14 +31,15 @@ module pmi_capacity_forms (
   //                 t 36..43, each ready 3 cycles later
   //   U, V, W       rank 4 p 0 2 1 3 at t 26 30 34 40, rank 3 p 0 2 at
   //                 t 38 39 and p 1 3 at t 46 47
-  //   forms q       two a cycle from the next cycle: rank 4 four cycles
-  //                 a p (n 0, then n 1), rank 3 one cycle a p (n 0, n 1)
-  //   logs          forms one cycle after their q; n3' t 22, n4' t 23,
-  //                 det4 t 26; each log ready 3 cycles later
-  //   rank 4        logs ready t 31..42 and 45..48; capacities and
+  //   forms q       two a cycle from the next cycle, in carry-save form,
+  //                 then added: rank 4 four cycles a p (n 0, then n 1),
+  //                 rank 3 one cycle a p (n 0, n 1)
+  //   logs          forms one cycle after their q; n3' and n4' t 23,
+  //                 det4 t 27; each log ready 3 cycles later
+  //   rank 4        logs ready t 32..43 and 46..49; capacities and
   //                 totals registered; best of p two cycles after its
   //                 fourth log
-  //   rank 3        L(q_3) + k3 at t 43 44 51 52, to the rank-3 minors
+  //   rank 3        L(q_3) + k3 at t 44 45 52 53, to the rank-3 minors
   // hyp_total: 0..3 rank 3 p = 0..3, 4..7 rank 4 p = 0..3. The capacity
   // unit reads them at t 55..61. Adjugate components: D00, D11, D22,
   // D33, then re and im of D01, D02, D03, D12, D13, D23. Registers with
@@ -114,6 +115,8 @@ module pmi_capacity_forms (
   always_comb begin
     logic signed [24:0] re;
     logic signed [24:0] im;
+    logic               rot_minus;
+    rot_minus = ~rot_plus;
     re = '0;
     im = '0;
     for (int e = 0; e < 4; e++) begin
@@ -124,7 +127,7 @@ module pmi_capacity_forms (
                 | ({25{rot_src[1]}} & (25'($signed(m3_copy[M3_RE[e] + 14 +: 14])) <<< 4));
       end
     end
-    rot_in = 26'(re) + (rot_plus ? 26'(im) : -26'(im));
+    rot_in = 26'(re) + (26'(im) ^ {26{rot_minus}}) + 26'(rot_minus);
   end
 
   pmi_capacity_rotate u_rotate (
@@ -190,13 +193,28 @@ module pmi_capacity_forms (
   logic signed [26:0] trace4;
   logic signed [26:0] trace3;
   logic signed [26:0] trace_sum;
+  logic               trace_adj4;
   logic               trace4_clk;
   logic               trace3_clk;
 
+  always_ff @(posedge gclk) begin
+    trace_adj4 <= ep_next == 5'd2;
+  end
+
   always_comb begin
-    logic [16*25-1:0] a;
-    a = (ep == 5'd2) ? adj4 : adj3;
-    trace_sum = (27'(comp(a, 0)) + 27'(comp(a, 1))) + (27'(comp(a, 2)) + 27'(comp(a, 3)));
+    logic [26:0] d [4];
+    logic [26:0] s1;
+    logic [26:0] c1;
+    logic [26:0] s2;
+    logic [26:0] c2;
+    for (int i = 0; i < 4; i++) begin
+      d[i] = 27'(trace_adj4 ? comp(adj4, i) : comp(adj3, i));
+    end
+    s1        = d[0] ^ d[1] ^ d[2];
+    c1        = ((d[0] & d[1]) | (d[0] & d[2]) | (d[1] & d[2])) << 1;
+    s2        = s1 ^ c1 ^ d[3];
+    c2        = ((s1 & c1) | (s1 & d[3]) | (c1 & d[3])) << 1;
+    trace_sum = s2 + c2;
   end
 
   pmi_clock_gate u_cg_trace4 (
@@ -346,41 +364,43 @@ module pmi_capacity_forms (
   end
 
   // Sign bits: 2 U, 1 V, 0 W, set for minus. A minus enters as the
-  // complement, and its two ones come with the constant.
-  function automatic logic signed [29:0] form(input logic signed [26:0] t, input logic signed [25:0] uu,
-                                             input logic signed [25:0] vv, input logic signed [25:0] ww,
-                                             input logic [2:0] minus);
+  // complement, and its one fills a free carry bit or the carry in. The
+  // result is a sum row, a carry row and the carry in.
+  function automatic logic [60:0] form(input logic signed [26:0] t, input logic signed [25:0] uu,
+                                      input logic signed [25:0] vv, input logic signed [25:0] ww,
+                                      input logic [2:0] minus);
     logic [29:0] r0;
     logic [29:0] r1;
     logic [29:0] r2;
     logic [29:0] r3;
-    logic [29:0] k;
     logic [29:0] s1;
     logic [29:0] c1;
     logic [29:0] s2;
     logic [29:0] c2;
-    logic [29:0] s3;
-    logic [29:0] c3;
     r0 = 30'(t);
-    r1 = (30'(uu) ^ {30{minus[2]}}) << 1;
-    r2 = (30'(vv) ^ {30{minus[1]}}) << 1;
-    r3 = (30'(ww) ^ {30{minus[0]}}) << 1;
-    k  = (30'(minus[2]) + 30'(minus[1]) + 30'(minus[0])) << 1;
+    r1 = (30'(uu) << 1) ^ {30{minus[2]}};
+    r2 = (30'(vv) << 1) ^ {30{minus[1]}};
+    r3 = (30'(ww) << 1) ^ {30{minus[0]}};
     s1 = r0 ^ r1 ^ r2;
-    c1 = ((r0 & r1) | (r0 & r2) | (r1 & r2)) << 1;
+    c1 = {((r0[28:0] & r1[28:0]) | (r0[28:0] & r2[28:0]) | (r1[28:0] & r2[28:0])), minus[2]};
     s2 = s1 ^ c1 ^ r3;
-    c2 = ((s1 & c1) | (s1 & r3) | (c1 & r3)) << 1;
-    s3 = s2 ^ c2 ^ k;
-    c3 = ((s2 & c2) | (s2 & k) | (c2 & k)) << 1;
-    form = s3 + c3;
+    c2 = {((s1[28:0] & c1[28:0]) | (s1[28:0] & r3[28:0]) | (c1[28:0] & r3[28:0])), minus[1]};
+    form = {minus[0], c2, s2};
   endfunction
 
+  logic [60:0]        q_pair [2];
   logic signed [29:0] q [2];
 
   always_ff @(posedge gclk) begin
     for (int f = 0; f < 2; f++) begin
-      q[f] <= form(f_rank3 ? trace3 : trace4, u, f_n[f] ? v[1] : v[0], f_n[f] ? w[1] : w[0],
-                   f_sign[f] ^ {u_minus, f_n[f], w_minus[f_n[f]]});
+      q_pair[f] <= form(f_rank3 ? trace3 : trace4, u, f_n[f] ? v[1] : v[0], f_n[f] ? w[1] : w[0],
+                        f_sign[f] ^ {u_minus, f_n[f], w_minus[f_n[f]]});
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int f = 0; f < 2; f++) begin
+      q[f] <= q_pair[f][29:0] + q_pair[f][59:30] + 30'(q_pair[f][60]);
     end
   end
 
@@ -389,19 +409,18 @@ module pmi_capacity_forms (
   // ==================================================================
 
   logic               det_sel;
-  logic [1:0]         n_sel;
+  logic               n_sel;
   logic signed [49:0] log_in0;
   logic signed [29:0] log_in1;
   logic [18:0]        l [2];
 
   always_ff @(posedge gclk) begin
-    det_sel  <= ep_next == 5'd2;
-    n_sel[0] <= ep_next == 5'd22;
-    n_sel[1] <= ep_next == 5'd23;
+    det_sel <= ep_next == 5'd3;
+    n_sel   <= ep_next == 5'd23;
   end
 
-  assign log_in0 = det_sel ? det4 : 50'(q[0]);
-  assign log_in1 = n_sel[0] ? 30'(n3_scaled) : (n_sel[1] ? 30'(n4_scaled) : q[1]);
+  assign log_in0 = ({50{det_sel}} & det4) | ({50{n_sel}} & 50'(n4_scaled)) | ({50{~det_sel & ~n_sel}} & 50'(q[0]));
+  assign log_in1 = n_sel ? 30'(n3_scaled) : q[1];
 
   pmi_log2 #(
     .W (50)
@@ -420,34 +439,26 @@ module pmi_capacity_forms (
   );
 
   // Rank-4 term L(det4) + 4096 (2 - e_adj4) - L(n4') and rank-3 term
-  // 4096 (10 + e_adj3) - L(n3'), with the logs of n' taken at t 25, 26
+  // 4096 (10 + e_adj3) - L(n3'), with the logs of n' taken at t 26
 
   logic [16:0]        ln3;
-  logic [16:0]        ln4;
+  logic signed [21:0] k4;
   logic signed [21:0] ld4;
   logic signed [21:0] k3;
-  logic               ln3_clk;
-  logic               ln4_clk;
+  logic               ln_clk;
   logic               ld4_clk;
   logic               k3_clk;
 
-  pmi_clock_gate u_cg_ln3 (
-    .clk     (clk),
-    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 25))),
-    .scan_en (scan_en),
-    .gclk    (ln3_clk)
-  );
-
-  pmi_clock_gate u_cg_ln4 (
+  pmi_clock_gate u_cg_ln (
     .clk     (clk),
     .enable  (load(unit_enable, rst_n_unit, at(live, ep, 26))),
     .scan_en (scan_en),
-    .gclk    (ln4_clk)
+    .gclk    (ln_clk)
   );
 
   pmi_clock_gate u_cg_ld4 (
     .clk     (clk),
-    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 29))),
+    .enable  (load(unit_enable, rst_n_unit, at(live, ep, 30))),
     .scan_en (scan_en),
     .gclk    (ld4_clk)
   );
@@ -459,16 +470,13 @@ module pmi_capacity_forms (
     .gclk    (k3_clk)
   );
 
-  always_ff @(posedge ln3_clk) begin
+  always_ff @(posedge ln_clk) begin
     ln3 <= 17'(l[1]);
-  end
-
-  always_ff @(posedge ln4_clk) begin
-    ln4 <= 17'(l[1]);
+    k4  <= 22'sd8192 - 22'({e_adj4, 12'd0}) - 22'(l[0]);
   end
 
   always_ff @(posedge ld4_clk) begin
-    ld4 <= 22'(l[0]) + 22'sd8192 - 22'({e_adj4, 12'd0}) - 22'(ln4);
+    ld4 <= 22'(l[0]) + k4;
   end
 
   always_ff @(posedge k3_clk) begin
@@ -476,14 +484,14 @@ module pmi_capacity_forms (
   end
 
   function automatic logic [15:0] clamp_q(input logic signed [21:0] x);
-    clamp_q = x < 0 ? 16'd0 : (x > 22'sd65535 ? 16'hFFFF : x[15:0]);
+    clamp_q = x[21] ? 16'd0 : (|x[20:16] ? 16'hFFFF : x[15:0]);
   endfunction
 
   // ==================================================================
   // Rank-4 capacities and best i2
   // ==================================================================
-  // The logs of p are ready at t 31..34 (p 0), 35..38 (p 2), 39..42
-  // (p 1) and 45..48 (p 3): two layers of n = 0, two more, then n = 1.
+  // The logs of p are ready at t 32..35 (p 0), 36..39 (p 2), 40..43
+  // (p 1) and 46..49 (p 3): two layers of n = 0, two more, then n = 1.
   // The capacities are registered, then the totals; two cycles after
   // its logs, step 1 holds the total of n = 0 and step 3 writes the
   // best of p.
@@ -494,16 +502,16 @@ module pmi_capacity_forms (
   always_ff @(posedge gclk) begin
     c4_step[0] <= '0;
     c4_p[0]    <= '0;
-    if (ep_next >= 5'd7 && ep_next <= 5'd18) begin
-      c4_step[0][2'(ep_next - 5'd7)] <= 1'b1;
+    if (ep_next >= 5'd8 && ep_next <= 5'd19) begin
+      c4_step[0][2'(ep_next - 5'd8)] <= 1'b1;
     end
-    if (ep_next >= 5'd21 || ep_next == 5'd0) begin
-      c4_step[0][2'(ep_next - 5'd21)] <= 1'b1;
+    if (ep_next >= 5'd22 || ep_next <= 5'd1) begin
+      c4_step[0][2'(ep_next - 5'd22)] <= 1'b1;
     end
-    c4_p[0][0] <= live_next[1] & (ep_next >= 5'd7) & (ep_next <= 5'd10);
-    c4_p[0][2] <= live_next[1] & (ep_next >= 5'd11) & (ep_next <= 5'd14);
-    c4_p[0][1] <= live_next[1] & (ep_next >= 5'd15) & (ep_next <= 5'd18);
-    c4_p[0][3] <= (live_next[1] & (ep_next >= 5'd21)) | (live_next[2] & (ep_next == 5'd0));
+    c4_p[0][0] <= live_next[1] & (ep_next >= 5'd8) & (ep_next <= 5'd11);
+    c4_p[0][2] <= live_next[1] & (ep_next >= 5'd12) & (ep_next <= 5'd15);
+    c4_p[0][1] <= live_next[1] & (ep_next >= 5'd16) & (ep_next <= 5'd19);
+    c4_p[0][3] <= (live_next[1] & (ep_next >= 5'd22)) | (live_next[2] & (ep_next <= 5'd1));
     for (int i = 1; i < 3; i++) begin
       c4_step[i] <= c4_step[i-1];
       c4_p[i]    <= c4_p[i-1];
@@ -553,7 +561,8 @@ module pmi_capacity_forms (
     hold_cap4 <= '{first4[0], first4[1], cap4_q[0], cap4_q[1]};
   end
 
-  assign pick4 = total4 > hold4;
+  // Halves compared apart, to keep the stage short
+  assign pick4 = (total4[17:9] > hold4[17:9]) | ((total4[17:9] == hold4[17:9]) & (total4[8:0] > hold4[8:0]));
 
   for (genvar p = 0; p < 4; p++) begin : g_hyp4
     logic        hyp_clk;

@@ -20,10 +20,10 @@ module pmi_capacity_minors (
   // S13, 26 bits each. S refers to rows 0 and 1, T to rows 2 and 3.
   //
   // A job (one-hot) forms one minor: products 0..2 sum to its real
-  // part, 3..5 to its imaginary part. Job 3 forms S01 and T23 instead. S23 takes two
-  // jobs: job 6 writes the sum of its first three products, and job 10
-  // adds the fourth to the register. Each product is a x b, negated
-  // where marked; index 16 is a zero factor.
+  // part, 3..5 to its imaginary part. Job 3 forms S01 and T23 instead.
+  // S23 takes two jobs: job 6 writes the sum of its first three
+  // products, and job 10 adds the fourth to the register. Each product
+  // is a x b, negated where marked; index 16 is a zero factor.
 
   localparam int XS [11][6] = '{
     '{10, 13, 14, 14, 11, 12}, '{11, 14,  2, 10, 14,  2}, '{15, 14,  2, 15,  2, 14},

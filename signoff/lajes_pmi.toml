@@ -67,12 +67,12 @@ reason = "a rank-1 or rank-2 layer gives at most L(n + 32,768) - L(n) with n at 
 
 [[coverage.exclude]]
 module = "pmi_capacity_forms"
-text   = ["clamp_q = x < 0 ? 16'd0 : (x > 22'sd65535"]
+text   = ["clamp_q = x[21] ? 16'd0 : (|x[20:16]"]
 reason = "a rank-4 layer gives at most log2(1 + 4 x 4,099 / 3), about 12.4 bits, because the scaled diagonal is at most 4,099 and the scaled noise term at least 3, so the 16-bit upper clamp is never reached"
 
 [[coverage.exclude]]
 module = "pmi_capacity_det2"
-text   = ["clamp_q = v < 0 ? 16'd0 : (v > 22'sd65535"]
+text   = ["clamp_q = v[21] ? 16'd0 : (|v[20:16]"]
 reason = "a rank-3 layer gives at most log2(1 + 3 x 4,099 / 3), about 12 bits, for the same reason as rank 4, so the 16-bit upper clamp is never reached"
 
 [[coverage.exclude]]
