@@ -58,7 +58,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/lajes_pmi/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/lajes_pmi/base
 
-$(BUILD)/1_synth.hash: STAGE_SETTINGS = $(SYNTH_DONT_USE) $(NUM_CORES)
+$(BUILD)/1_synth.hash: private STAGE_SETTINGS = $(SYNTH_DONT_USE) $(NUM_CORES)
 $(BUILD)/1_synth.hash: $(RTL) flow/config.mk $(SDC_FUNC) FORCE
 	$(stamp)
 
@@ -113,7 +113,9 @@ $(BUILD)/5_1_grt.guide: $(BUILD)/5_1_grt.odb
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # The router's thread count changes its result, so it is part of the stamp.
-$(BUILD)/5_2_route.hash: STAGE_SETTINGS = ROUTE_CORES=$(ROUTE_CORES)
+# The setting is private, because make would otherwise hand it down to the
+# stamps of every earlier stage and so redo the whole flow.
+$(BUILD)/5_2_route.hash: private STAGE_SETTINGS = ROUTE_CORES=$(ROUTE_CORES)
 
 # Hand-off views of the final database, and the scan shift and four-state
 # simulations.
