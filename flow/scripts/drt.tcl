@@ -15,12 +15,15 @@ set_thread_count $::env(ROUTE_CORES)
 
 # Every free site gets a decap or filler cell before the router runs, so
 # that the router sees their shapes, and the wells and rails run unbroken.
-# Decaps come first, largest first.
+# Decaps come first, largest first. A gap between SLVT cells takes SLVT
+# fill, because the placer matches the implant of its neighbours.
 set fillers {}
-foreach size {10 6 4 2 1} {
-    lappend fillers DECAPx${size}_ASAP7_75t_L
+foreach vt {L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fillers DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-lappend fillers FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fillers
 check_placement -verbose
 
@@ -33,9 +36,8 @@ check_supply_pins
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# The layer range comes from set_routing_layers above.
 detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
     -output_drc $build/reports/5_2_route_drc.rpt \
     -drc_report_iter_step 10 \
     -or_seed 42 \
