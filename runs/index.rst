@@ -31,6 +31,8 @@ flow-5     frozen RTL, 2527c72       detailed       -177.7    -142.4    +25.4   
                                      global route   -349.7    n/m       -75.2      0         n/m    251,889   32,356
                                      (before
                                      repair)
+tree-1     frozen RTL, flow-5's      clock tree     -181.6    -129.2    +4.9       n/m       n/m    235,936   31,058
+           placement, gate copies
 flow-6     rebuilt units, 553c7b9    detailed       -4.1      -0.03     +25.3      n/m       n/m    135,435   19,301
                                      placement
                                      clock tree     -9.3      -0.05     +6.6       n/m       n/m    139,223   19,854

@@ -23,11 +23,11 @@ proc um {value} {
 # Cluster limits
 # --------------------------------------------------------------------------
 
-# A cluster is small enough for one leaf buffer below its gate, so every
-# gated branch of the tree has the same depth whatever the size of its
-# register group. Clusters below the minimum join their nearest neighbour
-# of the same gate when it lies within the extent, because a gate with one
-# or two registers gets no buffer below it and clocks them early.
+# A cluster is small enough for one buffer below its gate, so every gated
+# branch of the tree has the same depth whatever the size of its register
+# group. Clusters below the minimum join their nearest neighbour of the
+# same gate when it lies within the extent, because a gate with one or two
+# registers clocks them early through a lightly loaded buffer.
 set max_sinks   32
 set max_extent  30.0
 set min_sinks   4
