@@ -175,7 +175,16 @@ clock tree, final               3,259  4.2
 Run flow-5's clock-tree stage took 3,822 s on eight threads, of which 35
 minutes of setup repair.
 
-6 Not Checked
+6 Checks
+========
+
+The scan shift simulation (make scan-shift-sim) flushed all eight chains
+of the final run's netlist, written from its database, with the chain list
+of the gate-cluster stage: 288 bits compared on each chain, none wrong or
+unknown, through the gate copies with scan_en high. The floorplan check
+passed its chain, pin, macro and layer items on the gate-cluster database.
+
+7 Not Checked
 =============
 
 The tree was not routed: global route with the clock on M6 and M7, and

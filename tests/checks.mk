@@ -19,7 +19,8 @@ four-state-sim:
 # Scan shift simulation (Icarus, gate level)
 # --------------------------------------------------------------------------
 
-# The chain report is written when the chains are stitched.
+# The chain report is written when the chains are stitched, and again when
+# the gate-cluster stage stitches them by cluster.
 SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS  ?= $(REPORTS)/scan_chains.txt
 SCAN_BUILD   ?= build/scan
