@@ -143,8 +143,63 @@ port registers SS           88.6 ps         11.9 ps
 5 Global Route
 ==============
 
-Global route was started on this database; its figures follow in this
-record when the stage ends.
+Global route ran on the clock-tree database with the scripts of commit
+432b5ff in 3,349 s at eight threads (peak 5.0 GB). The first pass left
+overflow, and the router removed it in ten of its extra iterations:
+
+::
+
+   Layer   Resource    Demand    Usage (%)   Overflow
+   M2      1111771     538089    48.40%      0
+   M3      1903899     567751    29.82%      0
+   M4      1467325     374311    25.51%      0
+   M5      1508363      66220     4.39%      0
+   M6      1120321     162106    14.47%      0
+   M7      1124218      13419     1.19%      0
+   Total   8235897    1721896    20.91%      0
+   Total wirelength: 1252791 um
+
+The horizontal layers carry most of the demand, and M5 and M7 are nearly
+empty, so the next floorplan can move demand to the vertical layers. On
+global-route estimates before repair the stage read setup WNS -74.3 ps and
+hold +0.65 ps. Repair fixed 36 slew violations with 66 buffers, brought
+setup to -13.3 ps (24 of 497 failing endpoints were repaired, the 5% bound
+of the script) and hold to +7.7 ps with 76 hold buffers; the antenna check
+found no violation (the kit states no antenna rules).
+
+The stage report, which reloads the database with the guides, reads
+differently:
+
+::
+
+   setup WNS                          -5.4 ps
+   setup TNS                         -11.9 ps
+   setup failing endpoints               3   (u_capacity)
+   hold worst slack                  -24.0 ps
+   hold failing endpoints              162
+   max slew violations                   0
+   SLVT share                         3.72 %
+
+The worst hold path runs from the port scan_in[3] to the SI pin of the first
+register of chain 3, in func mode at SS: the input delay counts from a mean
+clock arrival of 231.3 ps while that register is clocked at 269.6 ps. The
+report script reads the SDC before it estimates the parasitics, so the mean
+arrival that the port delays count from leaves out the clock wires. That
+order is the likely cause of the difference between the two readings, and
+it is not yet confirmed.
+
+Detailed route was then started. It stopped twice at once, each time on a
+fault of the script that no earlier run had reached: the fill step found no
+SLVT filler (DPL-0050), because the list held LVT cells only, and the router
+refused its layer options (DRT-0509), which this version takes from
+set_routing_layers alone. Both are fixed (commit dcc78f8). A third start of
+detailed route was running when this record was written; it has no result
+here. The Makefile also handed the router's thread count down to the stamps
+of every earlier stage, so make route began to redo the whole flow; the
+stamp settings are now private to their stages (commit a105469). The
+databases from floorplan to gate clusters were rebuilt once by that fault
+before it was found, and the gate-cluster database came out byte-identical,
+which the unchanged stamp of the clock tree shows.
 
 6 Open
 ======
@@ -153,8 +208,9 @@ record when the stage ends.
   so the block misses the 100,000-cell ceiling by 36%. The capacity unit's
   rank-3/4 engine holds about 62,000 of its cells (adjugate engine 33,500,
   forms and rank-3 minors 28,000, out of context).
-- 31 slew violations remain after detailed placement and the clock tree;
-  they are left to the repair at global route.
+- Hold at global route reads -24.0 ps on 162 endpoints in the stage report
+  (port and scan-in paths), against +7.7 ps at the end of the stage.
+- Detailed routing, the GDS and the sign-off run were not reached.
 - The FF latest arrival (248.4 ps) is 1.6 ps inside its limit.
 - The setup and hold figures rest on placement parasitics and on the
   typical-only views of the fakeram macros, so they are estimates.

@@ -34,21 +34,22 @@ below.
 The figures below come from the runs named in the last column. Timing is at
 the slow corner with 5% OCV and 27 ps uncertainty, on placement parasitics,
 with the clock ideal before the tree and propagated after it. Run flow-6 took
-the RTL of commit 553c7b9 through the flow. The RTL of 69cae0c adds later
+the RTL of commit 553c7b9 through the flow. The RTL of 2d140cb adds later
 work on the same units (the 25-bit rounded adjugate of review row C7, the
 covariance trees ordered by arrival, the accumulator's twelve-slot hold, the
-FFT registers held inverted); its bench, coverage and mutant figures are
-given, and it has not been through the flow.
+FFT registers held inverted, the shorter rank-3/4 stages); its bench,
+coverage and mutant figures are given, and it has not been through the
+flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Report latency, 18 subbands, K = 8 | at most 17,000 cycles (21,000 at K = 16) | 16,123 cycles, identical in every run | sign-off function run, 69cae0c |
+| Report latency, 18 subbands, K = 8 | at most 17,000 cycles (21,000 at K = 16) | 16,123 cycles, identical in every run | sign-off function run, 2d140cb |
 | Report interval, back to back, 18 subbands | | 16,703 cycles | same run |
 | Bench runs | all pass | 12 of 12 pass | same run |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.80% of branches | same run |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | same run |
 | K | 8 to 20, nearest 50,000 cells | 8 | synth-1 |
-| Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215 | flow-6, 553c7b9 |
+| Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215; 134,971 for the RTL of 69cae0c (synthesis alone) | flow-6, 553c7b9; make synth, 69cae0c |
 | Unit budgets (specification 3.1) | capacity 45,000, FFT 16,000, covariance 12,000, accumulator 8,000, selector 10,000, rest 6,000 | 81,093, 22,236, 10,429, 8,122, 10,068, 4,258 | flow-6, 553c7b9 |
 | Setup WNS at detailed placement, func, SS | -45 ps or better (issue target), 0 at sign-off | -4.1 ps, TNS -25.2 ps, 15 endpoints | flow-6, 553c7b9 |
 | Hold at detailed placement | 0 or better | +25.3 ps | flow-6 |
@@ -62,7 +63,9 @@ given, and it has not been through the flow.
 | SLVT share | at most 25% | 2.61% after the tree | flow-6 |
 | Scan chains | 8, balanced within one flip-flop | 8 chains of 2,126 and 2,127 | flow-6 |
 | Scan shift simulation | every chain flushed | not run on this RTL; passed on flow-4's stitched netlist | flow-4 |
-| Global route overflow | none | see runs/flow-6.rst | flow-6 |
+| Global route overflow | none | 0 on every layer after 10 extra iterations, 20.9% of the tracks (M2 48.4%), 1.25 m of wire | flow-6 |
+| Setup and hold on global-route estimates, SS and FF | -45 ps or better, hold met, before detailed route | stage end: setup -13.3 ps, hold +7.7 ps; stage report: setup -5.4 ps (3 endpoints), hold -24.0 ps on 162 port and scan-in endpoints | flow-6 |
+| Detailed route, DRC count | routed, DRC clean | not reached: the first starts stopped on two script faults, now fixed | flow-6 |
 | Static IR drop | at most 3% a rail | not reached | |
 | Setup and hold after routing, both modes, SS and FF | met | not reached | |
 
@@ -103,7 +106,9 @@ Open:
 - RTL freeze and the fixed outline: not declared, because of the size misses.
 - The whole sign-off run (`make signoff`) has not been run; detailed routing, the GDS and the final database have not been reached with the rebuilt RTL. Every sign-off check that needs them is listed in signoff/pending.
 - Design review row C10: the rank-3/4 engine takes its adjugate rounding shift from the four diagonal components, which is right only while the scaled matrix is positive definite; that is not proved for a scaling shift of 1 or more. A simulation assertion checks the condition in every run (it held in all 27 unit cases and 12 bench runs, and fired on an indefinite probe).
-- Setup at placement and after the tree is 4 to 10 ps short on 15 to 20 endpoints in the capacity unit's rank-3 minor unit and the FFT, and 31 slew violations remain before global route (run flow-6).
+- Setup at placement and after the tree is 4 to 10 ps short on 15 to 20 endpoints in the capacity unit's rank-3 minor unit and the FFT (run flow-6); the RTL of 2d140cb shortens those stages and has not been placed.
+- Hold at global route: the stage report reads -24.0 ps on 162 port and scan-in endpoints, while the stage itself ended at +7.7 ps; the report reads its SDC before the parasitics, which is the likely cause and is not yet confirmed.
+- The floorplan still follows the synthesized area; a floorplan with the outline as numbers and the macros moved along the data flow was tried on run flow-5's netlist and is not taken yet.
 - Mutant survivors within the bars are listed by the sign-off mutant run; the control survivors of earlier runs (the accumulator gate's reset term, the capacity unit's period-0 look-up) are not re-examined on the rebuilt RTL.
 
 ## Running
