@@ -2,9 +2,9 @@
 .. tree-1.rst : clock gates per register cluster on run flow-5
 .. ==========================================================================
 
-=========================================================
+==========================================================
 Run tree-1: Clock Gates per Register Cluster on Run flow-5
-=========================================================
+==========================================================
 
 1 Run
 =====
