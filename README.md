@@ -26,7 +26,7 @@ below.
 |---|---|
 | doc/specification.rst | LAJES-PMI Block Specification: function, number formats, units, memories, latency, clocks, floorplan, routing |
 | doc/interface.rst | LAJES-PMI Interface Specification: ports, streams, report, malformed reports, reset |
-| doc/design_review.rst | LAJES-PMI Design Review: findings R1 to R14 and S1 to S20 with their cover |
+| doc/design_review.rst | LAJES-PMI Design Review: findings R1 to R14, S1 to S20 and C1 to C14 with their cover |
 | runs/index.rst | LAJES-PMI Runs: table of flow runs, the RTL freeze, and a record of each run |
 
 ## Targets and Results
@@ -51,7 +51,7 @@ flow.
 | K | 8 to 20, nearest 50,000 cells | 8 | synth-1 |
 | Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215; 134,971 for the RTL of 69cae0c (synthesis alone) | flow-6, 553c7b9; make synth, 69cae0c |
 | Unit budgets (specification 3.1) | capacity 45,000, FFT 16,000, covariance 12,000, accumulator 8,000, selector 10,000, rest 6,000 | 81,093, 22,236, 10,429, 8,122, 10,068, 4,258 | flow-6, 553c7b9 |
-| Setup WNS at detailed placement, func, SS | -45 ps or better (issue target), 0 at sign-off | -4.1 ps, TNS -25.2 ps, 15 endpoints | flow-6, 553c7b9 |
+| Setup WNS at detailed placement, func, SS | -45 ps or better at placement, 0 at sign-off | -4.1 ps, TNS -25.2 ps, 15 endpoints | flow-6, 553c7b9 |
 | Hold at detailed placement | 0 or better | +25.3 ps | flow-6 |
 | Setup and hold after the clock tree, SS and FF | -45 ps or better, hold met | setup -9.3 ps (20 endpoints), hold +6.6 ps | flow-6 |
 | Hold buffers after the tree | under 3,000 | 1,942 | flow-6 |
@@ -62,7 +62,7 @@ flow.
 | Outline | 1.6:1, long side east-west | 321.840 x 201.150 um (not frozen) | flow-6 |
 | SLVT share | at most 25% | 2.61% after the tree | flow-6 |
 | Scan chains | 8, balanced within one flip-flop | 8 chains of 2,126 and 2,127 | flow-6 |
-| Scan shift simulation | every chain flushed | not run on this RTL; passed on flow-4's stitched netlist | flow-4 |
+| Scan shift simulation | every chain flushed | all 8 chains flushed on run tree-1's netlist (gate copies, chains stitched by cluster); not run on flow-6 | tree-1 |
 | Global route overflow | none | 0 on every layer after 10 extra iterations, 20.9% of the tracks (M2 48.4%), 1.25 m of wire | flow-6 |
 | Setup and hold on global-route estimates, SS and FF | -45 ps or better, hold met, before detailed route | stage end: setup -13.3 ps, hold +7.7 ps; stage report: setup -5.4 ps (3 endpoints), hold -24.0 ps on 162 port and scan-in endpoints | flow-6 |
 | Detailed route, DRC count | routed, DRC clean | not reached: the first starts stopped on two script faults, now fixed | flow-6 |
