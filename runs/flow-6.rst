@@ -183,10 +183,14 @@ differently:
 The worst hold path runs from the port scan_in[3] to the SI pin of the first
 register of chain 3, in func mode at SS: the input delay counts from a mean
 clock arrival of 231.3 ps while that register is clocked at 269.6 ps. The
-report script reads the SDC before it estimates the parasitics, so the mean
-arrival that the port delays count from leaves out the clock wires. That
-order is the likely cause of the difference between the two readings, and
-it is not yet confirmed.
+report does not time global-route parasitics at all: read_guides warns that
+it gives no parasitics estimate from a guide file (GRT-0008), so the
+report's label is wrong and its figures rest on another estimate. A session
+that read the SDC after that estimate gave the same figures (hold -23.7 ps
+at u_coef1 wd_in[142] and -23.3 ps at the scan-in path), so the order of
+the SDC is not the cause. The stage's own figures, taken on the live global
+route, stand as the global-route reading, and the report script is to be
+changed to keep the route in its session.
 
 Detailed route was then started. It stopped twice at once, each time on a
 fault of the script that no earlier run had reached: the fill step found no
@@ -208,8 +212,9 @@ which the unchanged stamp of the clock tree shows.
   so the block misses the 100,000-cell ceiling by 36%. The capacity unit's
   rank-3/4 engine holds about 62,000 of its cells (adjugate engine 33,500,
   forms and rank-3 minors 28,000, out of context).
-- Hold at global route reads -24.0 ps on 162 endpoints in the stage report
-  (port and scan-in paths), against +7.7 ps at the end of the stage.
+- The stage report of global route does not time global-route parasitics
+  (GRT-0008) and reads hold -24.0 ps on 162 endpoints (SRAM write data and
+  scan-in paths), against +7.7 ps on the live route at the end of the stage.
 - Detailed routing, the GDS and the sign-off run were not reached.
 - The FF latest arrival (248.4 ps) is 1.6 ps inside its limit.
 - The setup and hold figures rest on placement parasitics and on the

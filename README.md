@@ -64,7 +64,7 @@ flow.
 | Scan chains | 8, balanced within one flip-flop | 8 chains of 2,126 and 2,127 | flow-6 |
 | Scan shift simulation | every chain flushed | all 8 chains flushed on run tree-1's netlist (gate copies, chains stitched by cluster); not run on flow-6 | tree-1 |
 | Global route overflow | none | 0 on every layer after 10 extra iterations, 20.9% of the tracks (M2 48.4%), 1.25 m of wire | flow-6 |
-| Setup and hold on global-route estimates, SS and FF | -45 ps or better, hold met, before detailed route | stage end: setup -13.3 ps, hold +7.7 ps; stage report: setup -5.4 ps (3 endpoints), hold -24.0 ps on 162 port and scan-in endpoints | flow-6 |
+| Setup and hold on global-route estimates, SS and FF | -45 ps or better, hold met, before detailed route | setup -13.3 ps, hold +7.7 ps at the end of the stage; the stage report, which cannot read global-route parasitics from the guides (GRT-0008), gives hold -24.0 ps on 162 SRAM-input and scan-in endpoints | flow-6 |
 | Detailed route, DRC count | routed, DRC clean | not reached: the first starts stopped on two script faults, now fixed | flow-6 |
 | Static IR drop | at most 3% a rail | not reached | |
 | Setup and hold after routing, both modes, SS and FF | met | not reached | |
@@ -107,7 +107,7 @@ Open:
 - The whole sign-off run (`make signoff`) has not been run; detailed routing, the GDS and the final database have not been reached with the rebuilt RTL. Every sign-off check that needs them is listed in signoff/pending.
 - Design review row C10: the rank-3/4 engine takes its adjugate rounding shift from the four diagonal components, which is right only while the scaled matrix is positive definite; that is not proved for a scaling shift of 1 or more. A simulation assertion checks the condition in every run (it held in all 27 unit cases and 12 bench runs, and fired on an indefinite probe).
 - Setup at placement and after the tree is 4 to 10 ps short on 15 to 20 endpoints in the capacity unit's rank-3 minor unit and the FFT (run flow-6); the RTL of 2d140cb shortens those stages and has not been placed.
-- Hold at global route: the stage report reads -24.0 ps on 162 port and scan-in endpoints, while the stage itself ended at +7.7 ps; the report reads its SDC before the parasitics, which is the likely cause and is not yet confirmed.
+- Hold at global route: the stage ended at +7.7 ps on the live route, but its report script cannot time the route from the guides (GRT-0008) and reads -24.0 ps on 162 SRAM-input and scan-in endpoints on another estimate; the report script must keep the route in its session before that reading can be settled.
 - The floorplan still follows the synthesized area; a floorplan with the outline as numbers and the macros moved along the data flow was tried on run flow-5's netlist and is not taken yet.
 - Mutant survivors within the bars are listed by the sign-off mutant run; the control survivors of earlier runs (the accumulator gate's reset term, the capacity unit's period-0 look-up) are not re-examined on the rebuilt RTL.
 
