@@ -197,8 +197,8 @@ fault of the script that no earlier run had reached: the fill step found no
 SLVT filler (DPL-0050), because the list held LVT cells only, and the router
 refused its layer options (DRT-0509), which this version takes from
 set_routing_layers alone. Both are fixed (commit dcc78f8). A third start of
-detailed route was running when this record was written; it has no result
-here. The Makefile also handed the router's thread count down to the stamps
+detailed route was stopped in its pin access, because it could not end
+within the working session; it has no result. The Makefile also handed the router's thread count down to the stamps
 of every earlier stage, so make route began to redo the whole flow; the
 stamp settings are now private to their stages (commit a105469). The
 databases from floorplan to gate clusters were rebuilt once by that fault
