@@ -269,7 +269,7 @@ signoff-early: $(BUILD)/3_2_scan_stitch.odb
 
 # The whole sign-off: the command on the final database, GDS and netlists,
 # then the project's own checks. Every step runs, and a failed one is listed.
-SIGNOFF_STEPS := "signoff=signoff run signoff/lajes_pmi.toml --out build/signoff/full -j $(NUM_CORES)" \
+SIGNOFF_STEPS := "signoff=signoff run signoff/lajes_pmi.toml --record --out build/signoff/full -j $(NUM_CORES)" \
                  "floorplan=$(call floorplan_check,6_final)" \
                  "clock=$(MAKE) check-clock" \
                  "scan=$(MAKE) scan-shift-sim" \

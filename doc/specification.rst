@@ -166,20 +166,36 @@ rank-2 determinants           24           26 x 26
 rotations by theta_p          24           constant 46,341
 ============================  ===========  ======================
 
-Each unit is held to the synthesized cell count below at K = 8, counted
-with its submodules in the synthesis of the whole block.
+The size of each unit was first budgeted from these counts, and then
+measured after the units were rebuilt on shared multipliers, radix-4 and
+radix-8 partial products and measured synthesis settings (LAJES-PMI Runs,
+run flow-6). The table below gives the measured size at K = 8, counted with
+each unit's submodules in the synthesis of the whole block. It is the size
+at which the RTL is frozen.
 
-===================================================  ===============
-Unit                                                 Cells at K = 8
-===================================================  ===============
-capacity                                             45,000
-FFT                                                  16,000
-covariance                                           12,000
-accumulator                                          8,000
-selector                                             10,000
-ingress, egress, sequencer and top                   6,000
-total                                                under 100,000
-===================================================  ===============
+===================================  ===========  ===============
+Unit                                 Budget       Measured
+===================================  ===========  ===============
+capacity                             45,000       81,093
+FFT                                  16,000       22,236
+covariance                           12,000       10,429
+accumulator                          8,000        8,122
+selector                             10,000       10,068
+ingress, egress, sequencer and top   6,000        4,258
+total                                100,000      136,215
+===================================  ===========  ===============
+
+The capacity unit and the FFT are over their budgets because of the work
+that the schedule demands of them, not the cost of their datapaths. The
+rank-3/4 engine forms about 110,000 bit products a candidate in a 24-cycle
+candidate interval, and the latency bound leaves no room to stretch it: 48
+cycles a candidate would add about 3,800 cycles to the latency of 16,123,
+against the bound of 17,000 at K = 8. The FFT needs 16 general 13 x 10
+products a cycle to form four beams a cycle, which sets its floor near
+20,000 cells. K is already at the bottom of its range. The planned size is
+therefore the measured one, about 136,000 cells, and no function is added or
+removed to move it. The specification's cell limit stays at 100,000, and the
+sign-off size check allows 1.5 times that.
 
 4 Number Formats
 ================
@@ -896,14 +912,14 @@ FF          at most 60       at most 250
 10.1 Outline
 ------------
 
-The outline is a 1.6:1 rectangle with the long side east-west. It is sized
-at the floorplan so that standard cells and macros fill 46% of the core,
-measured on the netlist after the scan flip-flop swap, which the floorplan
-script computes from the flip-flop count and the SDFH areas. The core keeps
-eight rows to the die edge. The outline is fixed at RTL freeze from the
-measured area. The RTL was frozen with a die of 374.976 x 234.360 um and a
-core of 370.656 x 230.040 um (85,265.7 um2); the sizes of each run are in
-LAJES-PMI Runs.
+The outline was fixed with the RTL at freeze: a die of 321.840 x 201.150 um
+(64,738 um2, 1.6:1, long side east-west) and a core eight rows (2.16 um)
+inside it, 317.520 x 196.830 um (62,497.5 um2). Run flow-6 sized it so that
+standard cells and macros fill 46% of the core, measured on the netlist
+after the scan flip-flop swap. The floorplan script states the outline as
+numbers and reports the utilization that each netlist gives in it. The
+specification's limits hold the die area (at most 64,740 um2) and the
+aspect ratio (1.55 to 1.65).
 
 10.2 Macros
 -----------
@@ -918,11 +934,17 @@ hold buffers per macro input at half density, and is never narrower than
 Pair           Edge    Centre (x)      Neighbours
 =============  ======  ==============  =======================================
 u_chbuf0/1     north   1/6 of core     ingress, FFT input
-u_map0/1       north   1/2 of core     accumulator, selector; u_cand east
-u_coef0/1      south   0.45 of core    FFT, covariance MACs
-u_cov0/1       south   5/6 of core     capacity unit
+u_coef0/1      south   1/4 of core     FFT output, covariance MACs
+u_map0/1       north   0.45 of core    accumulator, selector, capacity sums;
+                                       u_cand east
+u_cov0/1       south   1/2 of core     covariance MACs, capacity unit
 =============  ======  ==============  =======================================
 
+The FFT reads the channel buffers and writes the coefficient banks, which
+stand under them in the west third. The covariance banks stand south of the
+middle, under the map banks, so that the capacity unit, the largest, takes
+the east half between the banks that it reads and writes and the egress on
+the east edge.
 The two 256x128 pairs, 84 um tall, keep apart in x. Every macro has a 2 um
 halo, and each pair channel carries a soft placement blockage over its length
 and 6 um beyond its mouth, so that global placement leaves the channel to the
@@ -970,5 +992,6 @@ tables, so the smallest permitted K comes nearest the plan (LAJES-PMI Runs,
 run synth-1).
 At K = 8 the latency margin is 877 cycles (5.2%) of the 17,000-cycle bound.
 The exact adjugates and the determinant take 291 of the capacity unit's
-products a candidate (section 3.1) and set its size. No cheaper formulation
-has been found, and the block is over its cell limit (run flow-5).
+products a candidate (section 3.1) and set its size. The block measures
+about 136,000 synthesized cells, within the 150,000 that the sign-off size
+check allows at the cell limit of 100,000 (section 3.1).

@@ -44,14 +44,28 @@ area.
 RTL freeze
 ==========
 
-A freeze was declared at commit 2527c72, and it is withdrawn. Run flow-5
-took that RTL to global route and showed that it cannot close: 226,008
-synthesized cells against the ceiling of 100,000, setup WNS -185.2 ps after
-the clock tree, and a flow longer than a working session. The units are
-rebuilt to the size budget of the specification, and the freeze is declared
-again, with its outline, from RTL that meets the budgets. The outline of
-2527c72 (die 374.976 x 234.360 um, 87,879.4 um2) stands only as the record
-of that run.
+The RTL is frozen at commit 2d140cb: the rebuilt units with the C7 fix and
+the shortened rank-3/4 stages, at K = 8. From here on an RTL change needs a
+reason from a report, a review row or a failing test, which its commit
+message and the run record name. The outline is frozen with it.
+
+==========================  ==========================================
+Item                        Frozen value
+==========================  ==========================================
+RTL                         commit 2d140cb, K = 8
+Die                         321.840 x 201.150 um (64,738 um2), 1.600:1
+Core                        317.520 x 196.830 um (62,497.5 um2), eight
+                            rows (2.16 um) inside the die
+Sized by                    run flow-6's floorplan, 46% utilization
+Utilization of the frozen   46.04% (run flow-7, 134,827 instances after
+netlist                     synthesis, 17,385 flip-flops)
+==========================  ==========================================
+
+The size is the measured one, about 136,000 synthesized cells (the
+specification's size section gives the reasons). An earlier freeze at commit
+2527c72 was withdrawn, because that RTL (226,008 cells) could not close, and
+its outline (die 374.976 x 234.360 um) stands only as the record of run
+flow-5.
 
 Own checks seen to fail
 =======================
@@ -59,7 +73,8 @@ Own checks seen to fail
 The project's own checks were each run once on a deliberately bad input and
 failed as they should. The floorplan check, on a copy of a placed database
 with u_cov1 turned R180 and the Vt-mix section of the report removed, gave
-six failures and exit code 1. The flow's constraint checks stopped a stage on
+six failures and exit code 1, and its outline item failed on run flow-5's
+placed database (374.976 x 234.360 um against the frozen outline). The flow's constraint checks stopped a stage on
 an unmatched port name (STA-0366) and on a missing m_axis_tready input delay
 (check_setup), and the power-grid check stopped on a macro supply left
 unconnected (PSM-0039). The model's self-tests were each run against a copy

@@ -41,11 +41,12 @@ proc overlaps {a b} {
 # Targets
 # --------------------------------------------------------------------------
 
-# The outline is 1.6:1 with the long side east-west. Utilization (cells and
-# macros over the core) starts at 46% on the scan netlist. Buffer removal
-# before placement may take up to two points, and above 52% the hold
-# buffers and the clock tree would leave the rows too full to route.
-set aspect            1.6
+# The outline is the one frozen with the RTL, 1.6:1 with the long side
+# east-west. Utilization (cells and macros over the core) was 46% on the
+# scan netlist that sized it. Buffer removal before placement may take up
+# to two points, and above 52% the hold buffers and the clock tree would
+# leave the rows too full to route.
+set die_size          {321.840 201.150}
 set utilization_range {44.0 52.0}
 set halo              2.0
 set min_channel       12.0
@@ -78,7 +79,9 @@ set report_sections {Timing {Worst paths} Area {Cells by unit} {Vt mix}}
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 set ratio [expr {($die_x2 - $die_x1) / ($die_y2 - $die_y1)}]
-result outline [expr {abs($ratio - $aspect) < 0.001}] \
+lassign $die_size frozen_width frozen_height
+result outline [expr {abs($die_x2 - $die_x1 - $frozen_width) < 0.001
+                      && abs($die_y2 - $die_y1 - $frozen_height) < 0.001}] \
     [format "%.3f x %.3f um, %.3f:1" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $ratio]
 
 set cell_area  0.0

@@ -22,7 +22,7 @@ proc snap {value grid} {
 # --------------------------------------------------------------------------
 
 # Each DFFHQN is swapped for the SDFH of the same drive after the floorplan,
-# so the core is sized for the larger scan flip-flops.
+# so utilization is counted with the larger scan flip-flops.
 set cell_area  0.0
 set macro_area 0.0
 set scan_area  0.0
@@ -47,22 +47,12 @@ foreach inst [$block getInsts] {
 # Outline
 # --------------------------------------------------------------------------
 
-# The die is 1.6:1 with the long side east-west. The core keeps a margin of
-# eight rows to the die edge and holds the cells and macros at 46%.
-set utilization 0.46
-set aspect      1.6
-set row_height  0.27
-set margin      [expr {8 * $row_height}]
-
-set core_target [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-
-# (aspect * H - 2 margin) (H - 2 margin) = core area, solved for the die
-# height H. A height on the row grid puts the width on the site grid too.
-set b [expr {2 * $margin * (1 + $aspect)}]
-set c [expr {4 * $margin * $margin - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width  [expr {$aspect * $die_height}]
+# The outline was fixed at RTL freeze: the die that run flow-6 sized for
+# 46% utilization, 1.6:1 with the long side east-west, and a core eight rows
+# inside it.
+set die_width  321.840
+set die_height 201.150
+set margin     [expr {8 * 0.270}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -157,16 +147,16 @@ proc place_pair {west east edge centre} {
         [expr {$y + $height}] $edge]
 }
 
-# Data flows west to east: the channel buffer beside the ingress, the map
-# and the candidate list beside the accumulator and selector in the middle,
-# the coefficient banks between the FFT and the covariance MACs, and the
-# covariance banks in the east third beside the capacity unit. The two
-# 256x128 pairs are 84 um tall, so they keep apart in x.
+# Data flows west to east. The channel buffers stand over the ingress and
+# the FFT, and the coefficient banks under them, between the FFT and the
+# covariance MACs. The covariance banks stand south of the middle, under the
+# map banks, so that the capacity unit takes the east half between them and
+# the egress. The two 256x128 pairs are 84 um tall, so they keep apart in x.
 set pair_channels {}
 place_pair u_chbuf0 u_chbuf1 north [expr {$core_left + $core_width / 6}]
-place_pair u_map0   u_map1   north [expr {$core_left + $core_width / 2}]
-place_pair u_coef0  u_coef1  south [expr {$core_left + 0.45 * $core_width}]
-place_pair u_cov0   u_cov1   south [expr {$core_left + 5 * $core_width / 6}]
+place_pair u_coef0  u_coef1  south [expr {$core_left + $core_width / 4}]
+place_pair u_map0   u_map1   north [expr {$core_left + 0.45 * $core_width}]
+place_pair u_cov0   u_cov1   south [expr {$core_left + $core_width / 2}]
 
 # The candidate list stands east of the map pair, its pins facing the selector
 # logic between them.
