@@ -109,7 +109,12 @@ $(eval $(call openroad_stage,5_1_grt,grt,$(BUILD)/4_1_cts.odb))
 $(eval $(call openroad_stage,5_2_route,drt,$(BUILD)/5_1_grt.odb))
 $(eval $(call openroad_stage,6_final,final,$(BUILD)/5_2_route.odb))
 
+# Global route writes its guides and its own stage report, timed on the
+# routes of its session.
+$(BUILD)/5_1_grt.hash: $(SCRIPTS)/stage_report.tcl
 $(BUILD)/5_1_grt.guide: $(BUILD)/5_1_grt.odb
+$(REPORTS)/5_1_grt.rpt: $(BUILD)/5_1_grt.odb
+	test -s $@
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # The router's thread count changes its result, so it is part of the stamp.
@@ -169,7 +174,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 
 # $(call stage_report,database): timing, area, cells by unit and Vt mix.
 define stage_report
-$(REPORTS)/$(1).hash: $(SCRIPTS)/report.tcl $(SCRIPTS)/load.tcl $(SDC_FUNC) $(BUILD)/$(1).odb FORCE
+$(REPORTS)/$(1).hash: $(SCRIPTS)/report.tcl $(SCRIPTS)/stage_report.tcl $(SCRIPTS)/load.tcl $(SDC_FUNC) \
+                      $(BUILD)/$(1).odb FORCE
 	$$(stamp)
 
 $(REPORTS)/$(1).rpt: $(REPORTS)/$(1).hash
@@ -180,10 +186,7 @@ endef
 $(eval $(call stage_report,3_2_scan_stitch))
 $(eval $(call stage_report,3_3_dpl))
 $(eval $(call stage_report,4_1_cts))
-$(eval $(call stage_report,5_1_grt))
 $(eval $(call stage_report,6_final))
-
-$(REPORTS)/5_1_grt.hash: $(BUILD)/5_1_grt.guide
 
 # $(call stage_picture,database): layout picture of a stage.
 define stage_picture

@@ -4,6 +4,7 @@
 
 set corners {slow fast}
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
 read_db $build/4_1_cts.odb
 source $platform/setRC.tcl
@@ -32,7 +33,7 @@ global_route -verbose -congestion_report_file $build/reports/5_1_grt_congestion.
 # --------------------------------------------------------------------------
 
 set_wire_rc -clock -layer M6
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
@@ -44,7 +45,7 @@ global_route -end_incremental
 # Setup repair works on the worst 5% of the failing endpoints only: the
 # clock-tree stage's repair ran over 35 minutes on 2,545 endpoints (run
 # flow-5), and the paths that remain are set by the frozen RTL.
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 repair_timing -setup -repair_tns 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 global_route -start_incremental
@@ -64,10 +65,11 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
-estimate_parasitics -global_routing
+estimate_global_route_parasitics
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+write_stage_report 5_1_grt "global-route estimates"
 
 write_guides $build/5_1_grt.guide
 write_db $build/5_1_grt.odb
