@@ -24,6 +24,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3-M7 0.25
 
+# The fakerams block M1 to M4, so a bus that crosses a bank runs east-west
+# on M6 alone, about 10 tracks a micron after adjustment. Run flow-6's first
+# pass overflowed by 6,869 tracks, 94% of them over u_coef1 at the height
+# of its data pins, where 256 reads cross the bank to the covariance unit
+# east of it. The floorplan sets that, and the extra iterations clear it.
+
 pin_access
 global_route -verbose -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
     -congestion_iterations 100
