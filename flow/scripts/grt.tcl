@@ -1,5 +1,5 @@
 # ==========================================================================
-# grt.tcl : global route, repair on routed estimates and antennas
+# grt.tcl : global route and repair on routed estimates
 # ==========================================================================
 
 set corners {slow fast}
@@ -13,6 +13,14 @@ read_constraints $sdc_func
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Elapsed time of each step, for the log
+proc elapsed {step} {
+    global step_start
+    puts [format "grt: %-32s %8.1f s" $step [expr {([clock milliseconds] - $step_start) / 1000.0}]]
+    set step_start [clock milliseconds]
+}
+set step_start [clock milliseconds]
 
 # --------------------------------------------------------------------------
 # Global route
@@ -29,10 +37,13 @@ set_global_routing_layer_adjustment M3-M7 0.25
 # pass overflowed by 6,869 tracks, 94% of them over u_coef1 at the height
 # of its data pins, where 256 reads cross the bank to the covariance unit
 # east of it. The floorplan sets that, and the extra iterations clear it.
-
-pin_access
+#
+# Pin access is left to the detailed router, which computes it again after
+# repair. Here it would only put each pin on an access point for the global
+# router, at 12 minutes on 8 threads.
 global_route -verbose -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
     -congestion_iterations 100
+elapsed "global route"
 
 # --------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -47,25 +58,21 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+elapsed "design repair"
 
 # Setup repair works on the worst 5% of the failing endpoints only: the
 # clock-tree stage's repair ran over 35 minutes on 2,545 endpoints (run
 # flow-5), and the paths that remain are set by the frozen RTL.
 estimate_global_route_parasitics
 repair_timing -setup -repair_tns 5 -skip_last_gasp
+elapsed "setup repair"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+elapsed "hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
-
-# --------------------------------------------------------------------------
-# Antennas
-# --------------------------------------------------------------------------
-
-# The kit's technology LEF states no antenna rules, so the check is run and
-# reported but finds nothing to repair.
-check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
+elapsed "incremental route"
 
 check_placement -verbose
 global_connect
@@ -76,6 +83,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_stage_report 5_1_grt "global-route estimates"
+elapsed "report"
 
 write_guides $build/5_1_grt.guide
 write_db $build/5_1_grt.odb
