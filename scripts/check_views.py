@@ -20,6 +20,9 @@ SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
+# The outline frozen with the RTL.
+DIE = (321.840, 201.150)
+
 # Nominal voltage and temperature of each corner's libraries.
 CORNERS = {"ss": (0.63, 100.0), "ff": (0.77, 0.0)}
 
@@ -168,7 +171,8 @@ def check_lef(path):
     macro = macros[TOP]
     result("class", macro["class"] == "BLOCK", f"CLASS {macro['class']}")
     width, height = macro["size"]
-    result("size", width > 0 and height > 0, f"{width} x {height} um")
+    result("size", abs(width - DIE[0]) < TOLERANCE and abs(height - DIE[1]) < TOLERANCE,
+           f"{width} x {height} um (outline {DIE[0]:.3f} x {DIE[1]:.3f})")
 
     missing = [bit for bit in ports if bit not in macro["pins"]]
     result("pins_present", not missing, f"{len(ports) - len(missing)} of {len(ports)} ports, missing {missing[:5]}")
