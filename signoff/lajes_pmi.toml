@@ -57,6 +57,22 @@ stage  = "layout"
 reason = "the scan flip-flop swap and chain stitching are done after synthesis; the RTL declares the scan ports with scan_out tied low"
 
 # --------------------------------------------------------------------------
+# Hand-off views: the committed copies against the ones make views rebuilds
+# --------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lajes_pmi.lef"
+built     = "build/views/lajes_pmi.lef"
+
+[[rebuilt]]
+committed = "views/lajes_pmi_ss.lib"
+built     = "build/views/lajes_pmi_ss.lib"
+
+[[rebuilt]]
+committed = "views/lajes_pmi_ff.lib"
+built     = "build/views/lajes_pmi_ff.lib"
+
+# --------------------------------------------------------------------------
 # Coverage exclusions
 # --------------------------------------------------------------------------
 
