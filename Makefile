@@ -23,7 +23,8 @@ SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
 
 .PHONY: unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
         flow-report layout-picture check-floorplan ci-flow ci clean-flow FORCE \
-        check-generated model-test capacity-cases signoff-function signoff-early power-sources signoff check-clock
+        check-generated model-test capacity-cases signoff-function signoff-early power-sources signoff check-clock \
+        signoff-excerpts
 
 all: flow
 
@@ -277,6 +278,12 @@ SIGNOFF_STEPS := "signoff=signoff run signoff/lajes_pmi.toml --record --out buil
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(REPORTS)/6_final.rpt $(REPORTS)/6_final.png views
 	CHECKS_DIR=build/signoff/checks scripts/run_checks.sh $(SIGNOFF_STEPS)
+
+# Excerpts of the sign-off run's reports for its run record, as in
+# make signoff-excerpts RUN=flow-7.
+signoff-excerpts:
+	@test -n "$(RUN)" || { echo "signoff-excerpts: name the flow run, as in RUN=flow-7"; exit 1; }
+	python3 scripts/signoff_excerpts.py --run $(RUN) --out runs/$(RUN)-signoff.txt
 
 CI_STEPS := "generated=$(MAKE) check-generated" \
             "model=$(MAKE) model-test" \
