@@ -27,6 +27,7 @@ below.
 | doc/specification.rst | LAJES-PMI Block Specification: function, number formats, units, memories, latency, clocks, floorplan, routing |
 | doc/interface.rst | LAJES-PMI Interface Specification: ports, streams, report, malformed reports, reset |
 | doc/design_review.rst | LAJES-PMI Design Review: findings R1 to R14, S1 to S20 and C1 to C14 with their cover |
+| doc/integration.rst | LAJES-PMI Integration Notes: outline, pins, layers, power and IR feed points, clock, reset, scan, port budgets, views |
 | runs/index.rst | LAJES-PMI Runs: table of flow runs, the RTL freeze, and a record of each run |
 
 ## Targets and Results
@@ -128,10 +129,32 @@ runs the whole sign-off command and the project's own checks (floorplan,
 clock, scan shift, four-state) and lists each result. It takes hours.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make
-final`, `make gds`, `make views`, `make flow-report`, `make layout-picture`,
+final`, `make gds`, `make views`, `make handoff-views RUN=flow-7` (copies the
+LEF and Liberty views into views/), `make signoff-excerpts RUN=flow-7` (the
+run record's excerpts of the sign-off reports), `make flow-report`, `make layout-picture`,
 `make check-clock`, `make scan-shift-sim`, `make four-state-sim`, `make
 unit-synth UNIT=pmi_fft` (one unit synthesized out of context), and
 `python3 model/gen_cases.py --k 8 --out tests/cases` (regenerate the cases).
+
+## CI Time
+
+The last two CI runs took 48 and 44 minutes (commits 0c4f73f and dcc78f8)
+against an aim of 20. Nearly all of it goes to three steps that CI must run.
+The flow through global placement and chain stitching took 29 to 36 minutes:
+12 to 17 for the synthesis of 136,000 cells, 11 to 12 for timing-driven
+global placement, about 4 for the power grid and its grid checks, and about
+1 for the stage report and the floorplan check. The function step took 9 to
+11 minutes, almost all of it in the 50 mutant runs, with the bench and
+coverage beside them. The early sign-off took 3 to 3.5 minutes. At 136,000
+cells, synthesis and global placement alone take longer than 20 minutes, and
+no part of these steps can go without dropping a check that CI must make or
+changing the flow that it checks, so no cut is proposed. Two changes would
+save time without cutting anything. The function step needs no database and
+can run beside the flow, at 6 and 8 threads on the 15 cores, which would
+bring a run to about 33 to 39 minutes if neither slows the other. Synthesis
+could be taken from a cache kept between CI runs under the hash of its stamp
+(RTL, settings and constraints) and the tool versions, which would save its
+12 to 17 minutes on every landing that leaves the RTL unchanged.
 
 ## Tools
 
