@@ -11,7 +11,7 @@ export TMPDIR := /tmp
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES    := 8
-ROUTE_CORES  := 12
+ROUTE_CORES  := 8
 
 BUILD   := build/flow
 LOGS    := $(BUILD)/logs
