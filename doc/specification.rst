@@ -888,23 +888,35 @@ s_axis_tready runs on clk itself, and the egress gate's enable also holds the
 south-edge reset register, so both ready and valid clear on the second edge
 after rst_n falls, before the unit reset stages act.
 
-The clock tree is built from the clk pin on the south edge with LVT buffers
-(BUFx4 to BUFx12), and its wires are planned on M5, with M4 to M7 open to
-them. The nine SRAM clock pins are taken off the tree while it is built and
-then joined to the nearest leaf buffer of the ungated tree, so that they are
-clocked with the registers and not ahead of them. After the tree the SDC is
-read again with the clock propagated, and the port delays count from the mean
-arrival at the registers. Hold is repaired at both corners with 10 ps of
-margin above the 8 ps of uncertainty. The tree is held to the limits below,
-over every flip-flop and SRAM clock pin at the rising edge, each corner in a
-session of its own.
+After detailed placement every gate is copied once for each placed cluster
+of its registers, at most 32 registers within 30 um, and each copy stands at
+the centre of its cluster on the nets of the gate's clock, enable and test
+enable, so no gated branch spans the die. Each copy drives one buffer, sized
+to its cluster, and that buffer drives the cluster, so every gated branch
+has the same depth. The scan chains are stitched again in cluster order at
+the same time, so that a shift path crosses between clusters only where a
+chain leaves one.
 
-==========  ===============  ==========================
-Corner      Skew (ps)        Latest arrival (ps)
-==========  ===============  ==========================
-SS          at most 100      at most 450
-FF          at most 60       at most 250
-==========  ===============  ==========================
+The clock tree is built from the clk pin on the south edge to the gates
+alone, with SLVT buffers (BUFx8 to BUFx24) on M6 and M7, where its wires are
+also planned. A BUFx24 stands at the pin. The builder's leaf nets are kept
+to eleven loads. The nine SRAM clock pins and the few registers on clk
+itself are taken off the net while the tree is built and then given a
+buffer each, fed from the tree net that brings them nearest the registers'
+mean arrival. After the tree the SDC is read again with the clock
+propagated, and the port delays count from the mean arrival at the
+registers. Hold is repaired at both corners with 10 ps of margin above the
+8 ps of uncertainty. The tree is held to the limits below, over every
+flip-flop and SRAM clock pin at the rising edge, each corner in a session of
+its own. The port registers are those that take a channel or report input,
+or drive s_axis_tready or a report output.
+
+==========  ===========  ====================  ==============================
+Corner      Skew (ps)    Latest arrival (ps)   Port registers from mean (ps)
+==========  ===========  ====================  ==============================
+SS          at most 100  at most 450           at most 30
+FF          at most 60   at most 250           at most 30
+==========  ===========  ====================  ==============================
 
 10 Floorplan and Power
 ======================
@@ -974,14 +986,17 @@ and the SRAMs draw 3 mW per 256x128 and per 64x256, 1 mW per 256x32 and
 
 Global routing holds back 40% of the M2 tracks and 25% of those on M3 to M7
 for the detailed router, because the cell pins on M1 reach their wires
-through M2. Detailed routing uses M2 to M7 with a fixed thread count of 12,
-so that a run repeats. Decap cells, largest first, and then filler cells
-take every free site before detailed routing, so that the router sees their
-shapes and the wells and rails run unbroken. The kit's technology LEF states
-no antenna rules, so the antenna check runs after global and after detailed
-routing but has nothing to repair. The GDS is streamed by KLayout from the
-final DEF with the kit's cell layouts. The fakeram parts ship no layout and
-stay empty cells, so DRC and LVS treat them as black boxes.
+through M2. Repair on global-route parasitics follows in the same session,
+and the stage's timing report is written there, on the routes that the
+session made. Pin access is left to the detailed router. Detailed routing
+uses M2 to M7 with a fixed thread count of 8, so that a run repeats and the
+router stays within the machine's memory. Decap cells, largest first, and
+then filler cells take every free site after detailed routing, as in the
+kit's own flow. The kit's technology LEF states no antenna rules, so the
+antenna check runs after detailed routing but has nothing to repair. The
+GDS is streamed by KLayout from the final DEF with the kit's cell layouts.
+The fakeram parts ship no layout and stay empty cells, so DRC and LVS treat
+them as black boxes.
 
 11 Sizes and Margins
 ====================
