@@ -925,26 +925,33 @@ aspect ratio (1.55 to 1.65).
 -----------
 
 Data flows west to east, and the macros follow it. Each ping-pong pair stands
-on one edge with the west bank mirrored (MY) and the east bank as drawn (R0),
-so that both pin edges face a shared channel. A channel is sized for five
-hold buffers per macro input at half density, and is never narrower than
-12 um. The placement is listed below.
+on one edge with its pin edges facing a shared channel. The fakeram data pins
+lie at the low end of the pin edge, so a pair on the north edge stands as
+drawn (R0, east bank) and mirrored (MY, west bank), and a pair on the south
+edge is flipped north to south (MX and R180), which brings its data pins to
+the channel mouth. A channel is sized for five hold buffers per macro input
+at half density, and is never narrower than 12 um. The placement is listed
+below.
 
-=============  ======  ==============  =======================================
-Pair           Edge    Centre (x)      Neighbours
-=============  ======  ==============  =======================================
-u_chbuf0/1     north   1/6 of core     ingress, FFT input
-u_coef0/1      south   1/4 of core     FFT output, covariance MACs
-u_map0/1       north   0.45 of core    accumulator, selector, capacity sums;
-                                       u_cand east
-u_cov0/1       south   1/2 of core     covariance MACs, capacity unit
-=============  ======  ==============  =======================================
+=============  ======  =================  ====================================
+Pair           Edge    Centre (x)         Neighbours
+=============  ======  =================  ====================================
+u_chbuf0/1     north   flush with the     ingress, FFT input
+                       west edge
+u_coef0/1      south   flush with the     FFT output, covariance MACs
+                       west edge
+u_map0/1       north   0.45 of core       accumulator, selector, capacity
+                                          sums; u_cand east
+u_cov0/1       south   1/2 of core        covariance MACs, capacity unit
+=============  ======  =================  ====================================
 
 The FFT reads the channel buffers and writes the coefficient banks, which
-stand under them in the west third. The covariance banks stand south of the
-middle, under the map banks, so that the capacity unit, the largest, takes
-the east half between the banks that it reads and writes and the egress on
-the east edge.
+stand one over the other at the west edge, so that no logic lies west of a
+bank and the FFT between them reaches both through their channel mouths.
+The covariance MACs sit east of the coefficient banks, the covariance banks
+south of the middle under the map banks, and the capacity unit, the largest,
+takes the east half between the banks that it reads and writes and the
+egress on the east edge.
 The two 256x128 pairs, 84 um tall, keep apart in x. Every macro has a 2 um
 halo, and each pair channel carries a soft placement blockage over its length
 and 6 um beyond its mouth, so that global placement leaves the channel to the

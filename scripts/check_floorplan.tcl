@@ -123,8 +123,11 @@ set names [lsort [dict keys $macros]]
 set expected [lsort [concat $pairs u_cand]]
 result macro_count [expr {$names eq $expected}] "found $names"
 
-# Every macro stands as drawn or mirrored, flush with the north or south
-# edge of the core.
+# Every macro stands flush with the north or south edge of the core. The
+# fakeram data pins lie at the low end of the pin edge, so a macro on the
+# north edge stands as drawn or mirrored (R0, MY) and one on the south edge
+# flipped north to south (MX, R180), with those pins toward the logic.
+set edge_orients {north {R0 MY} south {MX R180} none {}}
 set edges [dict create]
 foreach name $names {
     set inst [dict get $macros $name]
@@ -137,14 +140,15 @@ foreach name $names {
     } else {
         dict set edges $name none
     }
-    result macro_$name [expr {$orient in {R0 MY} && [dict get $edges $name] ne "none"
+    result macro_$name [expr {$orient in [dict get $edge_orients [dict get $edges $name]]
                               && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
         [format "%s, %s edge, %s, at %.3f %.3f" $orient [dict get $edges $name] \
             [$inst getPlacementStatus] $x1 $y1]
 }
 
-# A ping-pong pair shares an edge, the west bank mirrored and the east bank
-# as drawn, so their pin edges face a channel of at least 12 um.
+# A ping-pong pair shares an edge, the west bank's pins on its east side and
+# the east bank's on its west side, so their pin edges face a channel of at
+# least 12 um.
 set channels {}
 foreach {west east} $pairs {
     if {![dict exists $macros $west] || ![dict exists $macros $east]} {
@@ -156,7 +160,8 @@ foreach {west east} $pairs {
     lassign [box_um [$west_inst getBBox]] wx1 wy1 wx2 wy2
     lassign [box_um [$east_inst getBBox]] ex1 ey1 ex2 ey2
     set channel [expr {$ex1 - $wx2}]
-    set passed [expr {[$west_inst getOrient] eq "MY" && [$east_inst getOrient] eq "R0"
+    set facing [expr {[dict get $edges $west] eq "south" ? {R180 MX} : {MY R0}}]
+    set passed [expr {[list [$west_inst getOrient] [$east_inst getOrient]] eq $facing
                       && [dict get $edges $west] eq [dict get $edges $east]
                       && $channel >= $min_channel}]
     result pair_$west $passed [format "%s %s and %s %s, pin edges facing across %.2f um" \

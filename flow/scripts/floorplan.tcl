@@ -119,42 +119,64 @@ proc macro_inputs {inst} {
     return $count
 }
 
+proc pair_channel {west_inst east_inst} {
+    global halo buffer_area buffer_density min_channel site_width
+    set height  [um [[$west_inst getMaster] getHeight]]
+    set buffers [expr {5 * ([macro_inputs $west_inst] + [macro_inputs $east_inst])}]
+    set rows    [expr {$buffers * $buffer_area / $buffer_density / $height}]
+    set channel [expr {max($min_channel, 2 * $halo + $rows)}]
+    return [expr {ceil($channel / $site_width) * $site_width}]
+}
+
 # A ping-pong pair stands on one edge with its pin edges facing each other:
-# the west bank mirrored (MY), the east bank as drawn (R0).
+# the west bank mirrored (MY), the east bank as drawn (R0). The read and
+# write data pins lie at the low end of the pin edge, so a pair on the south
+# edge is also flipped north to south (R180 and MX), which brings them to
+# the channel mouth: there 256 read buses leave over the banks on M5 and M7,
+# where at the closed end they crossed the east bank on M6 alone. A centre
+# of "west" puts the pair flush with the west edge of the core.
 proc place_pair {west east edge centre} {
-    global macros core_north core_south pin_track site_width halo
+    global macros core_north core_south core_left pin_track site_width halo
     global buffer_area buffer_density min_channel pair_channels
     set west_inst [dict get $macros $west]
     set east_inst [dict get $macros $east]
     set width  [um [[$west_inst getMaster] getWidth]]
     set height [um [[$west_inst getMaster] getHeight]]
 
-    set buffers [expr {5 * ([macro_inputs $west_inst] + [macro_inputs $east_inst])}]
-    set rows    [expr {$buffers * $buffer_area / $buffer_density / $height}]
-    set channel [expr {max($min_channel, 2 * $halo + $rows)}]
-    set channel [expr {ceil($channel / $site_width) * $site_width}]
-
-    set x [snap [expr {$centre - $width - $channel / 2}] $site_width]
+    set channel [pair_channel $west_inst $east_inst]
+    if {$centre eq "west"} {
+        set x [expr {ceil($core_left / $site_width) * $site_width}]
+    } else {
+        set x [snap [expr {$centre - $width - $channel / 2}] $site_width]
+    }
     if {$edge eq "north"} {
         set y [expr {floor(($core_north - $height) / $pin_track) * $pin_track}]
     } else {
         set y [expr {ceil($core_south / $pin_track) * $pin_track}]
     }
-    place_macro -macro_name [$west_inst getName] -location [list $x $y] -orientation MY
+    if {$edge eq "north"} {
+        set orient {MY R0}
+    } else {
+        set orient {R180 MX}
+    }
+    place_macro -macro_name [$west_inst getName] -location [list $x $y] \
+        -orientation [lindex $orient 0]
     place_macro -macro_name [$east_inst getName] -location [list [expr {$x + $width + $channel}] $y] \
-        -orientation R0
+        -orientation [lindex $orient 1]
     lappend pair_channels [list [expr {$x + $width}] $y [expr {$x + $width + $channel}] \
         [expr {$y + $height}] $edge]
 }
 
-# Data flows west to east. The channel buffers stand over the ingress and
-# the FFT, and the coefficient banks under them, between the FFT and the
-# covariance MACs. The covariance banks stand south of the middle, under the
-# map banks, so that the capacity unit takes the east half between them and
-# the egress. The two 256x128 pairs are 84 um tall, so they keep apart in x.
+# Data flows west to east. The channel buffers and the coefficient banks
+# stand flush with the west edge of the core, one pair north and one south,
+# so that the FFT between them reaches both through their channel mouths and
+# no logic lies west of a bank. The covariance MACs sit east of the
+# coefficient banks, the covariance banks south of the middle under the map
+# banks, and the capacity unit takes the east half between them and the
+# egress. The two 256x128 pairs are 84 um tall, so they keep apart in x.
 set pair_channels {}
-place_pair u_chbuf0 u_chbuf1 north [expr {$core_left + $core_width / 6}]
-place_pair u_coef0  u_coef1  south [expr {$core_left + $core_width / 4}]
+place_pair u_chbuf0 u_chbuf1 north west
+place_pair u_coef0  u_coef1  south west
 place_pair u_map0   u_map1   north [expr {$core_left + 0.45 * $core_width}]
 place_pair u_cov0   u_cov1   south [expr {$core_left + $core_width / 2}]
 
