@@ -5,7 +5,7 @@
 set stage $::env(STAGE)
 
 # Global route is timed on the routes of its own session, and grt.tcl
-# writes its report. Routes read back from the guides give no parasitics.
+# writes its report.
 if {[string match 5_1_* $stage]} {
     error "report: the $stage report is written by the global-route stage"
 }

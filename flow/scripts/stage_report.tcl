@@ -2,11 +2,18 @@
 # stage_report.tcl : timing, area, cells by unit and Vt mix
 # ==========================================================================
 
-# Global-route parasitics come from the routes of this session alone.
-# Routes read back from guides are refused by the estimator (GRT-0008), which
-# then keeps the previous parasitics with only a warning, so any warning
-# here stops the stage.
+# Global-route parasitics come from the routes that global_route made or
+# that the database kept. read_guides replaces those routes with guides
+# that only warn (GRT-0008), and the estimate on them is wrong (hold at SS
+# -31.9 ps against +31.7 ps on the same database), so a session that has
+# read guides is refused. Any warning of the estimate also stops the stage.
+set guides_read 0
+trace add execution read_guides enter {apply {args {set ::guides_read 1}}}
+
 proc estimate_global_route_parasitics {} {
+    if {$::guides_read} {
+        error "parasitics: routes were read from guides in this session"
+    }
     if {![grt::have_routes]} {
         error "parasitics: no global routes in this session"
     }
