@@ -321,20 +321,27 @@ def diagonal_gram(q, noise_cov):
             for i in range(4)]
 
 
-def adjugate_shifts(beats, result):
-    """Per subband, the winner's adjugate shift and whether its largest component stands alone.
-
-    Alone means that no component, the largest included, has the bit below the largest's top
-    bit set, so a shift one too small would overflow the 24-bit entries.
-    """
+def winner_inverses(beats, result):
+    """Per subband, the model's scaled matrices and adjugates of the winner's record."""
     c = result["slot"]
     h = pm.unpack_channel([beat.data for beat in beats if not beat.tuser], result["n_sb"])
     local = [[(1, 0)] + [(1, 1)] * 3, [(1, 1)] * 4]
     out = []
     for s in range(result["n_sb"]):
         coef = pm.coefficients(h[s], [result["beams"][c]] * 2, result["s_c"])
-        rec = pm.covariance(coef, local)[0]
-        _, scaled, _, _, e_adj, _ = pm.inverses(rec, result["noise"])[result["rank"]]
+        out.append(pm.inverses(pm.covariance(coef, local)[0], result["noise"]))
+    return out
+
+
+def adjugate_shifts(beats, result):
+    """Per subband, the winner's adjugate shift and whether its largest component stands alone.
+
+    Alone means that no component, the largest included, has the bit below the largest's top
+    bit set, so a shift one too small would overflow the 24-bit entries.
+    """
+    out = []
+    for inverses in winner_inverses(beats, result):
+        _, scaled, _, _, e_adj, _ = inverses[result["rank"]]
         exact, _ = pm.adjugate(scaled)
         parts = [abs(v) for row in exact for z in row for v in z]
         top = max(parts).bit_length() - 1
@@ -362,6 +369,46 @@ def rank34_sweep(k):
         extra = {"top": top, "shifts": "".join("%d" % e for e, _ in shifts)}
         cases.append(case("rank%d_sweep" % rank, beats, k, extra))
     return cases
+
+
+def mixed_gram(q, rotation, noise_cov):
+    """Gram whose (half, pol) covariance target in gram_channel is rotation^T diag(q) rotation."""
+    sigma = pm.SIGMA
+    target = [[sum(rotation[t][i] * q[t] * rotation[t][j] for t in range(4)) for j in range(4)] for i in range(4)]
+    return [[sum(sigma[i][a] * target[a][b] * sigma[b][j] for a in range(4) for b in range(4)) / (4 * noise_cov)
+             for j in range(4)] for i in range(4)]
+
+
+def random_rotation(rng, n):
+    rows = []
+    for _ in range(n):
+        v = [rng.gauss(0, 1) for _ in range(n)]
+        for u in rows:
+            dot = sum(x * y for x, y in zip(u, v))
+            v = [y - dot * x for x, y in zip(u, v)]
+        norm = math.sqrt(sum(x * x for x in v))
+        rows.append([x / norm for x in v])
+    return rows
+
+
+def rank4_full(k):
+    """Rank 4 over four strong, unequal and mixed (half, pol) directions.
+
+    The winner's M4' is well conditioned with off-diagonal entries in every row, so det(M4')
+    reaches 2^36 or more in every subband and the determinant's sums use the upper bits of
+    their 50-bit width, which the winners of the other rank-4 cases (2^24 to 2^32) leave idle.
+    """
+    rotation = random_rotation(random.Random(1800), 4)
+    levels = [2 ** (-s / 24) for s in range(8)]
+    for top in range(12000, 24001, 1000):
+        gram = mixed_gram([top, 0.85 * top, 0.7 * top, 0.55 * top], rotation, 16)
+        h, noise_var = gram_channel(8, gram, 16, 3, random.Random(7), levels=levels)
+        beats = report(noise_var, 8, 0xF, ALL_BEAMS, channel_words(h))
+        result = pm.run_stream(beats, k)[0]
+        dets = [inverses[4][3] for inverses in winner_inverses(beats, result)]
+        if result["rank"] == 4 and min(dets) >= 1 << 36:
+            return [case("rank4_full", beats, k, {"top": top})]
+    raise RuntimeError("no level gives a rank-4 winner with every determinant above 2^36")
 
 
 def ties_weak(k):
@@ -750,6 +797,7 @@ BUILDERS = [
     ("rank4", lambda k: rank_case(k, 4)),
     ("rank3_over_rank4", rank3_over_rank4),
     ("rank34_sweep", rank34_sweep),
+    ("rank4_full", rank4_full),
     ("ties_weak", ties_weak),
     ("ties_sat", ties_sat),
     ("partner_present", partner_present),
