@@ -435,14 +435,37 @@ the winner and the report.
        the model's only while M' is positive semidefinite, which is not
        proved for e of 1 or more.
      - minor
-     - Open. No bound is proved, and the RTL still takes the shift from the
-       diagonal. The shift over all 16 components would need every exact
-       component before the first rounding, which moves the rounding, the
-       forms and the totals later than the capacity unit reads them. The
-       engine asserts in simulation that its shift equals the model's, and
-       the assertion fired on an indefinite probe.
-     - The assertion, in every unit case and bench run. No reachable case
-       is known to break it.
+     - Open, narrowed. Section 6.4.1 proves every diagonal component
+       positive for every e, and the shift equal to the model's for e = 0,
+       for e of 3 or more, and for e of 1 or 2 with n' of 4 or more. It is
+       not proved for e of 1 or 2 with n' = 3 (nb up to 6 or 13 at rank 4,
+       8 or 17 at rank 3), where M' can be indefinite. Searches at nb = 4
+       over covariance blocks of 10-bit coefficient vectors found no breach:
+       2,000,000 random one-antenna blocks at e = 1 (smallest eigenvalue
+       +0.50), descent over the whole 10-bit range of each coefficient and
+       local descent on the smallest eigenvalue (e = 1: -0.36 with one
+       antenna, -0.23 with two; e = 2: +0.38 with two antennas and +0.62
+       with four, none indefinite), and about 9,900 local searches on the
+       adjugate at e = 1 with two antennas. Those found 429 indefinite
+       blocks with components of 2^22 or more, in 9 of which a real or
+       imaginary part of an off-diagonal component exceeded the largest
+       diagonal component, by 4.9% at most. No part came nearer than 0.94
+       of the power of two that would change the shift. With an excess of
+       that size a breach would lower the shift by one, the components would
+       still fit their 25 bits, and results would differ from the model's
+       only through the rounding of the components. The RTL still takes the
+       shift from the diagonal, because the shift over all 16 components
+       would need every exact component before the first rounding, which
+       moves the rounding, the forms and the totals later than the capacity
+       unit reads them.
+     - The assertion, in every unit case and bench run. Unit case
+       ``noise_floor`` (noise variance 0, so nb = 4): shift 4, the largest at
+       that noise, with a saturated (half, pol) vector, the indefinite
+       one-antenna block of section 6.4.1, two two-antenna blocks with an
+       excess (4.9% at adjugate shift 2, 2.0% at shift 0), and the e = 2
+       block with the smallest eigenvalue found. It fails with the shift
+       taken from three diagonal components or one bit late (the assertion
+       fires) and with the noise floor at 2 (sums differ).
    * - C11
      - Sums formed modulo their width are wrong before a right shift:
        D01 = (2^22, -2^22) gives a rotation sum 46,341 x 2^23, which modulo

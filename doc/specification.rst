@@ -534,21 +534,17 @@ The adjugate is then rounded with one shift e_adj per matrix,
 e_adj = max(0, bitlen(largest component) - 23), before any quadratic form.
 A rounded component can reach 2^23 (for M4' = diag(2176, 2176, 3856, 4095)
 the exact D00 is 2^35 - 2048, e_adj is 12 and the tie rounds up), so it
-needs 25 signed bits. For a positive semidefinite M' no adjugate component
-exceeds its largest diagonal entry in magnitude, so the engine takes e_adj
-from the four diagonal entries alone. The floor of three steps keeps M'
-positive definite for e = 0. For e of 1 or more, double rounding can move an
-entry by up to 0.742 of a step, and no bound proves the floor enough. M'
-stayed positive definite in 10^8 random rank-1 cases (smallest eigenvalue
-0.086). The engine asserts in simulation that every diagonal component is
-non-negative and every component lies below 2^(23 + e_adj) in magnitude,
-which is exactly the condition for its e_adj to equal that of the model. The largest adjugate entry exceeds a form by at
-most the condition number of M over 4, so the forms keep 11 or more
-significant bits and lose under 0.002 bit, while their adders shrink from 57
-to 28 bits. The rank-3 minors are formed from 16 M3', four guard bits that
-keep the theta_p rounding below the table error at the noise floor. The
-rotations by theta_p for odd p use the constant 46,341 (2^16 / sqrt 2) and
-RNE by 16.
+needs 25 signed bits. The engine takes e_adj from the four diagonal
+components alone. Its shift equals the model's when every diagonal
+component is non-negative and every component lies below 2^(23 + e_adj) in
+magnitude, which section 6.4.1 proves for all but a small region of strong,
+low-noise channels, and which the engine asserts in simulation. The largest
+adjugate entry exceeds a form by at most the condition number of M over 4,
+so the forms keep 11 or more significant bits and lose under 0.002 bit,
+while their adders shrink from 57 to 28 bits. The rank-3 minors are formed
+from 16 M3', four guard bits that keep the theta_p rounding below the table
+error at the noise floor. The rotations by theta_p for odd p use the
+constant 46,341 (2^16 / sqrt 2) and RNE by 16.
 
 The scaling takes cycles 3 to 16 of the schedule in section 5.2. The
 largest diagonal is found in two compare steps, the first from the read
@@ -582,6 +578,79 @@ Rank   Layer k capacity
 The exact forms, the rotation rounding and the sign patterns are those of the
 reference model, which is the normative statement of
 this section. The datapath that computes them is described in section 6.6.
+
+6.4.1 Rounding Shift from the Diagonal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's e_adj is max(0, bitlen(D) - 23) for the largest diagonal
+component D of adj(M'), read from the OR of the four diagonal components.
+The model takes the shift over all 16 components. The two agree exactly when
+every diagonal component D_ii is non-negative and no real or imaginary part
+of a component reaches 2^(23 + e_adj). The argument below shows this for
+every matrix that the covariance unit can deliver, except where e is 1 or 2
+and n' = 3.
+
+Let S be the exact covariance sum of the four (half, pol) coefficient
+vectors over the antennas, so that Q = sat_16(RNE(S, 6)), and let
+A = S / 2^(6 + e), which is positive semidefinite. Then M' = A + n' I + E,
+and the steps are as follows.
+
+1. Every diagonal entry of E and every real and imaginary part of its other
+   entries is at most delta_e in magnitude (table below). RNE by 6 errs by
+   at most 1/2, which the scaling divides by 2^e, and RNE by e errs by at
+   most 1/2. At e = 1 a tie of the second rounding needs an odd Q, and the
+   first rounding then errs by at most 31/64. An entry saturates only at
+   S = 2^21, which needs -512 - 512j on all four antennas of both its
+   vectors. Their diagonal entries then saturate as well, so e >= 4, and
+   the extra step adds at most 1/16.
+2. The largest eigenvalue of -E is a convex function of E, so over the box
+   of step 1 it is largest at a corner. Over the corners it is c4 delta_e
+   for the 4 x 4 matrix and c3 delta_e for a 3 x 3 principal submatrix,
+   with c4 = 5.028 and c3 = 2 + sqrt(3) = 3.732, found by enumerating the
+   4^6 and 4^3 sign patterns of the off-diagonal parts with the diagonal
+   at its bound. Because A is
+   positive semidefinite, the smallest eigenvalue of M' is at least
+   n' - c4 delta_e, and that of each 3 x 3 principal submatrix at least
+   n' - c3 delta_e.
+3. Since n' >= 3 and c3 delta_e <= 2.77 for every e, each 3 x 3 principal
+   submatrix is positive definite. Each D_ii is the determinant of one of
+   them and is positive, and M' has at most one negative eigenvalue.
+4. For i /= j, with k and l the other two indices, Jacobi's identity on
+   complementary minors gives the squared magnitude of D_ij as
+   D_ii D_jj - det(M') det(M'_kl), where M'_kl is the 2 x 2 principal
+   submatrix on k and l and has a positive determinant by step 3. When
+   det(M') >= 0, the magnitude of D_ij is at most the larger of D_ii and
+   D_jj, so no part of D_ij reaches 2^(23 + e_adj).
+5. det(M') > 0 whenever n' > c4 delta_e, because M' is then positive
+   definite. The table gives the cases.
+
+The table below lists delta_e and the cases in which step 5 applies.
+
+=========  ================  ==========  ================================
+e          delta_e           c4 delta_e  M' positive definite
+=========  ================  ==========  ================================
+0          1/2               2.514       always (n' >= 3)
+1          95/128            3.732       when n' >= 4
+2          5/8               3.143       when n' >= 4
+3          9/16              2.828       always
+4 to 12    1/2 + 2^-(e+1),   2.828       always
+           9/16 at most
+           with saturation
+=========  ================  ==========  ================================
+
+The region left open is n' = 3 with e = 1 (a noise term n of at most 6 and
+n + max Q_ii from 4,096 to 8,191) or e = 2 (n at most 13, n + max Q_ii
+from 8,192 to 16,383). At rank 4 that is nb up to 6 or 13, at rank 3 nb up
+to 8 or 17, so a strong channel at a low noise variance reaches it. There
+M' need not be positive definite: the coefficients (-228 + 72j, -56 + 356j,
+-87 + 93j, -279 - 483j) of the four (half, pol) vectors on one antenna,
+zero on the others, with nb = 4 give e = 1, n' = 3, a smallest eigenvalue
+of -0.36 and det(M') = -14,196. A negative det(M') lets the magnitude of
+D_ij exceed both D_ii and D_jj in step 4, and a shift that differs from the
+model's needs that excess to carry a real or imaginary part of D_ij past
+the power of two just above the largest D_ii. The searches of review row
+C10 found no such matrix, so the engine keeps its assertion of the
+condition.
 
 6.5 Reductions
 --------------

@@ -624,8 +624,9 @@ def inverses(rec, noise):
     """Scaled matrices, adjugates and det4 of the rank-3 and rank-4 scales.
 
     Q is scaled so that the largest diagonal of n + Q fits M_BITS bits, and the
-    noise term after scaling is floored at three steps, which keeps M' positive
-    definite whatever the rounding of its entries.
+    noise term after scaling is floored at three steps. The floor keeps every
+    3x3 principal submatrix of M' positive definite, but at e = 1 or 2 M'
+    itself can have one negative eigenvalue.
     """
     out = {}
     for v in (3, 4):

@@ -429,6 +429,57 @@ def test_rounded_covariance_stays_definite():
     assert max(sum(layers) for layers in rank2) < max(sum(layers) for layers in rank1)
 
 
+def half_record(half):
+    """Q fields of the (half, pol) coefficient vectors half[i][r]."""
+    rec = {"Q%d%d" % (i, i): pm.entry(half[i], half[i])[0] for i in range(4)}
+    for i, j in pm.UPPER:
+        rec["Q%d%d" % (i, j)] = pm.entry(half[i], half[j])
+    return rec
+
+
+def test_scaled_matrix_error_bounds():
+    # delta_e bounds every part of M' - n' I - S / 2^(6 + e); c3 and c4 bound the
+    # largest eigenvalue over the corners of that box, for 3x3 and 4x4 matrices.
+    delta = []
+    for e in range(6):
+        period = 1 << (e + 8)
+        delta.append(max(abs(pm.rne(pm.rne(s, 6), e) - s / (1 << (6 + e))) for s in range(-period, period)))
+    assert delta[:3] == [0.5, 95 / 128, 5 / 8]
+    assert all(delta[e] == 0.5 + 2.0 ** -(e + 1) for e in range(2, 6))
+    corner = {}
+    for n in (3, 4):
+        pairs = [(i, j) for i in range(n) for j in range(i + 1, n)]
+        worst = 0.0
+        for signs in np.ndindex(*([4] * len(pairs))):
+            m = np.eye(n, dtype=complex)
+            for (i, j), k in zip(pairs, signs):
+                m[i, j] = (1 - 2 * (k & 1)) + 1j * (1 - (k & 2))
+                m[j, i] = np.conj(m[i, j])
+            worst = max(worst, np.linalg.eigvalsh(m)[-1])
+        corner[n] = worst
+    assert abs(corner[3] - (2 + math.sqrt(3))) < 1e-9 and corner[4] < 5.028
+    assert corner[3] * delta[1] < 3
+    assert corner[4] * delta[0] < 3 and corner[4] * (0.5 + 1 / 16) < 3
+    assert corner[4] * delta[1] < 4 and corner[4] * delta[2] < 4
+
+
+def test_scaled_matrix_can_be_indefinite():
+    # One antenna, nb = 4: e = 1 and n' = 3 at both ranks. M' has a negative
+    # eigenvalue, its diagonal adjugate components stay positive, and the shift
+    # from the diagonal still equals the shift over all components.
+    column = [(-228, 72), (-56, 356), (-87, 93), (-279, -483)]
+    rec = half_record([[column[i], (0, 0), (0, 0), (0, 0)] for i in range(4)])
+    noise = pm.noise_terms(0, 0)
+    for rank, (e, mp, _, det, e_adj, _) in pm.inverses(rec, noise).items():
+        assert e == 1 and pm.scaled_noise(rec, noise[1][rank]) == (1, 3)
+        assert det < 0
+        assert np.linalg.eigvalsh(np.array([[complex(*z) for z in row] for row in mp]))[0] < -0.3
+        exact, _ = pm.adjugate(mp)
+        diagonal = [exact[i][i][0] for i in range(4)]
+        assert min(diagonal) > 0
+        assert e_adj == max(0, max(diagonal).bit_length() - (pm.ADJ_BITS - 1))
+
+
 def test_ranks_3_and_4_only():
     # Columns 5 and 9 barred, one path at l1 = 7: a rank-3 or rank-4 PMI must
     # still be found, from a beam whose half-aperture vector is allowed.

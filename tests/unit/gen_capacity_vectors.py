@@ -32,7 +32,10 @@ which gives covariance fields directly. Its keys are seed, noise_var, s_c and
 n_sb, and slots, a list of field sets: set i is written over the record of
 slot i mod len(slots) in every subband, and the fields it does not name
 come from random coefficients (seed), as with --limits. Field names are those
-of the model's records (Q00, Q01 as [re, im], E01 and so on). The expected
+of the model's records (Q00, Q01 as [re, im], E01 and so on). A field set
+may instead give half, the four (half, pol) coefficient vectors over the
+four antennas as [re, im] pairs, and its Q fields are then the covariance
+entries of those vectors, as the covariance unit forms them. The expected
 sums, winner and report come from the model's own evaluate, best_i2, masks
 and decide on the records as written.
 """
@@ -157,11 +160,23 @@ def random_coefficients(rng, style):
     return per_rx
 
 
+def half_fields(half):
+    """Q fields of the (half, pol) coefficient vectors half[i][r] = [re, im]."""
+    f = [[tuple(z) for z in column] for column in half]
+    fields = {"Q%d%d" % (i, i): pm.entry(f[i], f[i])[0] for i in range(4)}
+    for i, j in pm.UPPER:
+        fields["Q%d%d" % (i, j)] = pm.entry(f[i], f[j])
+    return fields
+
+
 def overwrite(record, fields):
     """The record with the given fields written over it."""
     out = dict(record)
     for key, value in fields.items():
-        out[key] = tuple(value) if isinstance(value, list) else value
+        if key == "half":
+            out.update(half_fields(value))
+        else:
+            out[key] = tuple(value) if isinstance(value, list) else value
     return out
 
 
