@@ -6,7 +6,9 @@
 are not supported yet", and the same for packed ones) and whole-array
 copies of unpacked arrays. In a copy of the RTL, each such localparam
 becomes one flat vector, each use NAME[i][j] the part-select of that
-element, and each copy A <= B a loop over the elements. Values, widths,
+element, and each copy A <= B a loop over the elements. An unpacked array
+type that a function returns and a localparam takes becomes a flat packed
+vector in the same way. Values, widths,
 indices and line numbers are kept, and every other line is copied as it
 is."""
 
@@ -126,8 +128,46 @@ def rewrite_copies(text, path, changes):
     return COPY.sub(replace, text)
 
 
+TYPEDEF = re.compile(
+    r"typedef\s+logic\s*\[\s*(?P<msb>\d+)\s*:\s*0\s*\]\s*(?P<name>\w+)\s*\[\s*(?P<size>\d+)\s*\]\s*;")
+
+
+# Each indexed use NAME[i] becomes NAME[(i) * W +: W]; other uses stay.
+def rewrite_indexed(text, name, width):
+    output = []
+    position = 0
+    for match in re.finditer(rf"\b{name}\b\s*\[", text):
+        if match.start() < position:
+            continue
+        start = match.end() - 1
+        end = bracket_end(text, start)
+        output.append(text[position:match.start()])
+        output.append(f"{name}[({text[start + 1:end].strip()}) * {width} +: {width}]")
+        position = end + 1
+    output.append(text[position:])
+    return "".join(output)
+
+
+# An unpacked array type that a function returns and a localparam takes
+# becomes one flat packed vector, with its function's writes and the
+# parameter's reads turned into part-selects.
+def rewrite_types(text, path, changes):
+    for match in list(TYPEDEF.finditer(text)):
+        name = match["name"]
+        width = int(match["msb"]) + 1
+        size = int(match["size"])
+        text = text.replace(match.group(0), f"typedef logic [{size * width - 1}:0] {name};")
+        users = re.findall(rf"function\s+automatic\s+{name}\s+(\w+)", text)
+        users += re.findall(rf"localparam\s+{name}\s+(\w+)", text)
+        for user in users:
+            text = rewrite_indexed(text, user, width)
+        changes.append(f"{path}: {name} made a flat vector")
+    return text
+
+
 def rewrite(text, path, changes):
     text = rewrite_copies(text, path, changes)
+    text = rewrite_types(text, path, changes)
     arrays = []
 
     def replace(match):
