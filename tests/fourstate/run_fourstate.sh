@@ -46,8 +46,13 @@ for source in "${sources[@]}"; do
     compiled+=("$build/rtl/$(basename $source)")
 done
 
+# Icarus 13 takes a genvar of "for (genvar i ...)" in a port connection
+# for an implicit net, so the port sees z or x without a message. With no
+# implicit nets the genvar is found.
+echo '`default_nettype none' > "$build/nettype.sv"
+
 iverilog -g2012 -o "$build/fourstate.vvp" -s lajes_pmi_fourstate_tb \
-    "${compiled[@]}" "${models[@]}" tests/fourstate/ICGx1_ASAP7_75t_L.sv \
+    "$build/nettype.sv" "${compiled[@]}" "${models[@]}" tests/fourstate/ICGx1_ASAP7_75t_L.sv \
     tests/fourstate/lajes_pmi_fourstate_tb.sv > "$build/compile.log" 2>&1 \
     || { grep -v "sorry: constant selects" "$build/compile.log" | tail -20; fail "iverilog could not compile the RTL"; }
 
