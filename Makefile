@@ -22,7 +22,7 @@ RTL      := rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.s
 SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
 
 .PHONY: unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
-        flow-report layout-picture check-floorplan ci-flow ci clean-flow FORCE \
+        flow-report layout-picture routed-picture check-floorplan ci-flow ci clean-flow FORCE \
         check-generated model-test capacity-cases signoff-function signoff-early power-sources signoff check-clock \
         signoff-excerpts
 
@@ -201,6 +201,11 @@ endef
 
 $(eval $(call stage_picture,3_3_dpl))
 $(eval $(call stage_picture,6_final))
+
+# The routed picture of a run record: the final database with its wires.
+routed-picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen WIRES=1 STAGE=6_final $(OPENROAD) $(SCRIPTS)/picture.tcl \
+	    > $(LOGS)/6_final_routed_picture.log 2>&1 || { tail -30 $(LOGS)/6_final_routed_picture.log; exit 1; }
 
 # $(call floorplan_check,database): the placed design against its targets.
 floorplan_check = STAGE=$(1) $(OPENROAD) scripts/check_floorplan.tcl

@@ -61,29 +61,30 @@ The table below compares the two floorplans stage by stage. The first-pass
 overflow is global_route with no extra iterations on the clock-tree
 database, with the stage's layer adjustments.
 
-==================================  ===============  ===============
-Figure                              flow-7           flow-8
-==================================  ===============  ===============
-global place HPWL                   706,864 um       643,814 um
-global place setup WNS / TNS        -85.5 / -1.49 ns -70.9 / -2.43 ns
-detailed place setup WNS / TNS      -0.1 / -0.1 ps   -3.6 / -7.2 ps
-clock tree setup WNS                +2.0 ps          +1.6 ps
-clock tree hold (FF)                +6.8 ps          +6.0 ps
-hold buffers, tree and route        2,189 + 81       1,683 + 129
-latest clock arrival SS / FF        362.1 / 241.2    357.4 / 234.0
-clock skew SS / FF                  41.4 / 27.5      39.2 / 27.3
-port registers from mean SS / FF    13.1 / 4.6       20.5 / 12.7
-first-pass overflow (tracks)        8,247            881
-extra route iterations              8                4
-global-route wire length            1,257,703 um     1,156,849 um
-global-route usage                  21.14%           19.10%
-global route setup WNS              -11.2 ps         -3.3 ps
-global route setup TNS              -182.7 ps        -9.4 ps
-global route failing endpoints      33               6
-global route hold SS / FF           +29.8 / +7.9 ps  +29.7 / +6.5 ps
-max slew violations at global route 258              102
-global route stage time             999 s            880 s
-==================================  ===============  ===============
+===================================  ===============  ===============
+Figure                               flow-7           flow-8
+===================================  ===============  ===============
+global place HPWL                    706,864 um       643,814 um
+global place setup WNS (ps)          -85.5            -70.9
+global place setup TNS (ns)          -1.49            -2.43
+detailed place setup WNS / TNS       -0.1 / -0.1 ps   -3.6 / -7.2 ps
+clock tree setup WNS                 +2.0 ps          +1.6 ps
+clock tree hold (FF)                 +6.8 ps          +6.0 ps
+hold buffers, tree and route         2,189 + 81       1,683 + 129
+latest clock arrival SS / FF         362.1 / 241.2    357.4 / 234.0
+clock skew SS / FF                   41.4 / 27.5      39.2 / 27.3
+port registers from mean SS / FF     13.1 / 4.6       20.5 / 12.7
+first-pass overflow (tracks)         8,247            881
+extra route iterations               8                4
+global-route wire length             1,257,703 um     1,156,849 um
+global-route usage                   21.14%           19.10%
+global route setup WNS               -11.2 ps         -3.3 ps
+global route setup TNS               -182.7 ps        -9.4 ps
+global route failing endpoints       33               6
+global route hold SS / FF            +29.8 / +7.9 ps  +29.7 / +6.5 ps
+max slew violations at global route  258              102
+global route stage time              999 s            880 s
+===================================  ===============  ===============
 
 The tool's first-pass congestion lines:
 

@@ -11,8 +11,9 @@ gives the stage each run reached and its figures at that stage. Timing is at
 the slow corner (SS, 0.63 V, 100 C) in func mode with 5% OCV and 27 ps setup
 uncertainty, on placement parasitics, with ideal clocks before the clock
 tree and propagated clocks after it; hold after the clock tree is the worse
-of SS and FF. Detailed routing was not finished in any run, so overflow and
-DRC counts are not measured (n/m) unless given.
+of SS and FF. Global route is timed on its own routes, and the final stage
+on parasitics extracted from the routed database. The DRC count is the
+detailed router's; figures not measured are n/m.
 
 =========  ========================  =============  ========  ========  =========  ========  =====  ========  ==========
 Run        RTL and K                 Stage          WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Cells     Area (um2)
@@ -36,6 +37,14 @@ tree-1     frozen RTL, flow-5's      clock tree     -181.6    -129.2    +4.9    
 flow-6     rebuilt units, 553c7b9    detailed       -4.1      -0.03     +25.3      n/m       n/m    135,435   19,301
                                      placement
                                      clock tree     -9.3      -0.05     +6.6       n/m       n/m    139,223   19,854
+flow-7     frozen RTL, 2d140cb,      detailed       -0.1      -0.0001   +25.2      n/m       n/m    131,538   19,137
+           frozen outline            placement
+                                     clock tree     +2.0      0         +6.8       n/m       n/m    135,514   19,699
+                                     global route   -11.2     -0.18     +7.9       0         n/m    135,676   19,719
+                                     final          +77.4     0         -23.4      0         0      135,676   19,719
+                                     (extracted)
+flow-8     frozen RTL, data pins at  clock tree     +1.6      0         +6.0       n/m       n/m    n/m       n/m
+           the channel mouths        global route   -3.3      -0.01     +6.5       0         n/m    134,570   19,613
 =========  ========================  =============  ========  ========  =========  ========  =====  ========  ==========
 
 The cell counts exclude the nine macros (9,520 um2). Area is standard-cell
@@ -74,7 +83,13 @@ The project's own checks were each run once on a deliberately bad input and
 failed as they should. The floorplan check, on a copy of a placed database
 with u_cov1 turned R180 and the Vt-mix section of the report removed, gave
 six failures and exit code 1, and its outline item failed on run flow-5's
-placed database (374.976 x 234.360 um against the frozen outline). The flow's constraint checks stopped a stage on
+placed database (374.976 x 234.360 um against the frozen outline). With the
+south pairs flipped (run flow-8), the check refused run flow-7's placement,
+whose south macros stand MY and R0, on six items with exit code 1. The view
+check (scripts/check_views.py) failed with exit code 1 on a LEF without one
+pin, a LEF with clk moved to M4, a LEF of the old outline, and Liberty views
+with one pin missing or one direction changed. The four-state simulation
+failed at cycle 17 on a copy of the RTL whose m_axis_tlast is not reset. The flow's constraint checks stopped a stage on
 an unmatched port name (STA-0366) and on a missing m_axis_tready input delay
 (check_setup), and the power-grid check stopped on a macro supply left
 unconnected (PSM-0039). The model's self-tests were each run against a copy

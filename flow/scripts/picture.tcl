@@ -61,15 +61,18 @@ foreach inst [$block getInsts] {
 # Picture
 # --------------------------------------------------------------------------
 
-# Macros, cells and pins without wires, at about 2,000 pixels across the
-# die, with the legend in a margin east of it.
+# Macros, cells and pins at about 2,000 pixels across the die, with the
+# legend in a margin east of it. WIRES=1 adds the routed wires.
 set legend_width 85.0
 set pixel [expr {$die_width / 2000.0}]
 set image $::env(BUILD_DIR)/reports/$stage.png
+if {[info exists ::env(WIRES)]} {
+    set image $::env(BUILD_DIR)/reports/${stage}_routed.png
+}
 file delete $image
 
 set script {
-    gui::set_display_controls {Nets/*} visible false
+    gui::set_display_controls {Nets/*} visible [info exists ::env(WIRES)]
     gui::set_display_controls {Misc/Instances/Pins} visible false
     gui::set_display_controls {Misc/Instances/Names} visible false
     gui::set_display_controls {Misc/Scale bar} visible true

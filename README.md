@@ -8,17 +8,20 @@ the codebook of 3GPP TS 38.214, section 5.2.2.2.1, with (N1,N2) = (8,2),
 (O1,O2) = (4,4) and ranks 1 to 4. It is built as one flat hard macro on ASAP7
 at 1.125 GHz (889 ps) with nine single-port SRAM macros.
 
-![Detailed placement of run flow-6, coloured by unit](runs/flow-6.png)
+![Routed layout of run flow-7, coloured by unit, with its wires and the power grid](runs/flow-7.png)
 
-The block is **not signed off**. The units were rebuilt to the size budget
-of the specification (section 3.1), which took the block from 226,008 to
-136,215 synthesized cells. Run flow-6 of that RTL (commit 553c7b9) met
-timing within 10 ps at detailed placement and after the clock tree, and its
-tree meets the skew and insertion limits at SS and FF. The capacity unit and
-the FFT still miss their budgets, so the RTL is not frozen, and detailed
-routing, the GDS and the whole sign-off run have not been reached in any run
-(see Status). Figures come from the runs and commits named in the table
-below.
+The block is **not signed off**. Run flow-7 took the frozen RTL (commit
+2d140cb) at the frozen outline (321.840 x 201.150 um) from an empty build
+folder through synthesis, placement, the clock tree, global and detailed
+route (no violation left), fill, the final database, the GDS and the
+hand-off views, and then through one whole `make signoff`. Its verdict is SIGNOFF FAIL. Most
+checks passed on the design, among them DRC, LVS, routing, equivalence, the
+bench on both netlists and power, and the project's own checks all passed;
+what misses is setup by 7.6 ps on 5 endpoints and hold by 1.5 ps on 4,
+static IR drop (5.37% against 3%), slew at the clock gates' scan-enable pins
+and clock slew at TT, and the proof of the final netlist against the RTL.
+Every item that failed is in signoff/pending with its figure and cause.
+Figures come from the runs and commits named in the tables below.
 
 ## Documents
 
@@ -32,85 +35,88 @@ below.
 
 ## Targets and Results
 
-The figures below come from the runs named in the last column. Timing is at
-the slow corner with 5% OCV and 27 ps uncertainty, on placement parasitics,
-with the clock ideal before the tree and propagated after it. Run flow-6 took
-the RTL of commit 553c7b9 through the flow. The RTL of 2d140cb adds later
-work on the same units (the 25-bit rounded adjugate of review row C7, the
-covariance trees ordered by arrival, the accumulator's twelve-slot hold, the
-FFT registers held inverted, the shorter rank-3/4 stages); its bench,
-coverage and mutant figures are given, and it has not been through the
-flow.
+The figures below come from the runs named in the last column. Run flow-7
+is the full pass of the frozen RTL: its flow stages ran with the scripts of
+commits 51cd7f8 (to detailed placement), 09228b4 (global route) and 8e47ca9
+(detailed route on), and its `make signoff` ran at commit a454511, which
+adds only tests and documents to them. Timing is at SS with 5% OCV and 27 ps
+setup uncertainty (hold at FF with 8 ps), on placement parasitics before
+global route, on the global-route stage's own routes there, and on
+extracted parasitics after routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Report latency, 18 subbands, K = 8 | at most 17,000 cycles (21,000 at K = 16) | 16,123 cycles, identical in every run | sign-off function run, 2d140cb |
+| Report latency, 18 subbands, K = 8 | at most 17,000 cycles | 16,123 cycles, identical in every run | sign-off function run, cf3de49 |
 | Report interval, back to back, 18 subbands | | 16,703 cycles | same run |
-| Bench runs | all pass | 12 of 12 pass | same run |
+| Bench runs | all pass | 15 of 15 pass | same run |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.80% of branches | same run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | same run |
-| K | 8 to 20, nearest 50,000 cells | 8 | synth-1 |
-| Standard cells, synthesized | about 50,000 (limit 100,000) | 136,215; 134,971 for the RTL of 69cae0c (synthesis alone) | flow-6, 553c7b9; make synth, 69cae0c |
-| Unit budgets (specification 3.1) | capacity 45,000, FFT 16,000, covariance 12,000, accumulator 8,000, selector 10,000, rest 6,000 | 81,093, 22,236, 10,429, 8,122, 10,068, 4,258 | flow-6, 553c7b9 |
-| Setup WNS at detailed placement, func, SS | -45 ps or better at placement, 0 at sign-off | -4.1 ps, TNS -25.2 ps, 15 endpoints | flow-6, 553c7b9 |
-| Hold at detailed placement | 0 or better | +25.3 ps | flow-6 |
-| Setup and hold after the clock tree, SS and FF | -45 ps or better, hold met | setup -9.3 ps (20 endpoints), hold +6.6 ps | flow-6 |
-| Hold buffers after the tree | under 3,000 | 1,942 | flow-6 |
-| Clock skew, SS and FF | at most 100 and 60 ps | 38.9 and 25.0 ps | flow-6 (`make check-clock` on the tree) |
-| Clock insertion, SS and FF | latest at most 450 and 250 ps | 379.1 and 248.4 ps | flow-6 |
-| Port registers from the mean arrival | at most 30 ps | 11.9 ps at SS, 8.9 ps at FF | flow-6 |
-| Utilization | 46% at the floorplan | 45.99% at the floorplan, 47.00% after the tree | flow-6 |
-| Outline | 1.6:1, long side east-west | 321.840 x 201.150 um (not frozen) | flow-6 |
-| SLVT share | at most 25% | 2.61% after the tree | flow-6 |
-| Scan chains | 8, balanced within one flip-flop | 8 chains of 2,126 and 2,127 | flow-6 |
-| Scan shift simulation | every chain flushed | all 8 chains flushed on run tree-1's netlist (gate copies, chains stitched by cluster); not run on flow-6 | tree-1 |
-| Global route overflow | none | 0 on every layer after 10 extra iterations, 20.9% of the tracks (M2 48.4%), 1.25 m of wire | flow-6 |
-| Setup and hold on global-route estimates, SS and FF | -45 ps or better, hold met, before detailed route | setup -13.3 ps, hold +7.7 ps at the end of the stage; the stage report, which cannot read global-route parasitics from the guides (GRT-0008), gives hold -24.0 ps on 162 SRAM-input and scan-in endpoints | flow-6 |
-| Detailed route, DRC count | routed, DRC clean | not reached: the first starts stopped on two script faults, now fixed | flow-6 |
-| Static IR drop | at most 3% a rail | not reached | |
-| Setup and hold after routing, both modes, SS and FF | met | not reached | |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 18 of 20 in control (90%) | same run |
+| Standard cells, synthesized | 100,000 planned, 150,000 allowed by the size check | 134,818 (size check passes) | flow-7, 2d140cb |
+| Die area and aspect | at most 64,740 um2, 1.55 to 1.65 | 64,738 um2, 1.600 | flow-7 |
+| Utilization | 46% at the floorplan | 46.04% at the floorplan, 46.78% after routing | flow-7 |
+| Setup WNS at detailed placement, func, SS | -45 ps or better | -0.1 ps, 1 endpoint | flow-7 |
+| Setup and hold after the clock tree | -45 ps or better, hold met at SS and FF | setup +2.0 ps, hold +6.8 ps | flow-7 |
+| Hold buffers, tree and global route | under 3,000 | 2,189 + 81 | flow-7 |
+| Global route | no overflow, setup -45 ps or better, hold met | 0 overflow after 8 extra iterations; setup -11.2 ps (33 endpoints), hold +29.8 ps SS, +7.9 ps FF | flow-7 |
+| Global route, data pins at the channel mouths | | first pass 881 tracks of overflow against 8,247; setup -3.3 ps (6 endpoints), hold +6.5 ps | flow-8, 86784ad |
+| Detailed route | no violation | 0 after 5 iterations, 1.02 m of wire | flow-7 |
+| Clock skew, SS and FF (own check, final) | at most 100 and 60 ps | 27.5 and 14.8 ps | flow-7 |
+| Clock insertion, SS and FF (own check, final) | latest at most 450 and 250 ps | 244.5 and 152.4 ps | flow-7 |
+| Port registers from the mean arrival | at most 30 ps | 23.6 ps at SS, 12.6 ps at FF | flow-7 |
+| SLVT share (own check, final) | at most 25% | 2.26% | flow-7 |
+| Scan chains and shift simulation (final netlist) | 8 chains within one flip-flop, every chain flushed | 8 chains of 2,173 and 2,174, all flushed, 0 wrong | flow-7 |
+| Four-state simulation | no control output unknown after reset | passes, report exact | flow-7 |
+| Setup and hold after routing, func, flow's own extraction | met | setup +77.4 ps, hold -23.4 ps on 381 endpoints (SRAM inputs) | flow-7 |
+| Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF FAIL: 9 checks passed outright, 15 more on the design but failed on stale pending rows (since removed), 6 open, goals in error | flow-7, a454511 |
+| Setup and hold, sign-off extraction, both modes, SS and FF | met | setup -7.6 ps func SS (5 FFT endpoints); hold -1.5 ps FF (4 u_chbuf0 inputs, func and shift); shift setup +7.6 ns | flow-7 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (DRC on 139 of 693 windows; 50,339 stock-rule markers not judged); LVS pass (metal traced to the pins) | flow-7 |
+| Routing, antennas, placement, grid, macros | pass | pass | flow-7 |
+| Equivalence, final against synthesized netlist | proved | pass | flow-7 |
+| Final netlist against the RTL | proved | open: 2,462 of 17,063 registers' next states differ in the proof; 444 and 372 registers without partner | flow-7 |
+| Bench on the synthesized and final netlists | pass from three random starts and all ones | pass | flow-7 |
+| Power, sustained workload | | 82.1 mW | flow-7 |
+| Static IR drop | at most 3% a rail | 5.37% on VDD and VSS (37.6 mV at u_cand) | flow-7 |
+| Slew, capacitance | Liberty's and the SDC's limits | 278 slew pins (worst 524.6 ps at clock-gate SE pins on scan_en), 2 capacitance pins | flow-7 |
+| Clock slew at the registers | at most 60 ps | 80.9 ps at TT on 15 pins | flow-7 |
+| Outline aspect goal | 1.55 to 1.65 | 1.600, but the locked formula names figures the run does not measure (error) | flow-7 |
+| Whole pass from an empty build | within four hours | about 4 h 50 min: detailed route 2 h 21 min, sign-off run 64 min | flow-7 |
 
-The picture above is the detailed placement of run flow-6 with each unit in
-its own colour: the channel buffer pair north-west beside the ingress and the
-FFT, the map pair and candidate list north beside the accumulator and the
-selector, the coefficient pair south beside the covariance unit, and the
-covariance pair south-east. The capacity unit fills the centre and the
-south-west. runs/flow-6-large.png is the same picture at a larger size.
+runs/flow-7-large.png is the routed picture at a larger size, and
+runs/flow-7-gpl.png and runs/flow-8-gpl.png show the unit placement of the
+two floorplans.
 
 ## RTL Freeze
 
-The RTL is not frozen. A freeze declared at commit 2527c72 was withdrawn,
-because run flow-5 showed that RTL at 226,008 cells with setup 185 ps short
-after the clock tree. The rebuilt RTL (commit 553c7b9) meets timing within
-10 ps through the clock tree, but the capacity unit (81,093 cells against
-45,000) and the FFT (22,236 against 16,000) miss their budgets and the block
-misses the 100,000-cell ceiling. The freeze, and the outline fixed from its
-netlist, come when the budgets are met or each miss is recorded after a
-further attempt.
+The RTL is frozen at commit 2d140cb, at K = 8, with the outline: a die of
+321.840 x 201.150 um (64,738 um2, 1.6:1), which run flow-6's floorplan
+sized for 46% utilization. The frozen netlist fills 46.04% of the core at
+the floorplan (run flow-7). The size is the measured one, about 135,000
+synthesized cells; the Block Specification, section 3.1, gives the reasons.
+From here on an RTL change needs a reason from a report, a review row or a
+failing test. runs/index.rst records the freeze.
 
 ## Status
 
 Closed:
-- Specification, interface specification and design review (R1 to R14, S1 to S20, and C1 to C14 for the rebuilt capacity unit).
-- Bit-exact reference model (model/) with 22 self-tests, and the generated cases (tests/cases/).
-- RTL of every unit and the top (rtl/), with K = 8, rebuilt to the size budget: the capacity unit on one rank-1/2 multiplier and one rank-3/4 engine on a 24-cycle candidate interval, the FFT, accumulator and covariance trees reduced column by column. Function, number formats, model, cases and testbench are unchanged.
-- Self-checking testbench (tb/): twelve runs, all passing bit-exactly, latency identical in every run.
-- Per-unit synthesis out of context (`make unit-synth`) with the measured synthesis settings (runs/units.rst).
-- Constraints for func and shift (flow/sdc/), and the flow from ORFS synthesis through floorplan, power grid, scan swap, global placement, chain stitching, detailed placement, clock gate clusters, clock tree, global route, fill and detailed route, the final database and the GDS (flow/, Makefile).
-- Clock gating and tree: one gate copy per placed cluster of its registers, the tree built to the copies; skew, insertion and port-register limits met at SS and FF after the tree (run flow-6).
-- Hand-off view targets (`make views`: GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC), each checked against the port table; run on a placed database only.
-- The project's own checks: floorplan and scan (`scripts/check_floorplan.tcl`, in CI), clock skew and insertion (`make check-clock`), scan shift (`make scan-shift-sim`) and four-state (`make four-state-sim`) simulations.
-- CI (.ci/run, `make ci`).
+- Specification, interface specification, integration notes and design review (R1 to R14, S1 to S20, C1 to C14).
+- Bit-exact reference model (model/) with 24 self-tests, and the generated cases (tests/cases/).
+- RTL of every unit and the top (rtl/), K = 8, frozen at commit 2d140cb with the outline.
+- Self-checking testbench (tb/): fifteen runs, all passing bit-exactly, latency identical in every run; 28 unit cases of the capacity unit (`make capacity-cases`).
+- Constraints for func and shift (flow/sdc/), and the flow from ORFS synthesis to the GDS and the hand-off views (flow/, Makefile), run end to end from an empty build (run flow-7).
+- Floorplan at the frozen outline along the data flow; run flow-8's floorplan brings the fakeram data pins to the channel mouths and removes 89% of the first-pass route overflow.
+- The global-route stage report times the route of its own session (the old report read the guides back, GRT-0008).
+- Clock gating and tree: skew, insertion and port-register limits met at SS and FF on the final database (run flow-7).
+- The project's own checks on the final database: floorplan and scan (28 of 28), clock, scan shift through all 8 chains, four-state (run flow-7).
+- Mutant survivors: the determinant carry mutant is killed by bench case rank4_full; three survivors are argued equivalent and one is caught by the accumulator's unit bench (signoff/pending, own rows).
+- CI (.ci/run, `make ci`): passed on a clean clone of c156227 in 2,369 s.
 
 Open:
-- Size: 136,215 synthesized cells against the 100,000 ceiling (run flow-6). The capacity unit takes 81,093 against 45,000, most of it in its rank-3/4 engine, and the FFT 22,236 against 16,000; the FFT's 16 general products a cycle set its floor near 20,000 at the present period.
-- RTL freeze and the fixed outline: not declared, because of the size misses.
-- The whole sign-off run (`make signoff`) has not been run; detailed routing, the GDS and the final database have not been reached with the rebuilt RTL. Every sign-off check that needs them is listed in signoff/pending.
-- Design review row C10: the rank-3/4 engine takes its adjugate rounding shift from the four diagonal components, which is right only while the scaled matrix is positive definite; that is not proved for a scaling shift of 1 or more. A simulation assertion checks the condition in every run (it held in all 27 unit cases and 12 bench runs, and fired on an indefinite probe).
-- Setup at placement and after the tree is 4 to 10 ps short on 15 to 20 endpoints in the capacity unit's rank-3 minor unit and the FFT (run flow-6); the RTL of 2d140cb shortens those stages and has not been placed.
-- Hold at global route: the stage ended at +7.7 ps on the live route, but its report script cannot time the route from the guides (GRT-0008) and reads -24.0 ps on 162 SRAM-input and scan-in endpoints on another estimate; the report script must keep the route in its session before that reading can be settled.
-- The floorplan still follows the synthesized area; a floorplan with the outline as numbers and the macros moved along the data flow was tried on run flow-5's netlist and is not taken yet.
-- Mutant survivors within the bars are listed by the sign-off mutant run; the control survivors of earlier runs (the accumulator gate's reset term, the capacity unit's period-0 look-up) are not re-examined on the rebuilt RTL.
+- Sign-off (run flow-7): setup -7.6 ps on 5 FFT endpoints and hold -1.5 ps on 4 SRAM inputs; static IR drop 5.37% against 3%; 278 slew and 2 capacitance violations (the scan-enable net of the clock gates, which the flow's functional constraints hold constant, so design repair leaves it); clock slew 80.9 ps at TT on 15 pins; the RTL proof of the final netlist (2,462 registers differ, cause not read). Each is in signoff/pending with its figure.
+- The locked goal outline_aspect names figures (width_um, height_um) that the sign-off run does not measure, so it cannot be judged as written; the die is 1.600:1 (pending row).
+- The whole pass took about 4 h 50 min against four hours; detailed route (2 h 21 min on 40,260 first-pass violations) and the sign-off run (64 minutes) set it.
+- Review row C10: the adjugate rounding shift from the diagonal is proved except for a scaling shift of 1 or 2 at the smallest scaled noise term; the simulation assertion and the unit case noise_floor stand (Block Specification, section 6.4.1).
+- Run flow-8's floorplan has not been taken through detailed route; the next full pass uses it.
+- Hand-off: the LEF and the SS and FF Liberty views of run flow-7 are committed under views/; the datasheet figures of the integration notes and release 1.0 are not done.
 
 ## Running
 
