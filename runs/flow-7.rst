@@ -318,7 +318,12 @@ about 4 h 50 min, more than the four hours aimed at. Two stages set it:
 ======
 
 - The sign-off misses above (slack, IR, slew and capacitance, clock slew,
-  the RTL proof) are the closure work. The hold difference between the
+  the RTL proof) are the closure work. The proof's point file lists 473
+  points that differ and 1,989 unmatched registers (2,462 in all), 75
+  undecided points and 816 present on one side only. Most of the 473 are elements of unpacked arrays (u_topk
+  collect[1], word[1] and top[1], the rank-3/4 minors' rows and u_det2's
+  x_pair), which suggests a difference in how the RTL reader and the
+  netlist name array elements; this is not confirmed. The hold difference between the
   flow's extraction and sign-off's at the SRAM inputs is to be read first.
 - The goal outline_aspect cannot be judged as the locked limits state it.
 - Setup and hold figures rest on the typical-only fakeram views (derated
