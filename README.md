@@ -115,7 +115,7 @@ Open:
 - The locked goal outline_aspect names figures (width_um, height_um) that the sign-off run does not measure, so it cannot be judged as written; the die is 1.600:1 (pending row).
 - The whole pass took about 4 h 50 min against four hours; detailed route (2 h 21 min on 40,260 first-pass violations) and the sign-off run (64 minutes) set it.
 - Review row C10: the adjugate rounding shift from the diagonal is proved except for a scaling shift of 1 or 2 at the smallest scaled noise term; the simulation assertion and the unit case noise_floor stand (Block Specification, section 6.4.1).
-- Run flow-8's floorplan has not been taken through detailed route; the next full pass uses it.
+- Run flow-8's floorplan has not been taken through detailed route. It is the floorplan of main from commit 6fc226c on, so a rebuild of main gives flow-8's floorplan, not flow-7's; flow-7 is rebuilt from commit a454511. The committed views are flow-7's, so the next run's rebuilt check compares them with views of the new floorplan until they are committed again.
 - Hand-off: the LEF and the SS and FF Liberty views of run flow-7 are committed under views/; the datasheet figures of the integration notes and release 1.0 are not done.
 
 ## Running
@@ -136,7 +136,7 @@ clock, scan shift, four-state) and lists each result. It takes hours.
 
 Other targets: `make place`, `make cts`, `make grt`, `make route`, `make
 final`, `make gds`, `make views`, `make handoff-views RUN=flow-7` (copies the
-LEF and Liberty views into views/), `make signoff-excerpts RUN=flow-7` (the
+LEF and Liberty views into views/), `make routed-picture` (the final database with its wires), `make signoff-excerpts RUN=flow-7` (the
 run record's excerpts of the sign-off reports), `make flow-report`, `make layout-picture`,
 `make check-clock`, `make scan-shift-sim`, `make four-state-sim`, `make
 unit-synth UNIT=pmi_fft` (one unit synthesized out of context), and
