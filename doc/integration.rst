@@ -37,7 +37,7 @@ Hand-off views                 GDS, LEF, Liberty at SS and FF (func mode),
                                netlist, SPEF, SDC of each mode
 Reports                        timing and IR excerpts of the sign-off run, in
                                the record of run flow-7 (LAJES-PMI Runs)
-Sign-off verdict               [F13]
+Sign-off verdict               SIGNOFF FAIL, not signed off (run flow-7)
 =============================  =================================================
 
 2 Outline and Placement
@@ -140,8 +140,8 @@ modem's IR budget must be shared out between the two levels.
 =====  =================  ===========================================
 Net    Static drop        Worst point
 =====  =================  ===========================================
-VDD    [F11]              [F11]
-VSS    [F11]              [F11]
+VDD    5.37%, 37.6 mV     u_cand, at 176.8 196.1 um
+VSS    5.37%, 37.6 mV     u_cand, at 176.8 195.7 um
 =====  =================  ===========================================
 
 The limit is 3% of the supply on each rail (Block Specification, section
@@ -159,14 +159,14 @@ below are therefore estimates. They are listed by group.
 ===============  =========
 Group            Power
 ===============  =========
-total            [F10]
-clock            [F10]
-sequential       [F10]
-combinational    [F10]
-macros           [F10]
-internal         [F10]
-switching        [F10]
-leakage          [F10]
+total            82.11 mW
+clock            7.16 mW
+sequential       9.56 mW
+combinational    16.33 mW
+macros           49.06 mW
+internal         45.90 mW
+switching        14.31 mW
+leakage          1.40 mW
 ===============  =========
 
 6 Clock
@@ -184,20 +184,23 @@ registers. The parent's tree must therefore reach the clk pin earlier than
 the neighbours' registers by the block's mean insertion delay at each
 corner. The difference between the block's mean register arrival and the
 neighbours' clock, with the jitter of clk, must stay within the 27 ps
-(setup) and 8 ps (hold) that the budgets assume. The insertion delays are
-listed below.
+(setup) and 8 ps (hold) that the budgets assume. The insertion delays of
+run flow-7 are listed below. The mean arrival is the sign-off run's; the
+earliest and latest arrival and the skew are the project's clock check on
+the flow's own extraction, which reads about 65 ps lower (section 13).
 
 ======  =====================  =====================  ===========  ===========
 Corner  Mean register arrival  Earliest to latest     Skew         clk pin
                                arrival                             capacitance
 ======  =====================  =====================  ===========  ===========
-SS      [F1]                   [F3]                   [F5]         [F7]
-FF      [F2]                   [F4]                   [F5]         [F7]
+SS      306.5 ps               217.0 to 244.5 ps      27.5 ps      2.55 fF
+FF      205.1 ps               137.6 to 152.4 ps      14.8 ps      3.05 fF
 ======  =====================  =====================  ===========  ===========
 
 The Liberty views time every arc from the clk pin, so their setup, hold and
 clock-to-output arcs already contain the insertion delay. Their
-min_clock_tree_path and max_clock_tree_path arcs on clk [F6] must agree with
+min_clock_tree_path and max_clock_tree_path arcs on clk (246.4 and 327.0 ps
+rising at SS, 173.7 and 230.1 ps at FF) must agree with
 the arrivals above before the parent's tree builder uses them.
 
 7 Reset
@@ -223,15 +226,15 @@ chains are listed below.
 =====  ==============  ============  ===========================================
 Chain  Ports           Flip-flops    Note
 =====  ==============  ============  ===========================================
-0      scan_in[0],     2,174 [F12]   one stage more than the others
+0      scan_in[0],     2,174         one stage more than the others
        scan_out[0]
-1..7   scan_in[i],     2,173 [F12]
+1..7   scan_in[i],     2,173      
        scan_out[i]
 =====  ==============  ============  ===========================================
 
 The lengths are those of run flow-7's chain report, written when the chains
 were stitched by clock-gate cluster, and the shift simulation of the final
-netlist confirms them [F12]. Each stage takes the previous stage's
+netlist confirms them (288 bits a chain compared, 0 wrong). Each stage takes the previous stage's
 QN on its SI, so every stage inverts. A bit shifted through a chain of even
 length leaves it as it entered, and through a chain of odd length inverted.
 The chain report lists the flip-flops of each chain in shift order.
@@ -281,12 +284,12 @@ run are given below.
 ========================  ====================  ====================
 Ports                     Setup slack at SS     Hold slack at FF
 ========================  ====================  ====================
-west inputs               [F9]                  [F9]
-west outputs              [F9]                  [F9]
-east inputs               [F9]                  [F9]
-east outputs              [F9]                  [F9]
-south inputs              [F9]                  [F9]
-south outputs             [F9]                  [F9]
+west inputs               295.8 ps              2.1 ps
+west outputs              368.6 ps              53.6 ps
+east inputs               25.4 ps               25.1 ps
+east outputs              195.1 ps              45.8 ps
+south inputs              208.1 ps              5.7 ps
+south outputs             166.7 ps              48.7 ps
 ========================  ====================  ====================
 
 10 Timing Views
@@ -309,10 +312,10 @@ through an SRAM. The block's slack is listed below.
 ======  ==========  =====================  =====================
 Mode    Corner      Setup slack            Hold slack
 ======  ==========  =====================  =====================
-func    SS          [F8]                   [F8]
-func    FF          [F8]                   [F8]
-shift   SS          [F8]                   [F8]
-shift   FF          [F8]                   [F8]
+func    SS          -7.6 ps (5 endpoints)  +20.1 ps
+func    FF          +169.1 ps              -1.5 ps (4 endpoints)
+shift   SS          +7,599.6 ps            +20.1 ps
+shift   FF          +7,734.0 ps            -1.5 ps (4 endpoints)
 ======  ==========  =====================  =====================
 
 Views written before routing (make views with VIEW_PARASITICS set to
@@ -357,8 +360,9 @@ figures must agree within 1% or 0.5 ps.
 12 Sources of the Figures
 =========================
 
-The figures marked [Fn] come from the final run. The table below names the
-make target that writes each one, the report and the figure or line in it.
+The figures of sections 1, 5, 6, 8, 9 and 10 come from the final run (run
+flow-7), marked F1 to F13 below. The table names the make target that writes
+each one, the report and the figure or line in it.
 make signoff-excerpts collects them from the sign-off run's reports.
 
 =====  ===============================  =====================  ==============================================
@@ -401,14 +405,16 @@ F13    sign-off verdict                 make signoff           build/signoff/che
 13 Open Items
 =============
 
-* Every figure marked [Fn] waits for run flow-7. The block is not signed off
-  until that run's sign-off passes.
+* The figures of this datasheet come from run flow-7, whose sign-off run
+  failed (LAJES-PMI Runs, run flow-7). The block is not signed off, and
+  its figures change with the closure runs and the floorplan of run flow-8.
 * The SRAM views are typical only, so every figure that rests on them is an
   estimate (section 10).
-* The clock tree path arcs of the Liberty views [F6] have not yet been seen
-  on a routed block. The views of run flow-6's detailed placement, with an
-  ideal clock, gave a min_clock_tree_path of 0 and a max_clock_tree_path of
-  8,599 ps at SS, which is no insertion delay.
+* The clock figures do not agree yet. The mean register arrival of the
+  sign-off run (306.5 ps at SS) is 65 ps above the project's clock check on
+  the flow's extraction (241.4 ps), and the Liberty views' clock tree arcs
+  span 246.4 to 327.0 ps at SS. The parent must not balance its tree to
+  them until the difference is read.
 * Power is given at one corner only (section 5.3). Power at SS and FF is not
   measured.
 * The IR drop assumes that the modem feeds every M9 strap at the points of

@@ -326,5 +326,11 @@ about 4 h 50 min, more than the four hours aimed at. Two stages set it:
   netlist name array elements; this is not confirmed. The hold difference between the
   flow's extraction and sign-off's at the SRAM inputs is to be read first.
 - The goal outline_aspect cannot be judged as the locked limits state it.
+- The clock figures differ between the tools: the sign-off run reads a
+  mean register arrival of 306.5 ps at SS (205.1 ps at FF) and a clock skew
+  of 68.4 ps, the project's clock check on the flow's own extraction 241.4
+  ps and 27.5 ps, and the Liberty views' clock tree arcs 246.4 to 327.0 ps
+  at SS. The difference, like the 20 ps of hold at the SRAM inputs, points
+  at the two extractions and is not yet read.
 - Setup and hold figures rest on the typical-only fakeram views (derated
   by 10%), so they are estimates.
