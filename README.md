@@ -46,7 +46,7 @@ extracted parasitics after routing.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Report latency, 18 subbands, K = 8 | at most 17,000 cycles | 16,123 cycles, identical in every run | sign-off function run, cf3de49 |
+| Report latency, 18 subbands, K = 8 | at most 17,000 cycles | 16,123 cycles, identical in every run | flow-7 sign-off run, a454511 |
 | Report interval, back to back, 18 subbands | | 16,703 cycles | same run |
 | Bench runs | all pass | 15 of 15 pass | same run |
 | Coverage | 90% of lines and branches | 99.85% of lines, 99.80% of branches | same run |
@@ -69,7 +69,7 @@ extracted parasitics after routing.
 | Setup and hold after routing, func, flow's own extraction | met | setup +77.4 ps, hold -23.4 ps on 381 endpoints (SRAM inputs) | flow-7 |
 | Sign-off verdict (`make signoff`) | SIGNOFF PASS | SIGNOFF FAIL: 9 checks passed outright, 15 more on the design but failed on stale pending rows (since removed), 6 open, goals in error | flow-7, a454511 |
 | Setup and hold, sign-off extraction, both modes, SS and FF | met | setup -7.6 ps func SS (5 FFT endpoints); hold -1.5 ps FF (4 u_chbuf0 inputs, func and shift); shift setup +7.6 ns | flow-7 |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (DRC on 139 of 693 windows; 50,339 stock-rule markers not judged); LVS pass (metal traced to the pins) | flow-7 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass, 0 judged DRC violations (deck on 139 of 693 windows; 50,339 markers in 18 rules that stock blocks break too are not judged); LVS pass (metal traced to the pins) | flow-7 |
 | Routing, antennas, placement, grid, macros | pass | pass | flow-7 |
 | Equivalence, final against synthesized netlist | proved | pass | flow-7 |
 | Final netlist against the RTL | proved | open: 2,462 of 17,063 registers' next states differ in the proof; 444 and 372 registers without partner | flow-7 |
