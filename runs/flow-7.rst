@@ -331,11 +331,13 @@ about 4 h 50 min, more than the four hours aimed at. Two stages set it:
   of 68.4 ps, the project's clock check on the flow's own extraction 241.4
   ps and 27.5 ps, and the Liberty views' clock tree arcs 246.4 to 327.0 ps
   at SS. The difference, like the 20 ps of hold at the SRAM inputs, points
-  at the two extractions. Both run OpenRCX with the platform's pattern
-  rules, but the sign-off run first sets the cut resistances in the
-  database (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3
-  on V8 and V9, the values of the platform's setRC.tcl), and the flow's
-  report, clock check and views do not, so their vias count no resistance.
-  That is the likely cause; it is not yet confirmed by a run.
+  at the two timing set-ups. Both extract with OpenRCX and the platform's
+  pattern rules. The sign-off run also sets the cut resistances of the
+  platform's setRC.tcl in the database first, but the project's clock check
+  with the same cut resistances gave the same figures (mean 241.4 ps at SS),
+  so they are not the cause. On the sign-off path the clock reaches a
+  register in 337 ps at SS (port clk 19 ps, then about 25 to 48 ps a tree
+  buffer), with its late derate and port driver; which of those, or of the
+  corner's RC, makes the difference is not yet read.
 - Setup and hold figures rest on the typical-only fakeram views (derated
   by 10%), so they are estimates.

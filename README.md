@@ -112,7 +112,7 @@ Closed:
 
 Open:
 - Sign-off (run flow-7): setup -7.6 ps on 5 FFT endpoints and hold -1.5 ps on 4 SRAM inputs; static IR drop 5.37% against 3%; 278 slew and 2 capacitance violations (the scan-enable net of the clock gates, which the flow's functional constraints hold constant, so design repair leaves it); clock slew 80.9 ps at TT on 15 pins; the RTL proof of the final netlist (2,462 registers differ, cause not read). Each is in signoff/pending with its figure.
-- The clock figures differ between the tools: the sign-off run's mean register arrival is 306.5 ps at SS and its clock skew 68.4 ps, the project's clock check (on the flow's own extraction) 241.4 ps and 27.5 ps; with the 20 ps hold difference at the SRAM inputs this points at the two extractions: the sign-off run sets the cut resistances of the platform's setRC.tcl in the database before OpenRCX runs, and the flow's extraction does not. That is the likely cause, not yet confirmed by a run (run flow-7).
+- The clock figures differ between the tools: the sign-off run's mean register arrival is 306.5 ps at SS and its clock skew 68.4 ps, the project's clock check (on the flow's own extraction) 241.4 ps and 27.5 ps; with the 20 ps hold difference at the SRAM inputs this points at the two timing set-ups. Setting the sign-off run's cut resistances in the project's clock check changed nothing, so the cause (derates, port driver or RC corner) is not yet read (run flow-7).
 - The locked goal outline_aspect names figures (width_um, height_um) that the sign-off run does not measure, so it cannot be judged as written; the die is 1.600:1 (pending row).
 - The whole pass took about 4 h 50 min against four hours; detailed route (2 h 21 min on 40,260 first-pass violations) and the sign-off run (64 minutes) set it.
 - Review row C10: the adjugate rounding shift from the diagonal is proved except for a scaling shift of 1 or 2 at the smallest scaled noise term; the simulation assertion and the unit case noise_floor stand (Block Specification, section 6.4.1).
