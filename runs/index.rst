@@ -43,6 +43,7 @@ flow-7     frozen RTL, 2d140cb,      detailed       -0.1      -0.0001   +25.2   
                                      global route   -11.2     -0.18     +7.9       0         n/m    135,676   19,719
                                      final          +77.4     0         -23.4      0         0      135,676   19,719
                                      (extracted)
+                                     sign-off run   -7.6      -0.016    -1.5       0         0      135,676   19,719
 flow-8     frozen RTL, data pins at  clock tree     +1.6      0         +6.0       n/m       n/m    n/m       n/m
            the channel mouths        global route   -3.3      -0.01     +6.5       0         n/m    134,570   19,613
 =========  ========================  =============  ========  ========  =========  ========  =====  ========  ==========
