@@ -108,7 +108,7 @@ Closed:
 - Clock gating and tree: skew, insertion and port-register limits met at SS and FF on the final database (run flow-7).
 - The project's own checks on the final database: floorplan and scan (28 of 28), clock, scan shift through all 8 chains, four-state (run flow-7).
 - Mutant survivors: the determinant carry mutant is killed by bench case rank4_full; three survivors are argued equivalent and one is caught by the accumulator's unit bench (signoff/pending, own rows).
-- CI (.ci/run, `make ci`): passed on a clean clone of c156227 in 2,369 s.
+- CI (.ci/run, `make ci`): passed on clean clones of c156227 (2,369 s) and cac88ef (2,343 s); the later commits change documents and records only.
 
 Open:
 - Sign-off (run flow-7): setup -7.6 ps on 5 FFT endpoints and hold -1.5 ps on 4 SRAM inputs; static IR drop 5.37% against 3%; 278 slew and 2 capacitance violations (the scan-enable net of the clock gates, which the flow's functional constraints hold constant, so design repair leaves it); clock slew 80.9 ps at TT on 15 pins; the RTL proof of the final netlist (2,462 registers differ, cause not read). Each is in signoff/pending with its figure.
