@@ -18,10 +18,14 @@ LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 SCRIPTS := flow/scripts
 
-RTL      := rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := flow/sdc/lajes_pmi_func.sdc
+FROZEN_RTL := rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_RTL    := build/eco/rtl
+RTL        := $(patsubst rtl/%,$(ECO_RTL)/%,$(FROZEN_RTL))
+ECO_PATCH  := $(sort $(wildcard eco/*.patch))
+SDC_FUNC   := flow/sdc/lajes_pmi_func.sdc
+SDC_FLOW   := flow/sdc/lajes_pmi_flow.sdc $(SDC_FUNC)
 
-.PHONY: unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
+.PHONY: eco-rtl unit-synth all flow synth floorplan scan-swap pdn gpl scan-stitch dpl gate-clusters place cts grt route final gds \
         flow-report layout-picture routed-picture check-floorplan ci-flow ci clean-flow FORCE \
         check-generated model-test capacity-cases signoff-function signoff-early power-sources signoff check-clock \
         signoff-excerpts
@@ -42,6 +46,28 @@ define stamp
 endef
 
 FORCE:
+
+# --------------------------------------------------------------------------
+# RTL with the ECO patches
+# --------------------------------------------------------------------------
+
+# The frozen RTL stays as it is in rtl/. Its fixes are patches in eco/, which
+# are applied to a copy that synthesis, the benches and sign-off read. A file
+# of the copy is rewritten only when its content changes.
+$(ECO_RTL)/.applied: $(FROZEN_RTL) $(ECO_PATCH)
+	rm -rf build/eco/work
+	mkdir -p build/eco/work $(ECO_RTL)
+	cp -r rtl build/eco/work/
+	for patch in $(ECO_PATCH); do patch -s -p1 -d build/eco/work < $$patch; done
+	for file in build/eco/work/rtl/*.sv; do \
+	  cmp -s $$file $(ECO_RTL)/$${file##*/} || cp $$file $(ECO_RTL)/; \
+	done
+	rm -rf build/eco/work
+	touch $@
+
+$(RTL): $(ECO_RTL)/.applied
+
+eco-rtl: $(ECO_RTL)/.applied
 
 # --------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -88,7 +114,7 @@ OPENROAD := env PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD)) \
 # $(call openroad_stage,database,script,previous database): each stage reads
 # the previous database and writes its own, with a log of the same name.
 define openroad_stage
-$(BUILD)/$(1).hash: $(SCRIPTS)/$(2).tcl $(SCRIPTS)/load.tcl $(SDC_FUNC) $(3) FORCE
+$(BUILD)/$(1).hash: $(SCRIPTS)/$(2).tcl $(SCRIPTS)/load.tcl $(SDC_FLOW) $(3) FORCE
 	$$(stamp)
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).hash
@@ -258,7 +284,7 @@ model-test:
 # Every case of the capacity unit's testbench; a case without BENCH PASS fails.
 CAPACITY_TB := build/sim/pmi_capacity_tb/Vpmi_capacity_tb
 
-capacity-cases:
+capacity-cases: eco-rtl
 	$(MAKE) -f sim/Makefile bench BENCH=tests/unit/pmi_capacity_tb.sv
 	fail=0; \
 	for f in tests/cases/capacity/*.hex; do \
@@ -269,7 +295,7 @@ capacity-cases:
 	exit $$fail
 
 # RTL checks of the sign-off command: lock, design, bench, coverage and mutants.
-signoff-function:
+signoff-function: eco-rtl
 	signoff run signoff/lajes_pmi.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 
 # Constraints and taps of the placed database, before routing.
@@ -284,7 +310,7 @@ SIGNOFF_STEPS := "signoff=signoff run signoff/lajes_pmi.toml --record --out buil
                  "scan=$(MAKE) scan-shift-sim" \
                  "four_state=$(MAKE) four-state-sim"
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.v $(REPORTS)/6_final.rpt $(REPORTS)/6_final.png views
+signoff: eco-rtl $(BUILD)/6_final.gds $(BUILD)/6_final.v $(REPORTS)/6_final.rpt $(REPORTS)/6_final.png views
 	CHECKS_DIR=build/signoff/checks scripts/run_checks.sh $(SIGNOFF_STEPS)
 
 # Excerpts of the sign-off run's reports for its run record, as in

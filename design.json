@@ -1,45 +1,45 @@
 {
   "top": "lajes_pmi",
   "files": [
-    "rtl/pmi_pkg.sv",
-    "rtl/lajes_pmi.sv",
-    "rtl/pmi_capacity.sv",
-    "rtl/pmi_capacity_adj.sv",
-    "rtl/pmi_capacity_booth.sv",
-    "rtl/pmi_capacity_det2.sv",
-    "rtl/pmi_capacity_digits.sv",
-    "rtl/pmi_capacity_forms.sv",
-    "rtl/pmi_capacity_lane.sv",
-    "rtl/pmi_capacity_minors.sv",
-    "rtl/pmi_capacity_radix8.sv",
-    "rtl/pmi_capacity_rank12.sv",
-    "rtl/pmi_capacity_rotate.sv",
-    "rtl/pmi_capacity_round.sv",
-    "rtl/pmi_clock_gate.sv",
-    "rtl/pmi_covariance.sv",
-    "rtl/pmi_covariance_pair.sv",
-    "rtl/pmi_covariance_tree.sv",
-    "rtl/pmi_egress.sv",
-    "rtl/pmi_fft.sv",
-    "rtl/pmi_fft_beam.sv",
-    "rtl/pmi_fft_coef.sv",
-    "rtl/pmi_fft_input.sv",
-    "rtl/pmi_fft_pair.sv",
-    "rtl/pmi_fft_scale.sv",
-    "rtl/pmi_fft_sum.sv",
-    "rtl/pmi_fft_walk.sv",
-    "rtl/pmi_ingress.sv",
-    "rtl/pmi_log2.sv",
-    "rtl/pmi_power.sv",
-    "rtl/pmi_power_square.sv",
-    "rtl/pmi_sequencer.sv",
-    "rtl/pmi_sram_256x128.sv",
-    "rtl/pmi_sram_256x32.sv",
-    "rtl/pmi_sram_64x256.sv",
-    "rtl/pmi_sram_64x28.sv",
-    "rtl/pmi_topk.sv",
-    "rtl/pmi_topk_greater.sv",
-    "rtl/pmi_topk_network.sv"
+    "build/eco/rtl/pmi_pkg.sv",
+    "build/eco/rtl/lajes_pmi.sv",
+    "build/eco/rtl/pmi_capacity.sv",
+    "build/eco/rtl/pmi_capacity_adj.sv",
+    "build/eco/rtl/pmi_capacity_booth.sv",
+    "build/eco/rtl/pmi_capacity_det2.sv",
+    "build/eco/rtl/pmi_capacity_digits.sv",
+    "build/eco/rtl/pmi_capacity_forms.sv",
+    "build/eco/rtl/pmi_capacity_lane.sv",
+    "build/eco/rtl/pmi_capacity_minors.sv",
+    "build/eco/rtl/pmi_capacity_radix8.sv",
+    "build/eco/rtl/pmi_capacity_rank12.sv",
+    "build/eco/rtl/pmi_capacity_rotate.sv",
+    "build/eco/rtl/pmi_capacity_round.sv",
+    "build/eco/rtl/pmi_clock_gate.sv",
+    "build/eco/rtl/pmi_covariance.sv",
+    "build/eco/rtl/pmi_covariance_pair.sv",
+    "build/eco/rtl/pmi_covariance_tree.sv",
+    "build/eco/rtl/pmi_egress.sv",
+    "build/eco/rtl/pmi_fft.sv",
+    "build/eco/rtl/pmi_fft_beam.sv",
+    "build/eco/rtl/pmi_fft_coef.sv",
+    "build/eco/rtl/pmi_fft_input.sv",
+    "build/eco/rtl/pmi_fft_pair.sv",
+    "build/eco/rtl/pmi_fft_scale.sv",
+    "build/eco/rtl/pmi_fft_sum.sv",
+    "build/eco/rtl/pmi_fft_walk.sv",
+    "build/eco/rtl/pmi_ingress.sv",
+    "build/eco/rtl/pmi_log2.sv",
+    "build/eco/rtl/pmi_power.sv",
+    "build/eco/rtl/pmi_power_square.sv",
+    "build/eco/rtl/pmi_sequencer.sv",
+    "build/eco/rtl/pmi_sram_256x128.sv",
+    "build/eco/rtl/pmi_sram_256x32.sv",
+    "build/eco/rtl/pmi_sram_64x256.sv",
+    "build/eco/rtl/pmi_sram_64x28.sv",
+    "build/eco/rtl/pmi_topk.sv",
+    "build/eco/rtl/pmi_topk_greater.sv",
+    "build/eco/rtl/pmi_topk_network.sv"
   ],
   "inc": [],
   "clocks": [

@@ -13,8 +13,11 @@ export DESIGN_NICKNAME = lajes_pmi
 export PLATFORM        = asap7
 
 # The package comes first, because every unit imports it.
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pmi_pkg.sv \
-                       $(filter-out %/pmi_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# The RTL is the frozen one with the ECO patches applied (see the Makefile).
+ECO_RTL := $(PROJECT_ROOT)/build/eco/rtl
+
+export VERILOG_FILES = $(ECO_RTL)/pmi_pkg.sv \
+                       $(filter-out %/pmi_pkg.sv,$(sort $(wildcard $(ECO_RTL)/*.sv)))
 export SDC_FILE      = $(PROJECT_ROOT)/flow/sdc/lajes_pmi_func.sdc
 
 export SYNTH_HDL_FRONTEND = slang

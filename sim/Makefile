@@ -11,7 +11,7 @@ SIM_THREADS ?= 2
 VERILATOR   ?= verilator
 
 # package first, then the units and wrappers
-SIM_RTL    ?= rtl/pmi_pkg.sv $(filter-out rtl/pmi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL    ?= build/eco/rtl/pmi_pkg.sv $(filter-out %/pmi_pkg.sv,$(sort $(wildcard build/eco/rtl/*.sv)))
 SIM_MODELS ?= $(sort $(wildcard tb/models/*.sv))
 SIM_TOP    ?= lajes_pmi
 

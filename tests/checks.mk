@@ -9,10 +9,10 @@
 # --------------------------------------------------------------------------
 
 # FOUR_STATE_RTL names another copy of the RTL, for example a mutant.
-FOUR_STATE_RTL   ?= rtl
+FOUR_STATE_RTL   ?= $(ECO_RTL)
 FOUR_STATE_BUILD ?= build/fourstate
 
-four-state-sim:
+four-state-sim: eco-rtl
 	tests/fourstate/run_fourstate.sh $(FOUR_STATE_RTL) $(FOUR_STATE_BUILD)
 
 # --------------------------------------------------------------------------

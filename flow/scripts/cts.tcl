@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_db $build/3_4_gate_clusters.odb
 source $platform/setRC.tcl
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -287,7 +287,7 @@ foreach entry $tap_buffers {
 # With the tree built the SDC propagates the clock, and the port delays
 # count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 estimate_parasitics -placement
 report_clock_skew -setup

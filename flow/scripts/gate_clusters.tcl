@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_db $build/3_3_dpl.odb
 source $platform/setRC.tcl
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 read_db $build/2_3_pdn.odb
 source $platform/setRC.tcl
-read_constraints $sdc_func open
+read_constraints $sdc_flow open
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -9,7 +9,7 @@ source $::env(FLOW_DIR)/scripts/stage_report.tcl
 read_db $build/4_1_cts.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

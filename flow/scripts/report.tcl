@@ -22,7 +22,7 @@ source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
 read_db $build/$stage.odb
 source $platform/setRC.tcl
-read_constraints $sdc_func
+read_constraints $sdc_flow
 if {[string match {5_2_*} $stage] || [string match {6_*} $stage]} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set parasitics "extracted"

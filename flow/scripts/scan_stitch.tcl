@@ -176,6 +176,6 @@ global_connect
 check_supply_pins
 
 source $platform/setRC.tcl
-read_constraints $sdc_func
+read_constraints $sdc_flow
 
 write_db $build/3_2_scan_stitch.odb

@@ -15,9 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Shift mode: scan_en is held high, so every scan flip-flop takes SI and
-# every clock gate is open. Capture is timed in the functional mode.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode. scan_en is timed here, from its port to the SE pins of the
+# scan flip-flops and clock gates, with the outside delay below, so it is not
+# held by case analysis. Both the SI and the D paths are therefore timed at
+# the shift clock. Capture is timed in the functional mode.
 
 # --------------------------------------------------------------------------
 # Drivers and loads
