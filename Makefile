@@ -201,7 +201,8 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 
 # $(call stage_report,database): timing, area, cells by unit and Vt mix.
 define stage_report
-$(REPORTS)/$(1).hash: $(SCRIPTS)/report.tcl $(SCRIPTS)/stage_report.tcl $(SCRIPTS)/load.tcl $(SDC_FUNC) \
+$(REPORTS)/$(1).hash: $(SCRIPTS)/report.tcl $(SCRIPTS)/stage_report.tcl $(SCRIPTS)/load.tcl \
+                      $(SCRIPTS)/parasitics.tcl $(SDC_FLOW) \
                       $(BUILD)/$(1).odb FORCE
 	$$(stamp)
 

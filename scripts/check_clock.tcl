@@ -6,13 +6,14 @@ set stage   $::env(STAGE)
 set corners [list $::env(CORNER)]
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
 
 read_db $build/$stage.odb
 source $platform/setRC.tcl
 read_constraints $sdc_func
 
 if {[string match {[56]_*} $stage]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_extracted_parasitics $build/${stage}_clock_$::env(CORNER).spef
 } else {
     set_wire_rc -clock -layer M6
     estimate_parasitics -placement

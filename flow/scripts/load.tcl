@@ -5,6 +5,7 @@
 set platform $::env(PLATFORM_DIR)
 set build    $::env(BUILD_DIR)
 set sdc_flow $::env(FLOW_DIR)/sdc/lajes_pmi_flow.sdc
+set sdc_func $::env(FLOW_DIR)/sdc/lajes_pmi_func.sdc
 
 set_thread_count $::env(NUM_CORES)
 

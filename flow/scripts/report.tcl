@@ -18,15 +18,18 @@ if {[string match {[456]_*} $stage]} {
     set ::clock_tree_built 1
 }
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/parasitics.tcl
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 
 read_db $build/$stage.odb
 source $platform/setRC.tcl
-read_constraints $sdc_flow
+# A routed stage is timed as sign-off's functional mode, on extracted wires.
 if {[string match {5_2_*} $stage] || [string match {6_*} $stage]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    read_constraints $sdc_func
+    read_extracted_parasitics $build/${stage}_report.spef
     set parasitics "extracted"
 } else {
+    read_constraints $sdc_flow
     set_wire_rc -clock -layer M6
     estimate_parasitics -placement
     set parasitics "placement estimates"
