@@ -27,7 +27,8 @@ DIE = (321.840, 201.150)
 CORNERS = {"ss": (0.63, 100.0), "ff": (0.77, 0.0)}
 
 PERIODS = {"func": 889.0, "shift": 10000.0}
-SCAN_ENABLE = {"func": "0", "shift": "1"}
+# scan_en is held low in func mode and timed, so not held, in shift mode.
+SCAN_ENABLE = {"func": "0", "shift": None}
 
 # No arc of the model may take a whole period of the mode that times it.
 # scan_en switches only in shift mode.
@@ -485,8 +486,8 @@ def check_sdc(path, mode, parasitics):
            f"propagated {propagated} with {parasitics} parasitics")
 
     case = re.search(r"^set_case_analysis (\d) \[get_ports \{scan_en\}\]", text, re.M)
-    result("scan_enable", case is not None and case.group(1) == SCAN_ENABLE[mode],
-           f"scan_en held at {case.group(1) if case else None}")
+    held = case.group(1) if case else None
+    result("scan_enable", held == SCAN_ENABLE[mode], f"scan_en held at {held}")
 
     delays = {}
     for command, options, names in re.findall(

@@ -17,12 +17,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout first. repair_design leaves a net under case
-# analysis alone, but scan_en switches in shift mode and reaches every
-# flip-flop, so it is repaired with its case analysis lifted.
-unset_case_analysis [get_ports scan_en]
+# Slew, capacitance and fanout first.
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # Setup at the slow corner. SLVT is open to repair, and its share of the
 # cells is reported against the 25% cap.

@@ -387,13 +387,10 @@ proc check_gate_inputs {} {
 check_gate_inputs
 
 # Each enable and scan_en now reach many more gate pins across the unit, so
-# their nets are repaired. scan_en is repaired with its case analysis
-# lifted, as at detailed placement.
+# their nets are repaired.
 global_connect
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement -verbose

@@ -133,13 +133,39 @@ foreach net [lsort -unique $tie_nets] {
     }
 }
 
-# Every scan enable, of flip-flops and clock gates alike, is on scan_en.
+# The flow SDC leaves scan_en free, so global placement gave it a port
+# buffer and buffered its clock gate branches. The flip-flops' scan enables
+# go on the port buffer's output, and every clock gate must be fed from there
+# through buffers alone.
 set scan_en [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_en getITerms]
+if {[llength $port_loads] != 1
+        || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "scan_stitch: scan_en has no port buffer"
+}
+set scan_en [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 foreach entry $flops {
     [[lindex $entry 0] findITerm SE] connect $scan_en
 }
+
+set scan_en_nets [dict create $scan_en 1]
+set pending [list $scan_en]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $scan_en_nets $output]} {
+            dict set scan_en_nets $output 1
+            lappend pending $output
+        }
+    }
+}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_en} {
+    if {[string match ICG* [[$inst getMaster] getName]]
+            && ![dict exists $scan_en_nets [[$inst findITerm SE] getNet]]} {
         error "scan_stitch: clock gate [$inst getName] has SE off scan_en"
     }
 }
@@ -148,7 +174,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     add_port_buffer scan_in\[$chain\]
     add_port_buffer scan_out\[$chain\]
 }
-add_port_buffer scan_en
 
 # --------------------------------------------------------------------------
 # Checks
