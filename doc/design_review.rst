@@ -341,8 +341,8 @@ and the change, worked its schedule through at K = 8, 16 and 20, recomputed
 every count, width and bound, and checked the identities on random and
 extreme integer cases with scripts of their own. The findings below were then
 checked against the RTL. Unit cases are those of the capacity unit's
-testbench, each compared bit-exact with the reference model over every sum,
-the winner and the report.
+testbench, each compared bit-exact with the reference model over the scaled
+matrices M3' and M4' of every slot, every sum, the winner and the report.
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,7 @@ module pmi_capacity_tb;
   localparam int RE     = 23 + 6 * K * NSB;
   localparam int EXP    = RE + 7 * NSB;
   localparam int WIN    = EXP + 13 * K * NSB;
+  localparam int SCL    = WIN + 2;
   localparam int P      = pmi_pkg::PERIOD;
   localparam int PR     = pmi_pkg::PERIOD_RE;
 
@@ -22,7 +23,7 @@ module pmi_capacity_tb;
 
   always #0.4445 clk = ~clk;
 
-  logic [127:0] vec [WIN + 2];
+  logic [127:0] vec [SCL + 4 * K * NSB];
   string        name;
 
   // ==================================================================
@@ -152,6 +153,56 @@ module pmi_capacity_tb;
   end
 
   // ==================================================================
+  // Scaled matrices
+  // ==================================================================
+  // The engines load M3' and M4' of slot c at its eng_go, one slot after
+  // the other from the start of a period, and hold them from then on.
+
+  localparam string ENTRY [16] = '{"Q00", "Q11", "Q22", "Q33", "Q01 re", "Q01 im", "Q02 re", "Q02 im",
+                                   "Q03 re", "Q03 im", "Q12 re", "Q12 im", "Q13 re", "Q13 im",
+                                   "Q23 re", "Q23 im"};
+
+  int scaled_slot;
+  int scaled_bad;
+  int scaled_seen;
+
+  task automatic check_scaled(input int s, input int c);
+    for (int v = 0; v < 2; v++) begin
+      logic [255:0] want;
+      logic [223:0] seen;
+      logic [3:0]   e_seen;
+      want   = {vec[SCL + 4 * (K * s + c) + 2 * v + 1], vec[SCL + 4 * (K * s + c) + 2 * v]};
+      seen   = {dut.m_off[v], dut.m_diag[v]};
+      e_seen = (v == 0) ? dut.e3 : dut.e4;
+      scaled_seen++;
+      if (seen !== want[223:0] || dut.n_scaled[v] !== want[236:224] || e_seen !== want[243:240]) begin
+        scaled_bad++;
+        if (scaled_bad <= 4) begin
+          $display("BENCH: subband %0d slot %0d M%0d' (e %0d, n' %0d), model e %0d, n' %0d", s, c, v + 3,
+                   e_seen, dut.n_scaled[v], want[243:240], want[236:224]);
+          for (int f = 0; f < 16; f++) begin
+            if (seen[14*f +: 14] !== want[14*f +: 14]) begin
+              $display("BENCH:   %s = %0d, model %0d", ENTRY[f], $signed(seen[14*f +: 14]),
+                       $signed(want[14*f +: 14]));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (period_start) begin
+      scaled_slot = 0;
+    end
+    if (dut.eng_go && ph_pipe) begin
+      #0.05;
+      check_scaled(int'(period_index) - 2, scaled_slot);
+      scaled_slot++;
+    end
+  end
+
+  // ==================================================================
   // Helpers
   // ==================================================================
 
@@ -208,7 +259,9 @@ module pmi_capacity_tb;
     int exp_beam;
     int exp_part;
 
-    errors = 0;
+    errors      = 0;
+    scaled_bad  = 0;
+    scaled_seen = 0;
     if (!$value$plusargs("case=%s", name)) begin
       name = "rank1";
     end
@@ -307,6 +360,10 @@ module pmi_capacity_tb;
     reeval    = 1'b0;
     ph_reeval = 1'b0;
 
+    if (scaled_bad != 0 || scaled_seen != 2 * K * n_sb) begin
+      errors++;
+      $display("BENCH: %0d of %0d scaled matrices differ, %0d expected", scaled_bad, scaled_seen, 2 * K * n_sb);
+    end
     if (rep_i2 !== vec[WIN + 1][35:0]) begin
       errors++;
       $display("BENCH: i2 %h, model %h", rep_i2, vec[WIN + 1][35:0]);
