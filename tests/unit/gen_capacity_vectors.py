@@ -33,16 +33,16 @@ rank-2 determinants, the scaling shift, the adjugate and the rank-3 minors
 near the widths of the datapath, which the channel cases do not reach.
 
 With --records, NAME.hex is built from tests/unit/capacity_records/NAME.json,
-which gives covariance fields directly. Its keys are seed, noise_var, s_c and
-n_sb, and slots, a list of field sets: set i is written over the record of
-slot i mod len(slots) in every subband, and the fields it does not name
-come from random coefficients (seed), as with --limits. Field names are those
-of the model's records (Q00, Q01 as [re, im], E01 and so on). A field set
-may instead give half, the four (half, pol) coefficient vectors over the
-four antennas as [re, im] pairs, and its Q fields are then the covariance
-entries of those vectors, as the covariance unit forms them. The expected
-sums, winner and report come from the model's own evaluate, best_i2, masks
-and decide on the records as written.
+which gives covariance fields directly. Its keys are seed, noise_var, s_c,
+n_sb, rank_mask (15 when absent) and slots, a list of field sets: set i is
+written over the record of slot i mod len(slots) in every subband, and the
+fields it does not name come from random coefficients (seed), as with
+--limits. Field names are those of the model's records (Q00, Q01 as [re, im],
+E01 and so on). A field set may instead give half, the four (half, pol)
+coefficient vectors over the four antennas as [re, im] pairs, and its Q fields
+are then the covariance entries of those vectors, as the covariance unit forms
+them. The expected sums, winner and report come from the model's own evaluate,
+best_i2, masks and decide on the records as written.
 """
 
 import json
@@ -216,7 +216,7 @@ def limits(seed, k, given=None):
     partners = pm.partner_table(beams)
     valid = [int(rng.random() < 0.9) for _ in range(k)]
     bitmap = (1 << pm.BEAMS) - 1
-    rank_mask = 0xF
+    rank_mask = 0xF if given is None else given.get("rank_mask", 0xF)
     s_c = rng.randint(0, 7)
     noise_var = rng.choice([0, 1, 37, rng.randint(0, 1 << 16), rng.randint(0, (1 << 32) - 1), (1 << 32) - 1])
     n_sb = NSB

@@ -101,7 +101,7 @@ Closed:
 - Specification, interface specification, integration notes and design review (R1 to R14, S1 to S20, C1 to C14).
 - Bit-exact reference model (model/) with 24 self-tests, and the generated cases (tests/cases/).
 - RTL of every unit and the top (rtl/), K = 8, frozen at commit 2d140cb with the outline.
-- Self-checking testbench (tb/): fifteen runs, all passing bit-exactly, latency identical in every run; 28 unit cases of the capacity unit (`make capacity-cases`).
+- Self-checking testbench (tb/): fifteen runs, all passing bit-exactly, latency identical in every run; 29 unit cases of the capacity unit (`make capacity-cases`).
 - Constraints for func and shift (flow/sdc/), and the flow from ORFS synthesis to the GDS and the hand-off views (flow/, Makefile), run end to end from an empty build (run flow-7).
 - Floorplan at the frozen outline along the data flow; run flow-8's floorplan brings the fakeram data pins to the channel mouths and removes 89% of the first-pass route overflow.
 - The global-route stage report times the route of its own session (the old report read the guides back, GRT-0008).
