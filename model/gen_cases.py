@@ -411,6 +411,36 @@ def rank4_full(k):
     raise RuntimeError("no level gives a rank-4 winner with every determinant above 2^36")
 
 
+def rank4_round(k):
+    """One-subband rank-4 report whose winner needs one more shift at rank 4 than at rank 3.
+
+    The noise term puts n3 + max Q_ii below 4,096 and n4 + max Q_ii at or above it, so e3 = 0
+    and e4 = 1, and M4' takes RNE by 1 of every entry. An entry of the winner's Q that is 1
+    modulo 4 is then a tie that rounds down to even, and the case asks for four such entries.
+    """
+    rotation = random_rotation(random.Random(2100), 4)
+    local = [[(1, 0)] + [(1, 1)] * 3, [(1, 1)] * 4]
+    nb = 3000
+    for top in range(20000, 27000, 500):
+        gram = mixed_gram([top, 0.8 * top, 0.6 * top, 0.45 * top], rotation, 16)
+        h, _ = gram_channel(1, gram, 16, 3, random.Random(7))
+        words = channel_words(h)
+        s_c = pm.run_stream(report(nb, 1, 0x8, ALL_BEAMS, words), k)[0]["s_c"]
+        beats = report(nb << (2 * s_c + 3), 1, 0x8, ALL_BEAMS, words)
+        result = pm.run_stream(beats, k)[0]
+        if result["status"] != pm.ST_OK or result["noise"][0] != nb:
+            continue
+        coef = pm.coefficients(pm.unpack_channel(words, 1)[0], [result["beams"][result["slot"]]] * 2, s_c)
+        record = pm.covariance(coef, local)[0]
+        entries = [record["Q%d%d" % (i, i)] for i in range(4)]
+        entries += [part for i, j in pm.UPPER for part in record["Q%d%d" % (i, j)]]
+        ties = sum(1 for value in entries if value % 4 == 1)
+        inverses = pm.inverses(record, result["noise"])
+        if result["rank"] == 4 and inverses[3][0] == 0 and inverses[4][0] == 1 and ties >= 4:
+            return [case("rank4_round", beats, k, {"top": top, "ties": ties})]
+    raise RuntimeError("no level puts the winner's M3' and M4' at shifts 0 and 1")
+
+
 def ties_weak(k):
     n_sb = 1
 
@@ -798,6 +828,7 @@ BUILDERS = [
     ("rank3_over_rank4", rank3_over_rank4),
     ("rank34_sweep", rank34_sweep),
     ("rank4_full", rank4_full),
+    ("rank4_round", rank4_round),
     ("ties_weak", ties_weak),
     ("ties_sat", ties_sat),
     ("partner_present", partner_present),

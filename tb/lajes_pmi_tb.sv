@@ -27,7 +27,8 @@ module lajes_pmi_tb;
   function automatic name_list_t cases_of(string test);
     case (test)
       "workload":  return '{"workload0", "workload1", "workload2", "workload3"};
-      "ranks":     return '{"rank1", "rank2", "rank3", "rank4", "rank3_over_rank4", "rank4_full"};
+      "ranks":     return '{"rank1", "rank2", "rank3", "rank4", "rank3_over_rank4", "rank4_full",
+                            "rank4_round"};
       "ties":      return '{"ties_weak", "ties_sat", "fullscale_paths", "fullscale_noise"};
       "partners":  return '{"partner_present", "partner_absent", "ranks34_only"};
       "subbands":  return '{"nsb1", "nsb18"};
