@@ -22,6 +22,7 @@ module lajes_pmi_tb;
   localparam int    GAP_RATE    = 150;
 
   typedef string name_list_t[$];
+  typedef int    edge_list_t[$];
 
   // case sets of each run
   function automatic name_list_t cases_of(string test);
@@ -41,6 +42,7 @@ module lajes_pmi_tb;
                             "tlast_on_config", "nsb19", "nsb0", "rank_mask0", "bitmap_zero",
                             "few_beams", "nsb1"};
       "reset":     return '{"rank3_over_rank4", "nsb1"};
+      "pulse":     return '{"nsb1", "rank4_round"};
       "extremes":  return '{"rank3_sweep", "rank4_sweep", "weak_pair00", "weak_pair01", "weak_pair10",
                             "weak_pair11", "weak_pair20", "weak_pair21", "weak_pair30", "weak_pair31",
                             "half_aperture", "silent", "flat_key", "noise_ceiling", "restricted_win",
@@ -500,6 +502,8 @@ module lajes_pmi_tb;
   int unsigned closes          = 0;
   int unsigned reports_done    = 0;
   int unsigned resets_seen     = 0;
+  int unsigned reset_cycle     = 0;
+  int unsigned reset_edges     = 0;
   int          started [$];
   pending_t    pending [$];
   int          in_beat         = 0;
@@ -761,8 +765,12 @@ module lajes_pmi_tb;
     if (!m_axis_tready) begin
       ready_low_cycle = cycle;
     end
+    if (!rst_n) begin
+      reset_edges++;
+    end
     if (!rst_n && rst_history[0]) begin
       resets_seen++;
+      reset_cycle = cycle;
       drop_state();
     end
     if (must_be_low) begin
@@ -1035,6 +1043,81 @@ module lajes_pmi_tb;
     end
   endtask
 
+  // Edges of the pulse run: some in every phase of a one-subband report, with pass 1
+  // at the first and last edges at which a reset meets the accumulator's beat stream
+  // (20 and 530) and between them, or a sweep from +pulse_from to +pulse_to by
+  // +pulse_step. +pulse_target names another target case for a sweep.
+  function automatic edge_list_t pulse_edges();
+    edge_list_t edges;
+    int         first;
+    int         last;
+    int         step;
+    edges = '{-17, 19, 20, 21, 64, 300, 530, 531, 576, 590, 900, 1370, 1550, 1705, 1706, 1720};
+    if ($value$plusargs("pulse_from=%d", first) && $value$plusargs("pulse_to=%d", last)) begin
+      step = 1;
+      void'($value$plusargs("pulse_step=%d", step));
+      edges.delete();
+      for (int edge_at = first; edge_at <= last; edge_at += step) begin
+        edges.push_back(edge_at);
+      end
+    end
+    return edges;
+  endfunction
+
+  // One-edge resets of one report, each at its own edge. An edge is counted from the
+  // target's TLAST handshake, and an edge of 0 or less falls among its input beats.
+  // Past the target's latency its report is held at the output, with the clean
+  // report waiting at the input. rst_n is sampled low at that edge alone, and the
+  // clean report is offered in the next cycle.
+  task automatic run_pulses(int target, int clean, edge_list_t edges);
+    int unsigned previous;
+    int unsigned done;
+    int unsigned low_before;
+    int unsigned closed;
+
+    watchdog += edges.size() * (budget(target) + budget(clean));
+    foreach (edges[i]) begin
+      ready_mode = READY_HIGH;
+      done       = reports_done;
+      previous   = s_accepts;
+      send_queue.push_back(target);
+      if (edges[i] <= 0) begin
+        wait_for(budget(target), s_accepts, previous + case_beats[target] + edges[i] - 1,
+                 "part of the target's beats");
+        closed = 0;
+      end else begin
+        send_queue.push_back(clean);
+        if (edges[i] > lat_of(target)) begin
+          ready_mode = READY_LOW;
+        end
+        wait_for(budget(target), closes, closes + 1, "the target's TLAST");
+        closed = last_close;
+        while (cycle < closed + edges[i] - 1) begin
+          tick();
+        end
+      end
+      expect_true(CK_SCENARIO, reports_done == done && pending.size() + started.size() > 0,
+                  $sformatf("one-edge reset at edge %0d found no report in flight", edges[i]));
+      low_before = reset_edges;
+      pulse_reset(1, clean);
+      tick();
+      if (edges[i] <= 0) begin
+        $display("one-edge reset after %0d input beats of the target", s_accepts - previous);
+      end else begin
+        $display("one-edge reset at the TLAST handshake + %0d edges", reset_cycle - closed);
+        expect_true(CK_SCENARIO, reset_cycle - closed == edges[i],
+                    $sformatf("rst_n sampled low %0d edges after the TLAST handshake, %0d wanted",
+                              reset_cycle - closed, edges[i]));
+      end
+      expect_true(CK_SCENARIO, reset_edges - low_before == 1,
+                  $sformatf("rst_n sampled low at %0d edges, one wanted", reset_edges - low_before));
+      wait_reports(budget(clean) + budget(target));
+      expect_true(CK_SCENARIO, reports_done == done + 1,
+                  $sformatf("%0d reports after the one-edge reset at edge %0d, one expected",
+                            reports_done - done, edges[i]));
+    end
+  endtask
+
   // ====================================================================
   // Run
   // ====================================================================
@@ -1054,6 +1137,7 @@ module lajes_pmi_tb;
   endfunction
 
   initial begin : main
+    string      name;
     name_list_t names;
     int         slots [$];
     int         slot;
@@ -1111,7 +1195,20 @@ module lajes_pmi_tb;
                               stall_edges, single_stalls, longest_stall));
       end
       "longstall": run_longstall(slots);
-      "reset":     run_resets(slots[0], slots[1]);
+      "reset": begin
+        run_resets(slots[0], slots[1]);
+
+        // one-edge resets in pass 1 of the one-subband report
+        run_pulses(slots[1], slots[0], '{20, inside_phase(21, 509), 530});
+      end
+      "pulse": begin
+        if ($value$plusargs("pulse_target=%s", name)) begin
+          slot = load_case(name);
+          expect_true(CK_CASES, slot >= 0, {"no case ", name, " for +pulse_target"});
+          slots[0] = (slot >= 0) ? slot : slots[0];
+        end
+        run_pulses(slots[0], slots[1], pulse_edges());
+      end
       default: begin
         play(slots);
       end
