@@ -209,10 +209,9 @@ the arrivals above before the parent's tree builder uses them.
 rst_n is synchronous and active low. It is registered at the south edge and
 passes one more register stage in each unit. Because it is synchronous, the
 parent drives it from a flip-flop on clk, and both its edges must meet the
-budget of the south inputs in section 9. s_axis_tready and m_axis_tvalid are
-low from the second clock edge after rst_n falls and stay low until every
-reset stage has cleared, a few cycles after rst_n rises. A reset drops the
-report in flight (Interface Specification, section 5.3).
+budget of the south inputs in section 9. The minimum reset width, the ready
+and valid outputs around a reset and the report that it drops are given in
+the Interface Specification, section 5.3.
 
 8 Scan
 ======

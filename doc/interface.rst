@@ -89,8 +89,9 @@ element n1 = q/2, n2 = q mod 2.
 3 Malformed Reports
 ===================
 
-The engine never hangs and returns one report for every report it receives,
-with a status field. The codes are listed below.
+The engine never hangs. As long as every report reaches a channel beat or
+ends with TLAST, it returns one report, with a status field, for every report
+it receives. The codes are listed below.
 
 =====  ============  ===========================================================
 Code   Name          Cause, found at
@@ -105,21 +106,32 @@ Code   Name          Cause, found at
                      configuration beat after channel beats, found at it
 9      ERR_LONG      no s_axis_tlast on channel beat 32N - 1, found there
 10     ERR_CONFIG    a channel beat before the third configuration beat, or a
-                     fourth configuration beat, found at that beat
+                     fourth configuration beat before any channel beat, found
+                     at that beat
 11     ERR_RANGE     n_sb of 0 or above 18, found at the first configuration
                      beat
 =====  ============  ===========================================================
 
 A report closes at its TLAST beat or at the beat where an error is found,
-whichever comes first, so at most one error applies. An error report has
-rank 0 and zero i1, i2 and SINR fields, and its last beat leaves 8 cycles
-after the handshake of the beat that closed the report, when m_axis_tready
-is high. The rest of a report closed by an error is discarded, up to and
-including its TLAST beat, or up to a configuration beat that follows a
-channel beat. A configuration beat that follows channel beats always begins
-a new report, so a missing or early TLAST never costs the next report. The
-n_sb field of an error report is the one received, or 0 if the first
+whichever comes first, so at most one error applies. Of two causes on one
+beat, the higher code is reported. TLAST on a first configuration beat with
+n_sb out of range therefore gives ERR_RANGE, and TLAST on a channel beat
+before the third configuration beat or on a fourth configuration beat gives
+ERR_CONFIG. Error and NO_PMI reports have rank 0 and zero i1, i2 and SINR
+fields. The last beat of an error report leaves 8 cycles after the handshake
+of the beat that closed the report, when m_axis_tready is high. The n_sb
+field of an error report is the one received, or 0 if the first
 configuration beat never arrived.
+
+The rest of a report closed by an error is discarded, up to and including
+its TLAST beat, or up to a configuration beat that follows a channel beat.
+A configuration beat that follows channel beats always begins a new report,
+so a missing or early TLAST in a report that has reached a channel beat
+never costs the next report. A report that ends without TLAST before its
+first channel beat cannot be told apart from the configuration beats of the
+next report, so the two give one error report (ERR_RANGE if its n_sb is out
+of range, otherwise ERR_CONFIG at the beat that becomes a fourth
+configuration beat) and the rest of the next report is discarded.
 
 4 Report
 ========
@@ -156,32 +168,39 @@ layer's per-subband values and R = round(65536/N).
 5.1 Output Stream
 -----------------
 
-While m_axis_tvalid is high and m_axis_tready low, m_axis_tvalid,
-m_axis_tdata and m_axis_tlast hold. The egress keeps the whole report until
-the handshake of its last beat.
+m_axis_tvalid stays high from a report's first beat to the handshake of its
+last, so the three beats follow back to back whenever m_axis_tready is high.
+While m_axis_tvalid is high and m_axis_tready low, m_axis_tdata and
+m_axis_tlast hold. The egress keeps the whole report until the handshake of
+its last beat.
 
 5.2 Input Stream
 ----------------
 
-s_axis_tready is a register. The ingress raises it for the next report only
-after the handshake of the current report's last beat on m_axis, so a report
-can never overwrite one that is still waiting under back-pressure. With
-m_axis_tready high this costs the three report beats.
+s_axis_tready is a register. It falls one cycle after the ingress takes a
+beat that closes a report, at TLAST or at an error, or processes such a beat
+that had to wait, so one more beat can be accepted. That beat belongs to the
+discarded rest of the report or to the next report. No other beat is
+accepted before the handshake of the closed report's last beat on m_axis, so
+a report can never overwrite one that is still searching or waiting under
+back-pressure. The extra beat waits in the input register, however long
+m_axis_tready stays low, and is processed after that handshake.
 
-Because s_axis_tready falls one cycle after the ingress decides to stop, one
-more beat can be accepted. The one-beat skid register keeps it, and it is
-taken as the first beat of the next report. This happens, for example, when
-a report ends with an early TLAST and the next report follows at once.
+A configuration beat that follows channel beats closes the report before it
+without being part of it. It moves to the skid register and is processed as
+the first beat of the next report, ahead of the extra beat.
 
 5.3 Reset
 ---------
 
-rst_n is synchronous and active low. s_axis_tready and m_axis_tvalid are
-cleared by the south-edge reset register, so they are low from the second
-clock edge after rst_n falls, one edge before any unit's own reset stage
-acts. They stay low until every reset stage in the block has cleared, a few
-cycles after rst_n rises. No port therefore accepts a transfer while the
-logic behind it is in reset. A reset drops the report in
+rst_n is synchronous and active low, and rst_n low at a single rising edge
+of clk is a full reset. s_axis_tready and m_axis_tvalid are cleared by the
+south-edge reset register, so they are low from the second clock edge after
+rst_n falls, one edge before any unit's own reset stage acts. They stay low
+until every reset stage in the block has cleared. s_axis_tready goes high at
+the third rising edge after the first edge that samples rst_n high, so a
+beat waiting on s_axis is taken at the fourth. No port therefore accepts a
+transfer while the logic behind it is in reset. A reset drops the report in
 flight, at the input or the output, and the next report header carries
 sequence number 0.
 
@@ -204,8 +223,8 @@ each single-port SRAM      one owner per phase (Block Specification, section 7);
                            a read and a write never meet in one cycle
 skid register              holds at most one beat; it is drained before any new
                            beat is accepted
-report hold                a new report cannot start before the TLAST handshake
-                           of the report held
+report hold                no beat of a new report is processed before the
+                           TLAST handshake of the report held (section 5.2)
 configuration registers    loaded from a report's configuration beats only while
                            no search is running
 =========================  =======================================================

@@ -882,7 +882,8 @@ At K = 20 the coefficient bank holds 40 of its 64 words, the covariance bank
 
 The latency runs from the clock edge of the TLAST handshake of a gap-free
 report to the clock edge of the last report beat's handshake with
-m_axis_tready high. It depends only on K and the subband count N.
+m_axis_tready high. It depends only on K and the subband count N. Gaps in
+the input before the TLAST handshake do not change it.
 
 The phases are listed below, at the chosen K = 8 and at the planned K = 16.
 
@@ -902,15 +903,15 @@ LAT(N, K) = 512N + (N+2)(25K + 136) + 12K + 91. The bound follows K as
 21,000 + 500(K - 16), so at K = 8 the report leaves 16,123 cycles after the
 last channel beat against a bound of 17,000 (5.2% margin), and at K = 16 it
 would leave at 20,219 against 21,000. One subband takes 1,707 cycles at
-K = 8. Back to back, one report of N subbands takes LAT(N, K) plus its
-3 + 32N input beats and the few cycles between the report's last beat and
-the next accepted input beat: 16,703 cycles at K = 8 and 18 subbands, as the
-bench's workload run measures.
+K = 8. Back to back, a report of N subbands takes LAT(N, K) + 32N + 4
+cycles, 16,703 at K = 8 and N = 18, as the bench's workload run measures.
 
 An error report leaves 8 cycles after the handshake of the beat that closed
 its report. When that beat was taken into the input or skid register while
-the previous report was still held at the output, it is processed two cycles
-after that report's last beat, and the error report leaves 8 cycles later.
+the previous report was still searching or held at the output, it is
+processed two cycles after that report's last beat, or three when the skid
+register holds a beat ahead of it, and the error report leaves 8 cycles
+later.
 
 9 Clocks, Reset, Modes and Test
 ===============================
@@ -924,10 +925,9 @@ The reset is synchronous and active low. rst_n is registered at the south
 edge and fanned out through one more register stage per unit, so the reset
 net never spans the die in one cycle. The reset registers run on the ungated
 clock, and each unit's reset stage is ORed into the enable of every clock
-gate of that unit. s_axis_tready and m_axis_tvalid fall within two cycles of
-rst_n and stay low until every reset stage has cleared, so no port accepts a
-transfer while the logic behind it is in reset. A reset drops the report in
-flight and restarts the sequence number at 0. Only control state is reset.
+gate of that unit. The reset at the ports (its minimum width, the ready and
+valid outputs, and the report dropped) is given in the Interface
+Specification, section 5.3. Only control state is reset.
 
 Every flip-flop is a scan flip-flop in one of 8 chains, balanced within one
 flip-flop and stitched by placement.
@@ -954,8 +954,8 @@ The engine's other registers run on the unit gate. The group gates of the
 ingress, the covariance unit and the egress have enables that do not depend
 on the unit gate. The sequencer has a unit gate alone.
 s_axis_tready runs on clk itself, and the egress gate's enable also holds the
-south-edge reset register, so both ready and valid clear on the second edge
-after rst_n falls, before the unit reset stages act.
+south-edge reset register, so both ready and valid clear from that register,
+before the unit reset stages act.
 
 After detailed placement every gate is copied once for each placed cluster
 of its registers, at most 32 registers within 30 um, and each copy stands at
