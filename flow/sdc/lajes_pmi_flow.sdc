@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] lajes_pmi_func.sdc]
 # Scan enable
 # --------------------------------------------------------------------------
 
-# scan_en is left free here, unlike in both sign-off modes' capture and
-# shift settings, so that design repair buffers its net to the scan
-# flip-flops and clock gates and hold repair sees the shift paths (Q to SI).
-# It only changes in shift, which sign-off times at 100 MHz with 2.0 ns
-# outside the block, so the flow gives it the whole functional cycle.
+# scan_en is left free here, unlike in the functional sign-off mode, so
+# that design repair buffers its net to the scan flip-flops and clock gates
+# and hold repair sees the shift paths (Q to SI). It only changes in shift,
+# which sign-off times against the 10 ns shift clock with 2.0 ns outside the
+# block, leaving 8.0 ns inside. The same 8.0 ns is given here at the
+# functional period, as an outside delay of 889 - 8,000 = -7,111 ps.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -max -7111 [get_ports scan_en]
