@@ -567,7 +567,9 @@ largest diagonal is found in two compare steps, the first from the read
 registers a cycle before word 0 reaches the word register, and e3 and e4
 follow from n3 + max Q_ii and n4 + max Q_ii. Because n3 <= n4 <= 4 n3 / 3 + 1,
 e4 is e3 or e3 + 1, so one arithmetic shift by e3 that keeps its round and
-sticky bits gives both roundings of an entry. Two such rounders, each a
+sticky bits gives both roundings of an entry. At e3 = 0 no bit is dropped,
+so both are 0 and RNE by e4 = 1 sees the entry's own low bit alone. Two such
+rounders, each a
 shift stage and an add stage, take the twelve off-diagonal components and
 the four diagonals two a cycle, the diagonals last. The noise terms take
 the rounders in a free cycle. Once a report, n3 and n4 are kept as their
@@ -917,7 +919,8 @@ later.
 ===============================
 
 There is one clock, clk. The sign-off modes are func (889 ps, scan_en held at
-0) and shift (10 ns, scan_en held at 1). Capture runs in func. Uncertainty is
+0) and shift (10 ns), in which scan_en is timed from its port with 2.0 ns
+outside the block. Capture runs in func. Uncertainty is
 27 ps for setup and 8 ps for hold, with 5% OCV, at SS 0.63 V 100 C for setup
 and FF for hold.
 
