@@ -27,7 +27,7 @@ proc loaded_driver {name} {
     } else {
         error "parasitics: driver $name not found"
     }
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         return 0
     }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
