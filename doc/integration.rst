@@ -10,7 +10,7 @@ LAJES-PMI Integration Notes
 =======
 
 LAJES-PMI is delivered as one flat hard macro, lajes_pmi, on ASAP7. It holds
-about 136,000 standard cells at synthesis and nine single-port fakeram SRAM
+about 135,000 standard cells at synthesis and nine single-port fakeram SRAM
 macros, runs on one clock (clk) and is supplied through its M9 straps. Its function,
 ports and stream formats are given in the LAJES-PMI Block Specification and
 the LAJES-PMI Interface Specification. The block takes channel data from the
@@ -18,7 +18,7 @@ estimator, which abuts its west edge, and hands the report to the encoder,
 which sits across a channel on its east edge.
 
 The main figures are listed below. Places marked [Fn] are filled from the
-final run, run flow-7, as section 12 gives.
+final run, run flow-9, as section 12 gives.
 
 =============================  =================================================
 Item                           Value
@@ -36,8 +36,8 @@ Scan                           8 chains, scan_in[7:0] to scan_out[7:0]
 Hand-off views                 GDS, LEF, Liberty at SS and FF (func mode),
                                netlist, SPEF, SDC of each mode
 Reports                        timing and IR excerpts of the sign-off run, in
-                               the record of run flow-7 (LAJES-PMI Runs)
-Sign-off verdict               SIGNOFF FAIL, not signed off (run flow-7)
+                               the record of run flow-9 (LAJES-PMI Runs)
+Sign-off verdict               SIGNOFF FAIL, not signed off (run flow-9)
 =============================  =================================================
 
 2 Outline and Placement
@@ -60,7 +60,7 @@ Every signal pin is a 0.240 um deep, 0.032 um wide rectangle on the die
 edge, on one of two layers that alternate from pin to pin. The pins of an
 edge are centred on one point at a nominal pitch of 0.96 um, each snapped to
 its own layer's track, so neighbouring pins lie 0.94 to 0.98 um apart. The
-pins by edge are listed below, with the spans of run flow-7's floorplan. The
+pins by edge are listed below, with the spans of run flow-9's floorplan. The
 LEF gives every pin's exact position.
 
 =====  =======================================  =====  ======  =====================
@@ -72,15 +72,15 @@ west   s_axis_tdata[0] to [127], s_axis_tuser,  132    M4, M6  y = 37.692 to 163
 east   m_axis_tdata[0] to [63], m_axis_tlast,   67     M4, M6  y = 68.892 to 132.252
        m_axis_tvalid, m_axis_tready, south
        to north
-south  scan_in[0] to [7], rst_n, clk, scan_en,  19     M5, M7  x = 120.924 to 138.204
+south  scan_in[0] to [7], rst_n, clk, scan_en,  19     M5, M7  x = 100.908 to 118.188
        scan_out[0] to [7], west to east
 north  none                                     0
 =====  =======================================  =====  ======  =====================
 
 On the west and east edges the first pin (s_axis_tdata[0], m_axis_tdata[0])
 is on M4 and the layers alternate from there. On the south edge the first
-pin (scan_in[0]) is on M5. clk is on M7 at x = 129.552 um, between rst_n
-(M5, x = 128.604 um) and scan_en (M5, x = 130.524 um).
+pin (scan_in[0]) is on M5. clk is on M7 at x = 109.584 um, between rst_n
+(M5, x = 108.588 um) and scan_en (M5, x = 110.508 um).
 
 4 Layers and Keep-outs
 ======================
@@ -140,8 +140,8 @@ modem's IR budget must be shared out between the two levels.
 =====  =================  ===========================================
 Net    Static drop        Worst point
 =====  =================  ===========================================
-VDD    5.37%, 37.6 mV     u_cand, at 176.8 196.1 um
-VSS    5.37%, 37.6 mV     u_cand, at 176.8 195.7 um
+VDD    5.22%, 36.6 mV     u_cand, at 176.8 196.1 um
+VSS    5.27%, 36.9 mV     u_cand, at 176.8 195.7 um
 =====  =================  ===========================================
 
 The limit is 3% of the supply on each rail (Block Specification, section
@@ -159,14 +159,14 @@ below are therefore estimates. They are listed by group.
 ===============  =========
 Group            Power
 ===============  =========
-total            82.11 mW
-clock            7.16 mW
-sequential       9.56 mW
-combinational    16.33 mW
-macros           49.06 mW
-internal         45.90 mW
-switching        14.31 mW
-leakage          1.40 mW
+total            81.22 mW
+clock            7.03 mW
+sequential       9.50 mW
+combinational    15.67 mW
+macros           49.01 mW
+internal         45.66 mW
+switching        13.67 mW
+leakage          1.39 mW
 ===============  =========
 
 6 Clock
@@ -185,22 +185,25 @@ the neighbours' registers by the block's mean insertion delay at each
 corner. The difference between the block's mean register arrival and the
 neighbours' clock, with the jitter of clk, must stay within the 27 ps
 (setup) and 8 ps (hold) that the budgets assume. The insertion delays of
-run flow-7 are listed below. The mean arrival is the sign-off run's; the
-earliest and latest arrival and the skew are the project's clock check on
-the flow's own extraction, which reads about 65 ps lower (section 13).
+run flow-9 are listed below, on wires extracted from the routed block. The
+mean arrival is the sign-off run's; the earliest and latest arrival and the
+skew are the project's clock check, which reads the same extraction back
+from its SPEF. The sign-off mean lies midway between the early and the late
+arrival, and the check's figures are late arrivals with the 5% derate (its
+own mean is 316.8 ps at SS and 210.1 ps at FF).
 
 ======  =====================  =====================  ===========  ===========
 Corner  Mean register arrival  Earliest to latest     Skew         clk pin
                                arrival                             capacitance
 ======  =====================  =====================  ===========  ===========
-SS      306.5 ps               217.0 to 244.5 ps      27.5 ps      2.55 fF
-FF      205.1 ps               137.6 to 152.4 ps      14.8 ps      3.05 fF
+SS      293.7 ps               271.1 to 337.6 ps      66.6 ps      2.55 fF
+FF      195.5 ps               180.5 to 228.9 ps      48.4 ps      3.04 fF
 ======  =====================  =====================  ===========  ===========
 
 The Liberty views time every arc from the clk pin, so their setup, hold and
 clock-to-output arcs already contain the insertion delay. Their
-min_clock_tree_path and max_clock_tree_path arcs on clk (246.4 and 327.0 ps
-rising at SS, 173.7 and 230.1 ps at FF) must agree with
+min_clock_tree_path and max_clock_tree_path arcs on clk (219.9 and 293.5 ps
+rising at SS, 152.5 and 205.0 ps at FF) must agree with
 the arrivals above before the parent's tree builder uses them.
 
 7 Reset
@@ -231,19 +234,31 @@ Chain  Ports           Flip-flops    Note
        scan_out[i]
 =====  ==============  ============  ===========================================
 
-The lengths are those of run flow-7's chain report, written when the chains
+The lengths are those of run flow-9's chain report, written when the chains
 were stitched by clock-gate cluster, and the shift simulation of the final
 netlist confirms them (288 bits a chain compared, 0 wrong). Each stage takes the previous stage's
 QN on its SI, so every stage inverts. A bit shifted through a chain of even
 length leaves it as it entered, and through a chain of odd length inverted.
 The chain report lists the flip-flops of each chain in shift order.
 
-Shift runs at 100 MHz (10 ns) with scan_en held at 1, and capture runs in
-func mode with scan_en held at 0. In shift mode every port has 2.0 ns of
-outside delay, is driven by a BUFx2_ASAP7_75t_L and carries 4 fF. The
-Liberty views are of func mode, with scan_en freed from its case analysis
-so that they carry its setup and hold arcs. The parent holds scan_en in each
-of its modes.
+Capture runs in func mode with scan_en held at 0. Shift runs at 100 MHz
+(10 ns), and scan_en is timed there like every other input: each port has
+2.0 ns of outside delay, is driven by a BUFx2_ASAP7_75t_L and carries 4 fF.
+scan_en reaches the 17,385 scan enables and the 863 test enables through
+a buffer tree of 282 buffers. It must be stable before a rising edge of clk
+at the clk pin, and after it, for the times below, which are the setup and
+hold arcs of scan_en in the Liberty views of run flow-9. The parent changes
+scan_en only with that margin around a capture edge.
+
+======  ============================  ============================
+Corner  Setup before clk (rise/fall)  Hold after clk (rise/fall)
+======  ============================  ============================
+SS      2,075 / 2,258 ps              194 / 202 ps
+FF      1,645 / 1,870 ps              137 / 142 ps
+======  ============================  ============================
+
+The Liberty views are of func mode, with scan_en freed from its case
+analysis so that they carry these arcs.
 
 9 Port Budgets
 ==============
@@ -252,7 +267,11 @@ Every input except m_axis_tready and scan_en goes straight into a
 flip-flop, and every output comes straight from one. m_axis_tready drives
 the load enable of the egress output register directly and has about 418 ps
 inside the block (Interface Specification, section 1). The block is signed
-off against the budgets below in func mode. The outside delay counts from the mean clock
+off against the budgets below in func mode. scan_en is held at 0 there and
+has no budget. It needs 2,258 ps before a capture edge at the clk pin at SS
+and 1,870 ps at FF, the larger of its rise and fall setup arcs in the
+Liberty views of run flow-9 (section 8).
+The outside delay counts from the mean clock
 arrival at the block's registers, so a budget of 356 ps leaves the
 neighbour 356 ps from that edge to the pin for an input, and 356 ps from the
 pin to its own register, setup included, for an output. The minimum of 0
@@ -268,8 +287,8 @@ west    s_axis_tdata, tuser, tlast,     356        0        BUFx2_ASAP7_75t_L  4
         (out)
 east    m_axis_tdata, tlast, tvalid     444        0        BUFx2_ASAP7_75t_L  10
         (out), m_axis_tready (in)
-south   rst_n, scan_en, scan_in (in),   444        0        BUFx2_ASAP7_75t_L  4
-        scan_out (out)
+south   rst_n, scan_in (in), scan_out   444        0        BUFx2_ASAP7_75t_L  4
+        (out)
 ======  ==============================  =========  =======  =================  =====
 
 The budgets assume the following of the neighbours. The estimator abuts the
@@ -283,12 +302,12 @@ run are given below.
 ========================  ====================  ====================
 Ports                     Setup slack at SS     Hold slack at FF
 ========================  ====================  ====================
-west inputs               295.8 ps              2.1 ps
-west outputs              368.6 ps              53.6 ps
-east inputs               25.4 ps               25.1 ps
-east outputs              195.1 ps              45.8 ps
-south inputs              208.1 ps              5.7 ps
-south outputs             166.7 ps              48.7 ps
+west inputs               284.2 ps              3.6 ps
+west outputs              345.8 ps              66.1 ps
+east inputs               40.5 ps               22.4 ps
+east outputs              163.2 ps              56.2 ps
+south inputs              191.5 ps              6.4 ps
+south outputs             128.7 ps              59.8 ps
 ========================  ====================  ====================
 
 10 Timing Views
@@ -311,10 +330,10 @@ through an SRAM. The block's slack is listed below.
 ======  ==========  =====================  =====================
 Mode    Corner      Setup slack            Hold slack
 ======  ==========  =====================  =====================
-func    SS          -7.6 ps (5 endpoints)  +20.1 ps
-func    FF          +169.1 ps              -1.5 ps (4 endpoints)
-shift   SS          +7,599.6 ps            +20.1 ps
-shift   FF          +7,734.0 ps            -1.5 ps (4 endpoints)
+func    SS          +7.7 ps                +11.4 ps
+func    FF          +180.7 ps              +3.3 ps
+shift   SS          +5,267.9 ps            +11.4 ps
+shift   FF          +5,785.2 ps            +3.3 ps
 ======  ==========  =====================  =====================
 
 Views written before routing (make views with VIEW_PARASITICS set to
@@ -345,9 +364,10 @@ make view-netlist   Verilog netlist                  ports, no physical-only cel
                                                      count of the database, links against
                                                      the kit alone
 make view-spef      SPEF                             every loaded driver annotated
-make view-sdc       SDC of func and shift mode       period, propagated clock, scan_en held,
-                                                     both delays on every port, read back on
-                                                     the netlist with nothing unconstrained
+make view-sdc       SDC of func and shift mode       period, propagated clock, scan_en held
+                                                     at 0 in func and free in shift, both
+                                                     delays on every port, read back on the
+                                                     netlist with nothing unconstrained
 make handoff-views  copies of the LEF and both       as the LEF and Liberty above
                     Liberty views in views/
 ==================  ===============================  =======================================
@@ -360,7 +380,7 @@ figures must agree within 1% or 0.5 ps.
 =========================
 
 The figures of sections 1, 5, 6, 8, 9 and 10 come from the final run (run
-flow-7), marked F1 to F13 below. The table names the make target that writes
+flow-9), marked F1 to F13 below. The table names the make target that writes
 each one, the report and the figure or line in it.
 make signoff-excerpts collects them from the sign-off run's reports.
 
@@ -404,16 +424,16 @@ F13    sign-off verdict                 make signoff           build/signoff/che
 13 Open Items
 =============
 
-* The figures of this datasheet come from run flow-7, whose sign-off run
-  failed (LAJES-PMI Runs, run flow-7). The block is not signed off, and
-  its figures change with the closure runs and the floorplan of run flow-8.
+* The figures of this datasheet come from run flow-9, whose sign-off run
+  gave SIGNOFF FAIL, with the IR drop, slew and the RTL proof open (LAJES-PMI Runs, run flow-9). The block is not signed off.
 * The SRAM views are typical only, so every figure that rests on them is an
   estimate (section 10).
-* The clock figures do not agree yet. The mean register arrival of the
-  sign-off run (306.5 ps at SS) is 65 ps above the project's clock check on
-  the flow's extraction (241.4 ps), and the Liberty views' clock tree arcs
-  span 246.4 to 327.0 ps at SS. The parent must not balance its tree to
-  them until the difference is read.
+* The Liberty views' clock tree arcs on clk (219.9 to 293.5 ps rising at SS)
+  lie below the clock check's arrivals (271.1 to 337.6 ps). The views are
+  written without the 5% derate and without the input driver of the clk pin,
+  which accounts for most of the difference (337.6 / 1.05 is 321.5 ps), but
+  that reading has not been checked by a run. The parent must not balance
+  its tree to the arcs until it is.
 * Power is given at one corner only (section 5.3). Power at SS and FF is not
   measured.
 * The IR drop assumes that the modem feeds every M9 strap at the points of

@@ -46,6 +46,13 @@ flow-7     frozen RTL, 2d140cb,      detailed       -0.1      -0.0001   +25.2   
                                      sign-off run   -7.6      -0.016    -1.5       0         0      135,676   19,719
 flow-8     frozen RTL, data pins at  clock tree     +1.6      0         +6.0       n/m       n/m    n/m       n/m
            the channel mouths        global route   -3.3      -0.01     +6.5       0         n/m    134,570   19,613
+flow-9     frozen RTL with the ECO   detailed       -5.1      -0.006    +24.5      n/m       n/m    n/m       n/m
+           patches, flow-8's         placement
+           floorplan                 clock tree     +2.8      0         +6.7       n/m       n/m    n/m       n/m
+                                     global route   -4.0      -0.025    +10.0      0         n/m    134,574   19,597
+                                     final          +7.7      0         +2.8       0         0      134,574   19,597
+                                     (extracted)
+                                     sign-off run   +7.7      0         +3.3       0         0      134,574   19,597
 =========  ========================  =============  ========  ========  =========  ========  =====  ========  ==========
 
 The cell counts exclude the nine macros (9,520 um2). Area is standard-cell
@@ -98,4 +105,11 @@ of the model with one fault planted (14 faults, every one caught). The
 bench failed on a stand-in design with a corrupted report bit, a TVALID drop
 under stall, a late last beat, a report accepted while one was held, a
 sequence number not cleared by reset, a ready output high in reset, TLAST on
-beat 1, a beat delivered twice and a lost skid beat.
+beat 1, a beat delivered twice and a lost skid beat. The parasitics check
+of the routed stage report and the clock check, on a routed ORFS gcd
+database, stopped with 431 loaded drivers unannotated when the SPEF was not
+read, and at the fast corner when it was read for the slow corner alone
+(run flow-9). The view check's scan_enable item failed on run flow-9's shift
+SDC with a set_case_analysis 1 on scan_en added. The new unit case
+rank4_odd_round, bench case rank4_round and the one-edge resets of the reset
+runs fail on the frozen RTL and pass on the patched copy (run flow-9).
