@@ -34,8 +34,9 @@ scan_en untimed in both modes               the shift SDC no longer holds
 ==========================================  ====================================
 
 Synthesis ran with the inputs of commit 46edb8f, the flow stages with the
-scripts and constraints of commit 8797269, and the reports and make signoff
-at 65d1d85. Each later commit changes only what the later stages read, so
+scripts and constraints of commit 8797269, the final report at 547d3c1 and
+make signoff at 65d1d85, which adds the committed views and a warning fix in
+the parasitics check. Each later commit changes only what the later stages read, so
 the content stamps of the earlier stages stand, and a clean rebuild at the
 last commit repeats the run. Every stage ran at eight threads.
 

@@ -42,8 +42,9 @@ Figures come from the runs and commits named in the tables below.
 The figures below come from the runs named in the last column. Run flow-9
 is the full pass of the frozen RTL with its ECO patches: synthesis ran with
 the inputs of commit 46edb8f, the flow stages with the scripts of commit
-8797269 and the reports and `make signoff` at 65d1d85, which change only
-what the later stages read. Timing is at SS with 5% OCV and 27 ps setup
+8797269, the final report at 547d3c1 and `make signoff` at 65d1d85, which
+adds the committed views and a warning fix in the parasitics check. Each
+later commit changes only what the later stages read. Timing is at SS with 5% OCV and 27 ps setup
 uncertainty (hold at FF with 8 ps), on placement parasitics before global
 route, on the global-route stage's own routes there, and on extracted
 parasitics, read back from the SPEF for each corner, after routing.
